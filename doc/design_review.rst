@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second reading of the plan against the
+requirements followed (R10 to R15). Each finding below held for the plan as
+written. The table gives the failing case, its severity, the fix now in the
+design and the test or run that covers it. Bench runs are named by their
+``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The h-pass bank is handed over only when the costing of block n ends,
+       so the loader reads block n+1's first window before any vertical
+       output: 32 + 144 = 176 cycles a block at 4 lanes, against 154.
+     - high
+     - The window loader takes block n+1's bank during block n's last 48
+       cycles.
+     - ``workload`` (``FIGURE block_cycles`` at most 154 at 4 lanes),
+       ``late_hpass``
+   * - R2
+     - Pair index (4 bits), distortion (22 bits) and the 40-bit cost are 66
+       bits before the rate, so one header word cannot hold them.
+     - high
+     - Two header words, 26-word result packet. Latency counts to the first
+       header word.
+     - ``extremes``: source all 255, window all 0, largest lambda and table
+       entries, bit-exact
+   * - R3
+     - W2 overwrites a tile's level rows 7 cycles after W1 wrote them. A rate
+       read by columns needs all four rows, and its last read falls in the
+       cycle W2 writes row 0.
+     - high
+     - R1 reads rows only, each inside its window. The rate estimator builds
+       the tile's skip context from the rows as they arrive.
+     - assertion in ``dalea_regfile`` (no R1 read of a row after W2 wrote it
+       in the same tile life), blocks with nonzero levels in every row
+   * - R4
+     - At 4 lanes the best pair and three open candidates fill the four
+       level-memory slots. With ``res_ready`` low for more than about 12
+       cycles, pair 3 of the next block overwrites the draining winner.
+     - high
+     - The vertical pass issues a pair only when both winner memories will
+       have a free slot for it, holding at the pair boundary.
+     - ``stall_ready`` (100 cycles low from a header), ``random_ready``
+   * - R5
+     - With framing by position, a reset of this block alone while a sender is
+       mid-packet, or one wrong length field, misaligns every later window,
+       block and result.
+     - high
+     - Last bit on every stream, block tag in window, block packet and
+       result, drops through the last word, pairing by tag.
+     - ``reset``, ``bad_packets``
+   * - R6
+     - A reset asserted between edges left the registered readies high until
+       the next edge, and gated configuration tables never saw their
+       synchronous reset.
+     - high
+     - Readies and ``res_valid`` are gated by a registered port enable (see
+       R12), and the reset is ORed into the enable of every clock gate whose
+       registers take a reset.
+     - ``reset`` (``rst_n`` between edges with valid high, a block after
+       reset with no configuration), four-state run
+   * - R7
+     - The size table put about 6,200 um2 in the west half (84% of its free
+       area) and 13% in the east, and the ``src_`` pins landed on
+       ``u_hpass_bank0``.
+     - medium
+     - The forward, quantizer, register-file and dequantizer cluster is
+       centred on the core's centre line, with inverse and rate and select
+       east of it, and the ``src_`` pins east of ``u_hpass_bank0``.
+     - first global placement: density map, layout picture, register-file
+       read slack (runs/)
+   * - R8
+     - Two source buffers serve three blocks in flight. By ping-pong, block
+       n+2 overwrites block n's source while pairs 3 to 8 still read it.
+     - medium
+     - Three-entry header queue. Source words wait at intake until the chain
+       frees a buffer at its block's last residual.
+     - ``workload``, ``src_stall``
+   * - R9
+     - The plan gave about 250 ps from west pin to first flop. With 25 ps
+       uncertainty, 30 ps port-register skew, OCV and setup it is about
+       200 ps, and hold padding for the 0 ps minimum delay must fit in it.
+     - low
+     - The plan says 200 ps. The ``ref_`` inputs are registered on entry and
+       ``ref_ready`` is driven from a flop.
+     - ``ref_`` port paths in every placed and sign-off timing report
+   * - R10
+     - Counting winner slots from the first level write while holding at
+       issue stalls every block: block n's winner drains while block n+1's
+       best and two candidates hold the other slots, so pair 3 waits until
+       about 76 and the next ninth pair issues at 156 or later, against 154.
+     - high
+     - At issue, the slots that already scheduled decisions will free before
+       the pair's first level write are counted. ``u_recon_mem`` has eight
+       slots of 8 words.
+     - ``workload`` (``FIGURE block_cycles``)
+   * - R11
+     - Discarding through the next last word after a reset loses the first
+       whole packet when the sender was between packets, such as the lambda
+       packet after power-on or window 0.
+     - high
+     - After every reset each sender finishes an interrupted packet and sends
+       a one-word sync packet. Intake discards through the first one-word
+       packet.
+     - ``reset`` (power-on lambda packet takes effect, reset in a gap)
+   * - R12
+     - A ready that falls with ``rst_n`` through a gate changes between clock
+       edges, so the neighbour's flops can see a partial transfer or go
+       metastable.
+     - high
+     - Reset assertion is synchronized too. Readies and ``res_valid`` fall on
+       a clock edge, one cycle before the logic behind them enters reset.
+     - ``reset`` (outputs change only at rising edges)
+   * - R13
+     - A short block packet is dropped after its horizontal pass started,
+       but its queue entry and bank remain, so its predictions are costed
+       against the next block's source and every later block is shifted.
+     - high
+     - Costing of a block starts only after its source packet ended
+       correctly. A cancelled block releases its bank and window without
+       issuing pairs.
+     - ``bad_packets`` (short block after its window)
+   * - R14
+     - A result packet cut short by a reset merges with the next result at
+       mode decision, which frames by last.
+     - high
+     - The first packet after every reset is a one-word abort packet with
+       last set.
+     - ``reset`` (mid-result reset)
+   * - R15
+     - "Drops the older" read as the earlier arrival never realigns the
+       streams after a lost window, and the tag has no wrap rule.
+     - medium
+     - Senders number blocks consecutively modulo 65,536, and the tag behind
+       by signed 16-bit difference is dropped.
+     - ``bad_packets`` (lost window, wrap from 65535 to 0)

@@ -1,0 +1,64 @@
+DALEA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DALEA_PLAN ?= $(WORK_HOME)/plan
+
+# DESIGN
+export DESIGN_NAME     = dalea_ifs
+export DESIGN_NICKNAME = dalea_ifs
+export PLATFORM        = asap7
+export VERILOG_FILES   = $(sort $(wildcard $(DALEA_ROOT)/rtl/*.sv))
+export SDC_FILE        = $(DALEA_ROOT)/constraints/flow.sdc
+export DALEA_FLOW_SDC  = $(SDC_FILE)
+export NUM_CORES       = 8
+
+# LIBRARIES
+# LVT comes first, so flops, clock buffers and tie cells are LVT and SLVT is taken only where repair needs it.
+export ASAP7_USE_VT    = LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+
+MACRO_NAMES            = fakeram7_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The port driver named by the limits is an RVT buffer, so the RVT buffer library is read for it
+# at both corners. Its cells are on the dont-use list.
+DRIVER_SLOW_LIB        = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+DRIVER_FAST_LIB        = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(DRIVER_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(DRIVER_FAST_LIB)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+# The stock full and half adder map gives slow ripple chains at this clock.
+export ADDER_MAP_FILE          =
+
+# FLOORPLAN
+-include $(DALEA_PLAN)/outline.mk
+export MACRO_PLACEMENT_TCL = $(DALEA_PLAN)/macros.tcl
+export IO_CONSTRAINTS      = $(DALEA_PLAN)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(DALEA_ROOT)/flow/scan_swap.tcl
+export PDN_TCL             = $(DALEA_ROOT)/flow/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(DALEA_ROOT)/flow/scan_stitch.tcl
+export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_REPORT_METRICS    = 0
+
+# CLOCK TREE
+# Port delays follow the built tree, so timing repair waits for the SDC to be read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

@@ -1,0 +1,417 @@
+// Residual, forward 4x4 DCT and quantizer of the costing chain.
+module dalea_forward (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // TILE COLUMN STREAM
+  input  logic        col_valid,
+  input  logic [31:0] col_pred,
+  input  logic [31:0] col_src,
+  input  logic [3:0]  col_index,
+  input  logic [3:0]  col_pair,
+  input  logic [7:0]  col_round_offset,
+
+  // CONFIGURATION
+  input  logic [15:0] cfg_recip_dc,
+  input  logic [15:0] cfg_recip_ac,
+
+  // REGISTER FILE
+  output logic        w0_enable,
+  output logic [2:0]  w0_slot,
+  output logic [1:0]  w0_column,
+  output logic [63:0] w0_data,
+  output logic        r0_enable,
+  output logic [2:0]  r0_slot,
+  output logic [1:0]  r0_row,
+  input  logic [63:0] r0_data,
+  output logic        w1_enable,
+  output logic [2:0]  w1_slot,
+  output logic [1:0]  w1_row,
+  output logic [3:0]  w1_pair,
+  output logic [63:0] w1_data
+);
+
+  // TILE SLOT
+  // Nine pairs make an odd tile count per block, so the slot's top bit toggles per pair
+  // rather than following the pair index.
+  logic slot_parity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_parity <= 1'b0;
+    end else if (col_valid && col_index == 4'd15) begin
+      slot_parity <= !slot_parity;
+    end
+  end
+
+  // COLUMN BUTTERFLY
+  logic signed [8:0]  residual [4];
+  logic signed [9:0]  column_s0;
+  logic signed [9:0]  column_s1;
+  logic signed [10:0] column_sum_next;
+  logic signed [10:0] column_diff_next;
+  logic signed [9:0]  column_d0_next;
+  logic signed [9:0]  column_d1_next;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      residual[i] = $signed({1'b0, col_src[8*i +: 8]}) - $signed({1'b0, col_pred[8*i +: 8]});
+    end
+    column_s0 = 10'(residual[0]) + 10'(residual[3]);
+    column_s1 = 10'(residual[1]) + 10'(residual[2]);
+    column_d0_next = 10'(residual[0]) - 10'(residual[3]);
+    column_d1_next = 10'(residual[1]) - 10'(residual[2]);
+    column_sum_next = 11'(column_s0) + 11'(column_s1);
+    column_diff_next = 11'(column_s0) - 11'(column_s1);
+  end
+
+  logic               column_valid;
+  logic               column_clk;
+  logic signed [10:0] column_sum;
+  logic signed [10:0] column_diff;
+  logic signed [9:0]  column_d0;
+  logic signed [9:0]  column_d1;
+  logic [2:0]         column_slot;
+  logic [1:0]         column_position;
+  logic [3:0]         column_pair;
+  logic [7:0]         column_offset;
+
+  dalea_clock_gate u_gate_column (
+    .clk     (clk),
+    .enable  (col_valid),
+    .scan_en (scan_en),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_valid <= 1'b0;
+    end else begin
+      column_valid <= col_valid;
+    end
+  end
+
+  always_ff @(posedge column_clk) begin
+    column_sum <= column_sum_next;
+    column_diff <= column_diff_next;
+    column_d0 <= column_d0_next;
+    column_d1 <= column_d1_next;
+    column_slot <= {slot_parity, col_index[3:2]};
+    column_position <= col_index[1:0];
+    column_pair <= col_pair;
+    column_offset <= col_round_offset;
+  end
+
+  // COLUMN PRODUCTS AND W0
+  // The column pass input is 4 * E, so the Round2 by 12 becomes a Round2 by 10 on E.
+  logic signed [23:0] column_x0;
+  logic signed [23:0] column_x1;
+  logic signed [23:0] column_x2;
+  logic signed [23:0] column_x3;
+
+  always_comb begin
+    column_x0 = 24'(column_sum) * 24'sd2896 + 24'sd512;
+    column_x2 = 24'(column_diff) * 24'sd2896 + 24'sd512;
+    column_x1 = 24'(column_d1) * 24'sd1567 + 24'(column_d0) * 24'sd3784 + 24'sd512;
+    column_x3 = 24'(column_d0) * 24'sd1567 - 24'(column_d1) * 24'sd3784 + 24'sd512;
+  end
+
+  logic       w0_clk;
+  logic [3:0] w0_pair;
+  logic [7:0] w0_offset;
+
+  dalea_clock_gate u_gate_w0 (
+    .clk     (clk),
+    .enable  (column_valid),
+    .scan_en (scan_en),
+    .gclk    (w0_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w0_enable <= 1'b0;
+    end else begin
+      w0_enable <= column_valid;
+    end
+  end
+
+  always_ff @(posedge w0_clk) begin
+    w0_data[15:0] <= 16'(column_x0 >>> 10);
+    w0_data[31:16] <= 16'(column_x1 >>> 10);
+    w0_data[47:32] <= 16'(column_x2 >>> 10);
+    w0_data[63:48] <= 16'(column_x3 >>> 10);
+    w0_slot <= column_slot;
+    w0_column <= column_position;
+    w0_pair <= column_pair;
+    w0_offset <= column_offset;
+  end
+
+  // R0 ROW SEQUENCE
+  // The four row reads of a tile start in the cycle after its last column is written.
+  logic       row_start;
+  logic [3:0] r0_pair;
+  logic [7:0] r0_offset;
+
+  assign row_start = w0_enable && w0_column == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r0_enable <= 1'b0;
+      r0_row <= 2'd0;
+    end else if (row_start) begin
+      r0_enable <= 1'b1;
+      r0_row <= 2'd0;
+    end else if (r0_enable) begin
+      r0_enable <= r0_row != 2'd3;
+      r0_row <= r0_row + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_start) begin
+      r0_slot <= w0_slot;
+      r0_pair <= w0_pair;
+      r0_offset <= w0_offset;
+    end
+  end
+
+  logic       read_valid;
+  logic       read_clk;
+  logic [2:0] read_slot;
+  logic [1:0] read_row;
+  logic [3:0] read_pair;
+  logic [7:0] read_offset;
+
+  dalea_clock_gate u_gate_read (
+    .clk     (clk),
+    .enable  (r0_enable),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= r0_enable;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_slot <= r0_slot;
+    read_row <= r0_row;
+    read_pair <= r0_pair;
+    read_offset <= r0_offset;
+  end
+
+  // ROW BUTTERFLY
+  // Column-pass outputs stay within +-2885, so 13 bits of each entry are used.
+  logic signed [12:0] row_input [4];
+  logic signed [13:0] row_s0;
+  logic signed [13:0] row_s1;
+  logic signed [14:0] row_sum_next;
+  logic signed [14:0] row_diff_next;
+  logic signed [13:0] row_d0_next;
+  logic signed [13:0] row_d1_next;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      row_input[i] = $signed(r0_data[16*i +: 13]);
+    end
+    row_s0 = 14'(row_input[0]) + 14'(row_input[3]);
+    row_s1 = 14'(row_input[1]) + 14'(row_input[2]);
+    row_d0_next = 14'(row_input[0]) - 14'(row_input[3]);
+    row_d1_next = 14'(row_input[1]) - 14'(row_input[2]);
+    row_sum_next = 15'(row_s0) + 15'(row_s1);
+    row_diff_next = 15'(row_s0) - 15'(row_s1);
+  end
+
+  logic               butterfly_valid;
+  logic               butterfly_clk;
+  logic signed [14:0] row_sum;
+  logic signed [14:0] row_diff;
+  logic signed [13:0] row_d0;
+  logic signed [13:0] row_d1;
+  logic [2:0]         butterfly_slot;
+  logic [1:0]         butterfly_row;
+  logic [3:0]         butterfly_pair;
+  logic [7:0]         butterfly_offset;
+
+  dalea_clock_gate u_gate_butterfly (
+    .clk     (clk),
+    .enable  (read_valid),
+    .scan_en (scan_en),
+    .gclk    (butterfly_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      butterfly_valid <= 1'b0;
+    end else begin
+      butterfly_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge butterfly_clk) begin
+    row_sum <= row_sum_next;
+    row_diff <= row_diff_next;
+    row_d0 <= row_d0_next;
+    row_d1 <= row_d1_next;
+    butterfly_slot <= read_slot;
+    butterfly_row <= read_row;
+    butterfly_pair <= read_pair;
+    butterfly_offset <= read_offset;
+  end
+
+  // ROW PRODUCTS
+  logic signed [27:0] row_y0;
+  logic signed [27:0] row_y1;
+  logic signed [27:0] row_y2;
+  logic signed [27:0] row_y3;
+
+  always_comb begin
+    row_y0 = 28'(row_sum) * 28'sd2896 + 28'sd2048;
+    row_y2 = 28'(row_diff) * 28'sd2896 + 28'sd2048;
+    row_y1 = 28'(row_d1) * 28'sd1567 + 28'(row_d0) * 28'sd3784 + 28'sd2048;
+    row_y3 = 28'(row_d0) * 28'sd1567 - 28'(row_d1) * 28'sd3784 + 28'sd2048;
+  end
+
+  logic               coefficient_valid;
+  logic               coefficient_clk;
+  logic signed [13:0] coefficient [4];
+  logic [2:0]         coefficient_slot;
+  logic [1:0]         coefficient_row;
+  logic [3:0]         coefficient_pair;
+  logic [7:0]         coefficient_offset;
+
+  dalea_clock_gate u_gate_coefficient (
+    .clk     (clk),
+    .enable  (butterfly_valid),
+    .scan_en (scan_en),
+    .gclk    (coefficient_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coefficient_valid <= 1'b0;
+    end else begin
+      coefficient_valid <= butterfly_valid;
+    end
+  end
+
+  always_ff @(posedge coefficient_clk) begin
+    coefficient[0] <= 14'(row_y0 >>> 12);
+    coefficient[1] <= 14'(row_y1 >>> 12);
+    coefficient[2] <= 14'(row_y2 >>> 12);
+    coefficient[3] <= 14'(row_y3 >>> 12);
+    coefficient_slot <= butterfly_slot;
+    coefficient_row <= butterfly_row;
+    coefficient_pair <= butterfly_pair;
+    coefficient_offset <= butterfly_offset;
+  end
+
+  // QUANTIZER FIRST STAGE
+  // |Y| * recip is formed as (Y ^ s) * recip + s * recip, so no negation sits before the
+  // multiplier. Each 16x16 product is split into two 13x8 halves, and the rounding offset
+  // joins the low half.
+  logic [20:0] product_low_next [4];
+  logic [20:0] product_high_next [4];
+  logic [23:0] low_with_offset [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic        negative;
+      logic [12:0] magnitude_ones;
+      logic [15:0] recip;
+
+      negative = coefficient[i][13];
+      magnitude_ones = coefficient[i][12:0] ^ {13{negative}};
+      recip = (i == 0 && coefficient_row == 2'd0) ? cfg_recip_dc : cfg_recip_ac;
+      product_low_next[i] = 21'(magnitude_ones) * 21'(recip[7:0]) + (negative ? 21'(recip[7:0]) : 21'd0);
+      product_high_next[i] = 21'(magnitude_ones) * 21'(recip[15:8]) + (negative ? 21'(recip[15:8]) : 21'd0);
+      low_with_offset[i] = 24'(product_low_next[i]) + {8'd0, coefficient_offset, 8'd0};
+    end
+  end
+
+  logic        product_valid;
+  logic        product_clk;
+  logic [23:0] product_low [4];
+  logic [20:0] product_high [4];
+  logic [3:0]  product_negative;
+  logic [2:0]  product_slot;
+  logic [1:0]  product_row;
+  logic [3:0]  product_pair;
+
+  dalea_clock_gate u_gate_product (
+    .clk     (clk),
+    .enable  (coefficient_valid),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= coefficient_valid;
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      product_low[i] <= low_with_offset[i];
+      product_high[i] <= product_high_next[i];
+      product_negative[i] <= coefficient[i][13];
+    end
+    product_slot <= coefficient_slot;
+    product_row <= coefficient_row;
+    product_pair <= coefficient_pair;
+  end
+
+  // QUANTIZER SECOND STAGE AND W1
+  logic [15:0] level_next [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] magnitude;
+
+      magnitude = 16'(({product_high[i], 8'd0} + 30'(product_low[i])) >> 16);
+      level_next[i] = product_negative[i] ? -magnitude : magnitude;
+    end
+  end
+
+  logic w1_clk;
+
+  dalea_clock_gate u_gate_w1 (
+    .clk     (clk),
+    .enable  (product_valid),
+    .scan_en (scan_en),
+    .gclk    (w1_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w1_enable <= 1'b0;
+    end else begin
+      w1_enable <= product_valid;
+    end
+  end
+
+  always_ff @(posedge w1_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      w1_data[16*i +: 16] <= level_next[i];
+    end
+    w1_slot <= product_slot;
+    w1_row <= product_row;
+    w1_pair <= product_pair;
+  end
+
+  // ASSERTIONS
+  always @(posedge clk) begin
+    if (!rst && row_start) begin
+      assert (!r0_enable || r0_row == 2'd3) else $error("tile rows requested while a row sequence runs");
+    end
+  end
+
+endmodule

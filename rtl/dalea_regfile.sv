@@ -1,0 +1,181 @@
+// Register file of eight 4x4 tiles with three write and four read ports.
+module dalea_regfile (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // WRITE PORTS
+  input  logic        w0_enable,
+  input  logic [2:0]  w0_slot,
+  input  logic [1:0]  w0_column,
+  input  logic [63:0] w0_data,        // row i at [16i+15:16i]
+  input  logic        w1_enable,
+  input  logic [2:0]  w1_slot,
+  input  logic [1:0]  w1_row,
+  input  logic [63:0] w1_data,        // column j at [16j+15:16j]
+  input  logic        w2_enable,
+  input  logic [2:0]  w2_slot,
+  input  logic [1:0]  w2_row,
+  input  logic [63:0] w2_data,
+
+  // READ PORTS
+  input  logic        r0_enable,
+  input  logic [2:0]  r0_slot,
+  input  logic [1:0]  r0_row,
+  output logic [63:0] r0_data,
+  input  logic        r1_enable,
+  input  logic [2:0]  r1_slot,
+  input  logic [1:0]  r1_row,
+  output logic [63:0] r1_data,
+  input  logic        r2_enable,
+  input  logic [2:0]  r2_slot,
+  input  logic [1:0]  r2_row,
+  output logic [63:0] r2_data,
+  input  logic        r3_enable,
+  input  logic [2:0]  r3_slot,
+  input  logic [1:0]  r3_column,
+  output logic [63:0] r3_data
+);
+
+  // Tile t, row r, column c at [256t + 64r + 16c +: 16].
+  logic [2047:0] storage;
+
+  // ENTRIES
+  // Every 16-bit entry has its own clock gate, so the entries need no hold mux.
+  for (genvar t = 0; t < 8; t++) begin : g_tile
+    for (genvar r = 0; r < 4; r++) begin : g_row
+      for (genvar c = 0; c < 4; c++) begin : g_column
+        logic column_hit;
+        logic row_hit_first;
+        logic row_hit_second;
+        logic entry_clk;
+        logic [15:0] value;
+
+        assign column_hit = w0_enable && w0_slot == 3'(t) && w0_column == 2'(c);
+        assign row_hit_first = w1_enable && w1_slot == 3'(t) && w1_row == 2'(r);
+        assign row_hit_second = w2_enable && w2_slot == 3'(t) && w2_row == 2'(r);
+
+        dalea_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (column_hit || row_hit_first || row_hit_second),
+          .scan_en (scan_en),
+          .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          if (column_hit) begin
+            value <= w0_data[16*r +: 16];
+          end else if (row_hit_first) begin
+            value <= w1_data[16*c +: 16];
+          end else begin
+            value <= w2_data[16*c +: 16];
+          end
+        end
+
+        assign storage[256*t + 64*r + 16*c +: 16] = value;
+      end
+    end
+  end
+
+  // ROW READS
+  logic [255:0] r0_tile;
+  logic [255:0] r1_tile;
+  logic [255:0] r2_tile;
+  logic [255:0] r3_tile;
+  logic [63:0]  r3_gather;
+  logic         r0_clk;
+  logic         r1_clk;
+  logic         r2_clk;
+  logic         r3_clk;
+
+  assign r0_tile = storage[256*r0_slot +: 256];
+  assign r1_tile = storage[256*r1_slot +: 256];
+  assign r2_tile = storage[256*r2_slot +: 256];
+  assign r3_tile = storage[256*r3_slot +: 256];
+
+  dalea_clock_gate u_gate_r0 (
+    .clk     (clk),
+    .enable  (r0_enable),
+    .scan_en (scan_en),
+    .gclk    (r0_clk)
+  );
+
+  dalea_clock_gate u_gate_r1 (
+    .clk     (clk),
+    .enable  (r1_enable),
+    .scan_en (scan_en),
+    .gclk    (r1_clk)
+  );
+
+  dalea_clock_gate u_gate_r2 (
+    .clk     (clk),
+    .enable  (r2_enable),
+    .scan_en (scan_en),
+    .gclk    (r2_clk)
+  );
+
+  dalea_clock_gate u_gate_r3 (
+    .clk     (clk),
+    .enable  (r3_enable),
+    .scan_en (scan_en),
+    .gclk    (r3_clk)
+  );
+
+  always_ff @(posedge r0_clk) begin
+    r0_data <= r0_tile[64*r0_row +: 64];
+  end
+
+  always_ff @(posedge r1_clk) begin
+    r1_data <= r1_tile[64*r1_row +: 64];
+  end
+
+  always_ff @(posedge r2_clk) begin
+    r2_data <= r2_tile[64*r2_row +: 64];
+  end
+
+  // COLUMN READ
+  for (genvar r = 0; r < 4; r++) begin : g_gather
+    assign r3_gather[16*r +: 16] = r3_tile[64*r + 16*r3_column +: 16];
+  end
+
+  always_ff @(posedge r3_clk) begin
+    r3_data <= r3_gather;
+  end
+
+  // TILE LIFE TRACKING
+  // Set when W2 writes a row, cleared when W0 starts the tile again.
+  logic [31:0] row_overwritten;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_overwritten <= '0;
+    end else begin
+      if (w0_enable && w0_column == 2'd0) begin
+        row_overwritten[4*w0_slot +: 4] <= 4'b0000;
+      end
+      if (w2_enable) begin
+        row_overwritten[4*w2_slot + 32'(w2_row)] <= 1'b1;
+      end
+    end
+  end
+
+  // ASSERTIONS
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (w0_enable && w1_enable) begin
+        assert (w0_slot != w1_slot) else $error("W0 and W1 write tile %0d in one cycle", w0_slot);
+      end
+      if (w0_enable && w2_enable) begin
+        assert (w0_slot != w2_slot) else $error("W0 and W2 write tile %0d in one cycle", w0_slot);
+      end
+      if (w1_enable && w2_enable) begin
+        assert (w1_slot != w2_slot) else $error("W1 and W2 write tile %0d in one cycle", w1_slot);
+      end
+      if (r1_enable) begin
+        assert (!row_overwritten[4*r1_slot + 32'(r1_row)])
+        else $error("R1 reads tile %0d row %0d after W2 wrote it", r1_slot, r1_row);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+// Two-port 64x64 register-file macro with a bit-masked write.
+module dalea_sram_rf (
+  input  logic        clk,
+  input  logic        write,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  input  logic        read,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (write),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .rclk      (clk),
+    .ren_in    (read),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
