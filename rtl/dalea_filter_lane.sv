@@ -7,28 +7,60 @@ module dalea_filter_lane #(
 ) (
   input  logic                      clk,
   input  logic [8*SAMPLE_WIDTH-1:0] samples,     // sample t at [SAMPLE_WIDTH*t +: SAMPLE_WIDTH], signed
-  input  logic [63:0]               half_taps,
+  input  logic [34:0]               half_taps,    // packed as in the tap table
   output logic [RESULT_WIDTH-1:0]   result
 );
 
-  localparam int PRODUCT_WIDTH = SAMPLE_WIDTH + 8;
-  localparam int SUM_WIDTH = PRODUCT_WIDTH + 3;
+  localparam int SUM_WIDTH = SAMPLE_WIDTH + 11;
 
-  logic signed [PRODUCT_WIDTH-1:0] products [8];
-  logic signed [SUM_WIDTH-1:0]     sum;
+  function automatic int tap_bits(input int t);
+    case (t)
+      0, 7: tap_bits = 2;
+      1, 6: tap_bits = 4;
+      2, 5: tap_bits = 5;
+      3: tap_bits = 7;
+      default: tap_bits = 6;
+    endcase
+  endfunction
+
+  function automatic int tap_low(input int t);
+    tap_low = 0;
+    for (int i = 0; i < t; i++) begin
+      tap_low = tap_low + tap_bits(i);
+    end
+  endfunction
+
+  logic signed [SUM_WIDTH-1:0] terms [8];
+  logic signed [SUM_WIDTH-1:0] sum;
 
   // PRODUCTS
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 8; t++) begin
-      products[t] <= $signed(samples[SAMPLE_WIDTH*t +: SAMPLE_WIDTH]) * $signed(half_taps[8*t +: 8]);
+  // The two centre taps are never negative and are widened with a zero.
+  for (genvar t = 0; t < 8; t++) begin : g_tap
+    localparam int BITS = tap_bits(t);
+    localparam int LOW = tap_low(t);
+    localparam int TAP_WIDTH = (t == 3 || t == 4) ? BITS + 1 : BITS;
+
+    logic signed [TAP_WIDTH-1:0]              tap;
+    logic signed [SAMPLE_WIDTH+TAP_WIDTH-1:0] product;
+
+    if (t == 3 || t == 4) begin : g_centre
+      assign tap = {1'b0, half_taps[LOW +: BITS]};
+    end else begin : g_side
+      assign tap = half_taps[LOW +: BITS];
     end
+
+    always_ff @(posedge clk) begin
+      product <= $signed(samples[SAMPLE_WIDTH*t +: SAMPLE_WIDTH]) * tap;
+    end
+
+    assign terms[t] = SUM_WIDTH'(product);
   end
 
   // ROUNDED SUM
   always_comb begin
     sum = SUM_WIDTH'(1) <<< (SHIFT - 1);
     for (int t = 0; t < 8; t++) begin
-      sum = sum + SUM_WIDTH'(products[t]);
+      sum = sum + terms[t];
     end
   end
 

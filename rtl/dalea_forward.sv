@@ -33,8 +33,8 @@ module dalea_forward (
 );
 
   // TILE SLOT
-  // Nine pairs make an odd tile count per block, so the slot's top bit toggles per pair
-  // rather than following the pair index.
+  // The slot's top bit toggles with every pair rather than following the pair index, because
+  // pair 8 and the next block's pair 0 are both even and can follow each other directly.
   logic slot_parity;
 
   always_ff @(posedge clk) begin

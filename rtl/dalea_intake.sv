@@ -294,7 +294,7 @@ module dalea_intake (
   logic [1:0] queue_tail;
 
   assign north_header = !north_sync & north_first;
-  // A block header with last set is still taken, as a cancelled block that pairs like any other
+  // A block header with last set is still taken, as a cancelled block that pairs like any other.
   assign block_header = north_header & header_known & (word_type == TYPE_BLOCK);
   assign config_header = north_header & header_known & (word_type != TYPE_BLOCK) & (word_type != TYPE_SYNC) & !north_word_last;
   assign source_word = !north_sync & !north_first & (north_kind == KIND_BLOCK);
@@ -333,7 +333,7 @@ module dalea_intake (
 
   assign north_consume = !config_pending & !(block_header & queue_full) & !source_stall;
 
-  // Packet end checks for block and configuration payloads
+  // Payload end checks
   logic source_end_good;
   logic source_end_bad;
   logic config_end_good;
@@ -575,12 +575,16 @@ module dalea_intake (
   end
 
   // ENTRY FIELDS
+  // Each entry is written under its own constant index. A variable part-select on the left
+  // of the assignment is read back by Yosys as a shift that Verilator simulates wrongly.
   always_ff @(posedge clk) begin
-    if (header_take) begin
-      entry_tag[16*queue_tail +: 16] <= north_word[27:12];
-      entry_phase_x[queue_tail] <= north_word[31:28];
-      entry_phase_y[4*queue_tail +: 4] <= north_word[35:32];
-      entry_round_offset[8*queue_tail +: 8] <= north_word[43:36];
+    for (int e = 0; e < 3; e++) begin
+      if (header_take && queue_tail == 2'(e)) begin
+        entry_tag[16*e +: 16] <= north_word[27:12];
+        entry_phase_x[e] <= north_word[31:28];
+        entry_phase_y[4*e +: 4] <= north_word[35:32];
+        entry_round_offset[8*e +: 8] <= north_word[43:36];
+      end
     end
   end
 

@@ -271,7 +271,7 @@ module dalea_interp #(
   logic [2:0] hc_base;
   logic [6:0] hc_address;
   logic       hc_last;
-  logic [63:0] hc_taps;
+  logic [34:0] hc_taps;
 
   assign hc_valid = hp_run & (hp_slot != 4'd0);
   assign hc_group = (LANES == 4) ? hp_step : hp_step >> 1;
@@ -290,7 +290,7 @@ module dalea_interp #(
 
   // PIPELINE
   logic [HSPAN*9-1:0] h1_pixels;               // zero-extended window pixels
-  logic [63:0]        h1_taps;
+  logic [34:0]        h1_taps;
   logic               h1_valid;
   logic               h2_valid;
   logic               h3_valid;
@@ -646,7 +646,7 @@ module dalea_interp #(
   end
 
   // Column 0 of a pair is read only in a cycle that follows pair_issue_ok high, and leaves on
-  // the column stream three cycles later.
+  // the column stream three cycles later (four at two lanes).
   assign next_go = pair_issue_ok & (|next_hit);
   assign block_begin = !vs_block & head_present & !entry_dead[queue_head] & entry_source_done[queue_head] & next_go;
 
@@ -720,7 +720,7 @@ module dalea_interp #(
   logic [2:0]          vc_column;
   logic [2:0]          vc_row_base;
   logic [14*15-1:0]    vc_column_samples;      // row r at [14r +: 14]
-  logic [63:0]         vc_taps;
+  logic [34:0]         vc_taps;
 
   assign vc_column = vs_index[2:0];
   assign vc_row_base = {vs_index[3], (LANES == 2) & vs_half, 1'b0};
@@ -742,7 +742,7 @@ module dalea_interp #(
 
   // PIPELINE
   logic [14*VSPAN-1:0] v1_samples;
-  logic [63:0]         v1_taps;
+  logic [34:0]         v1_taps;
   logic                v1_valid;
   logic                v2_valid;
   logic                v3_valid;

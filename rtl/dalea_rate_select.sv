@@ -671,14 +671,14 @@ module dalea_rate_select #(
 
   // ASSERTIONS
   initial begin
-    assert (LANES == 2 || LANES == 4) $info("FIGURE lanes %0d", LANES);
+    assert (LANES == 2 || LANES == 4) $display("FIGURE lanes %0d", LANES);
     else $error("LANES must be 2 or 4, not %0d", LANES);
   end
 
   always @(posedge clk) begin
     if (!rst) begin
       if (header_sent && latency_armed && latency_clean && res_data[15:0] == latency_tag) begin
-        assert (latency_count <= 8'd40) $info("FIGURE latency_cycles %0d", latency_count);
+        assert (latency_count <= 8'd40) $display("FIGURE latency_cycles %0d", latency_count);
         else $error("block %0d took %0d cycles from its last residual to its header", latency_tag, latency_count);
       end
       if (level_first) begin

@@ -62,14 +62,12 @@ module dalea_regfile (
           .gclk    (entry_clk)
         );
 
+        // The three hits never meet, which the assertions below check, so the write data is
+        // an AND-OR of the ports rather than a priority mux.
         always_ff @(posedge entry_clk) begin
-          if (column_hit) begin
-            value <= w0_data[16*r +: 16];
-          end else if (row_hit_first) begin
-            value <= w1_data[16*c +: 16];
-          end else begin
-            value <= w2_data[16*c +: 16];
-          end
+          value <= ({16{column_hit}} & w0_data[16*r +: 16])
+                 | ({16{row_hit_first}} & w1_data[16*c +: 16])
+                 | ({16{row_hit_second}} & w2_data[16*c +: 16]);
         end
 
         assign storage[256*t + 64*r + 16*c +: 16] = value;
@@ -77,21 +75,44 @@ module dalea_regfile (
     end
   end
 
-  // ROW READS
-  logic [255:0] r0_tile;
-  logic [255:0] r1_tile;
-  logic [255:0] r2_tile;
-  logic [255:0] r3_tile;
-  logic [63:0]  r3_gather;
-  logic         r0_clk;
-  logic         r1_clk;
-  logic         r2_clk;
-  logic         r3_clk;
+  // READ SELECT
+  // Each port ORs the entries picked by a one-hot decode of its registered address. This maps
+  // to a shallow AND-OR tree, where a binary mux tree costs more cells and levels.
+  logic [63:0] r0_next;
+  logic [63:0] r1_next;
+  logic [63:0] r2_next;
+  logic [63:0] r3_next;
 
-  assign r0_tile = storage[256*r0_slot +: 256];
-  assign r1_tile = storage[256*r1_slot +: 256];
-  assign r2_tile = storage[256*r2_slot +: 256];
-  assign r3_tile = storage[256*r3_slot +: 256];
+  always_comb begin
+    r0_next = '0;
+    r1_next = '0;
+    r2_next = '0;
+    r3_next = '0;
+    for (int t = 0; t < 8; t++) begin
+      for (int r = 0; r < 4; r++) begin
+        if (r0_slot == 3'(t) && r0_row == 2'(r)) begin
+          r0_next = r0_next | storage[256*t + 64*r +: 64];
+        end
+        if (r1_slot == 3'(t) && r1_row == 2'(r)) begin
+          r1_next = r1_next | storage[256*t + 64*r +: 64];
+        end
+        if (r2_slot == 3'(t) && r2_row == 2'(r)) begin
+          r2_next = r2_next | storage[256*t + 64*r +: 64];
+        end
+        for (int c = 0; c < 4; c++) begin
+          if (r3_slot == 3'(t) && r3_column == 2'(c)) begin
+            r3_next[16*r +: 16] = r3_next[16*r +: 16] | storage[256*t + 64*r + 16*c +: 16];
+          end
+        end
+      end
+    end
+  end
+
+  // READ DATA
+  logic r0_clk;
+  logic r1_clk;
+  logic r2_clk;
+  logic r3_clk;
 
   dalea_clock_gate u_gate_r0 (
     .clk     (clk),
@@ -122,39 +143,39 @@ module dalea_regfile (
   );
 
   always_ff @(posedge r0_clk) begin
-    r0_data <= r0_tile[64*r0_row +: 64];
+    r0_data <= r0_next;
   end
 
   always_ff @(posedge r1_clk) begin
-    r1_data <= r1_tile[64*r1_row +: 64];
+    r1_data <= r1_next;
   end
 
   always_ff @(posedge r2_clk) begin
-    r2_data <= r2_tile[64*r2_row +: 64];
-  end
-
-  // COLUMN READ
-  for (genvar r = 0; r < 4; r++) begin : g_gather
-    assign r3_gather[16*r +: 16] = r3_tile[64*r + 16*r3_column +: 16];
+    r2_data <= r2_next;
   end
 
   always_ff @(posedge r3_clk) begin
-    r3_data <= r3_gather;
+    r3_data <= r3_next;
   end
 
   // TILE LIFE TRACKING
-  // Set when W2 writes a row, cleared when W0 starts the tile again.
+  // Set when W2 writes a row, cleared when W0 starts the tile again. Only the assertions read
+  // these flags, so synthesis removes them.
   logic [31:0] row_overwritten;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       row_overwritten <= '0;
     end else begin
-      if (w0_enable && w0_column == 2'd0) begin
-        row_overwritten[4*w0_slot +: 4] <= 4'b0000;
+      for (int t = 0; t < 8; t++) begin
+        if (w0_enable && w0_column == 2'd0 && w0_slot == 3'(t)) begin
+          row_overwritten[4*t +: 4] <= 4'b0000;
+        end
       end
-      if (w2_enable) begin
-        row_overwritten[4*w2_slot + 32'(w2_row)] <= 1'b1;
+      for (int b = 0; b < 32; b++) begin
+        if (w2_enable && {w2_slot, w2_row} == 5'(b)) begin
+          row_overwritten[b] <= 1'b1;
+        end
       end
     end
   end

@@ -2,25 +2,16 @@
 module dalea_tap_table (
   input  logic [1:0]  filter,
   input  logic [3:0]  phase,
-  output logic [63:0] half_taps     // tap t at [8t+7:8t], two's complement
+  output logic [34:0] half_taps
 );
 
-  // Every tap of the three kernels is even, so the table holds half taps. The filters then
-  // round by one bit less than the kernel scale would suggest.
-  function automatic logic [63:0] halve(input int t0, input int t1, input int t2, input int t3,
+  // Every tap of the three kernels is even, so the table holds half taps and the filters round
+  // by one bit less than the kernel scale suggests. Over all 48 kernels the half taps stay within
+  // -2..0 (taps 0 and 7), -1..6 (1 and 6), -12..14 (2 and 5), 4..64 (3) and 0..63 (4), and each
+  // is packed at that width, so that every multiplier is only as wide as its tap.
+  function automatic logic [34:0] halve(input int t0, input int t1, input int t2, input int t3,
                                         input int t4, input int t5, input int t6, input int t7);
-    int taps [8];
-    taps[0] = t0;
-    taps[1] = t1;
-    taps[2] = t2;
-    taps[3] = t3;
-    taps[4] = t4;
-    taps[5] = t5;
-    taps[6] = t6;
-    taps[7] = t7;
-    for (int t = 0; t < 8; t++) begin
-      halve[8*t +: 8] = 8'(taps[t] / 2);
-    end
+    halve = {2'(t7 / 2), 4'(t6 / 2), 5'(t5 / 2), 6'(t4 / 2), 7'(t3 / 2), 5'(t2 / 2), 4'(t1 / 2), 2'(t0 / 2)};
   endfunction
 
   always_comb begin

@@ -1,0 +1,281 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+UTILIZATION = 0.54
+UTILIZATION_TOLERANCE = 0.03
+TOP_SIGNAL_LAYER = "M7"
+SUPPLY_LAYER = "M9"
+CHAIN_COUNT = 8
+CHAIN_SPREAD = 0.02         # longest over shortest chain, less one
+FLUSH = 0.06                # gap to a core edge that still counts as flush, um
+HPASS_CHANNEL = (26.0, 30.0)
+
+# Unit, orientation, core edges it touches
+MACROS = {
+    "u_ref_bank0": ("MY", {"west", "north"}),
+    "u_ref_bank1": ("MY", {"west", "south"}),
+    "u_hpass_bank0": ("R0", {"north"}),
+    "u_hpass_bank1": ("R0", {"south"}),
+    "u_delay_mem": ("R0", {"south"}),
+    "u_level_mem": ("R0", {"east"}),
+    "u_recon_mem": ("R0", {"east"}),
+}
+
+PIN_SIDES = [
+    (r"ref_", "west"),
+    (r"src_", "north"),
+    (r"res_", "east"),
+    (r"(clk|rst_n|scan_en|test_mode|scan_in|scan_out)\b", "south"),
+]
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def find_macros(block):
+    found = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for unit in MACROS:
+            if re.search(rf"(^|/){unit}/u_macro$", inst.getName()):
+                found[unit] = inst
+    return found
+
+
+def edges_touched(block, inst):
+    core = block.getCoreArea()
+    box = inst.getBBox()
+    flush = FLUSH * block.getDbUnitsPerMicron()
+    touched = set()
+    if box.xMin() - core.xMin() <= flush:
+        touched.add("west")
+    if core.xMax() - box.xMax() <= flush:
+        touched.add("east")
+    if box.yMin() - core.yMin() <= flush:
+        touched.add("south")
+    if core.yMax() - box.yMax() <= flush:
+        touched.add("north")
+    return touched
+
+
+def pin_side(block, bterm):
+    die = block.getDieArea()
+    box = bterm.getBBox()
+    if box.xMin() <= die.xMin():
+        return "west"
+    if box.xMax() >= die.xMax():
+        return "east"
+    if box.yMin() <= die.yMin():
+        return "south"
+    if box.yMax() >= die.yMax():
+        return "north"
+    return "inside"
+
+
+def check_utilization(block):
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy()
+    used = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        used += master.getWidth() * master.getHeight()
+    utilization = used / core_area
+    print(f"utilization at floorplan {utilization:.1%} (cells, taps and macros over "
+          f"{microns(block, core.dx()):.2f} x {microns(block, core.dy()):.2f} um)")
+    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization {utilization:.1%} is outside {UTILIZATION:.0%} +- {UTILIZATION_TOLERANCE:.0%}")
+
+
+def check_macros(block, settings):
+    macros = find_macros(block)
+    for unit, (orient, edges) in MACROS.items():
+        if not check(unit in macros, f"{unit}: no macro found"):
+            continue
+        inst = macros[unit]
+        check(inst.getOrient() == orient, f"{unit}: orientation {inst.getOrient()}, expected {orient}")
+        touched = edges_touched(block, inst)
+        check(edges <= touched, f"{unit}: touches {sorted(touched)}, expected {sorted(edges)}")
+    if len(macros) != len(MACROS):
+        return macros
+
+    # Channel between the reference and h-pass banks
+    for ref, hpass in (("u_ref_bank0", "u_hpass_bank0"), ("u_ref_bank1", "u_hpass_bank1")):
+        gap = microns(block, macros[hpass].getBBox().xMin() - macros[ref].getBBox().xMax())
+        check(HPASS_CHANNEL[0] <= gap <= HPASS_CHANNEL[1],
+              f"{hpass}: {gap:.1f} um east of {ref}, expected {HPASS_CHANNEL[0]:.0f} to {HPASS_CHANNEL[1]:.0f}")
+
+    # Keep-outs: no cell within the row halo of a macro
+    units = block.getDbUnitsPerMicron()
+    halo_x = round(float(settings["MACRO_ROWS_HALO_X"]) * units)
+    halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * units)
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    for unit, inst in macros.items():
+        box = inst.getBBox()
+        x1, y1 = box.xMin() - halo_x, box.yMin() - halo_y
+        x2, y2 = box.xMax() + halo_x, box.yMax() + halo_y
+        inside = [cell.getName() for cell in cells
+                  if cell.isPlaced() and cell.getBBox().xMin() < x2 and cell.getBBox().xMax() > x1
+                  and cell.getBBox().yMin() < y2 and cell.getBBox().yMax() > y1]
+        check(not inside, f"{unit}: {len(inside)} cells inside its keep-out, first {inside[:3]}")
+    return macros
+
+
+def check_pins(block, macros):
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            layers = {pin_box.getTechLayer().getName() for pin in bterm.getBPins() for pin_box in pin.getBoxes()}
+            check(layers == {SUPPLY_LAYER}, f"{name}: supply pin on {sorted(layers)}, expected {SUPPLY_LAYER}")
+            continue
+        expected = next(side for pattern, side in PIN_SIDES if re.match(pattern, name))
+        if not check(bterm.getBPins(), f"{name}: not placed"):
+            continue
+        side = pin_side(block, bterm)
+        check(side == expected, f"{name}: on the {side} edge, expected {expected}")
+        layer = bterm.getBPins()[0].getBoxes()[0].getTechLayer()
+        check(layer.getRoutingLevel() <= block.getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel(),
+              f"{name}: pin on {layer.getName()}, above {TOP_SIGNAL_LAYER}")
+
+        # Position along the edge, against the macros that frame each group
+        box = bterm.getBBox()
+        if len(macros) != len(MACROS):
+            continue
+        if name.startswith("ref_"):
+            check(macros["u_ref_bank1"].getBBox().yMax() < box.yMin()
+                  and box.yMax() < macros["u_ref_bank0"].getBBox().yMin(),
+                  f"{name}: not between the reference banks")
+        elif name.startswith("src_"):
+            check(box.xMin() > macros["u_hpass_bank0"].getBBox().xMax(), f"{name}: not east of u_hpass_bank0")
+        elif name.startswith("res_"):
+            check(macros["u_recon_mem"].getBBox().yMax() < box.yMin()
+                  and box.yMax() < macros["u_level_mem"].getBBox().yMin(),
+                  f"{name}: not between the winner memories")
+
+
+def check_layers(settings):
+    check(settings.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER,
+          f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, expected {TOP_SIGNAL_LAYER}")
+    check(settings.get("MIN_ROUTING_LAYER") in ("M1", "M2"),
+          f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, expected M1 or M2")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def reaches_port(net, port, depth=12):
+    # Through the buffer tree that repair puts on a high-fanout input
+    for _ in range(depth):
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        source = driver(net)
+        if source is None or not source.getInst().getMaster().getName().startswith("BUF"):
+            return False
+        net = source.getInst().findITerm("A").getNet()
+        if net is None:
+            return False
+    return False
+
+
+def check_scan(block):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    plain = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
+    check(not plain, f"{len(plain)} flops without scan, first {plain[:3]}")
+
+    enabled = {}
+    lengths = []
+    visited = set()
+    for index in range(CHAIN_COUNT):
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        net = scan_in.getNet() if scan_in else None
+        length = 0
+        last = None
+        while net is not None:
+            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+            if not loads:
+                break
+            if not check(len(loads) == 1, f"chain {index}: {net.getName()} feeds {len(loads)} scan inputs"):
+                break
+            last = loads[0].getInst()
+            if not check(last.getId() not in visited, f"chain {index}: {last.getName()} is in two chains"):
+                break
+            visited.add(last.getId())
+            length += 1
+            net = last.findITerm("QN").getNet()
+        ends = net is not None and any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms())
+        check(length > 0 and ends, f"chain {index}: {length} flops and not ended on scan_out[{index}]")
+        if last is not None:
+            check("u_reset_sync/" not in last.getName(), f"chain {index}: ends on {last.getName()}")
+        lengths.append(length)
+
+    print(f"scan chains {lengths}, {len(visited)} of {len(flops)} flops")
+    check(len(visited) == len(flops), f"{len(flops) - len(visited)} scan flops in no chain")
+    if min(lengths) > 0:
+        check(max(lengths) / min(lengths) - 1 <= CHAIN_SPREAD, f"chain lengths {min(lengths)} to {max(lengths)}")
+
+    for flop in flops:
+        net = flop.findITerm("SE").getNet()
+        key = net.getId() if net else None
+        if key not in enabled:
+            enabled[key] = net is not None and reaches_port(net, "scan_en")
+        if not check(enabled[key], f"{flop.getName()}: SE is not on scan_en"):
+            break
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the floorplan and scan of dalea_ifs to their targets.")
+    parser.add_argument("--floorplan", required=True, help="database after the floorplan")
+    parser.add_argument("--placed", required=True, help="database after placement")
+    parser.add_argument("--settings", required=True, help="the flow's config.mk")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    check_layers(settings)
+    check_utilization(load(args.floorplan))
+    placed = load(args.placed)
+    macros = check_macros(placed, settings)
+    check_pins(placed, macros)
+    check_scan(placed)
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
+    # openroad -python turns sys.exit into a traceback, so leave directly.
+    sys.stdout.flush()
+    os._exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()

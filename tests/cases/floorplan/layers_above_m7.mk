@@ -1,0 +1,4 @@
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M8
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
