@@ -41,7 +41,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +lanes=4",
       "+test=late_window",
       "+test=corners",
       "+test=result_hold",
@@ -50,6 +50,7 @@
       "+test=source_stall",
       "+test=config_change",
       "+test=resets",
+      "+test=resets +test_mode",
       "+test=bad_packets"
     ],
     "timescale": "1ns/1ps"

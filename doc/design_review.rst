@@ -25,14 +25,14 @@ design and the test or run that covers it. Bench runs are named by their
      - The window loader takes block n+1's bank during block n's last 48
        cycles.
      - ``workload`` (``FIGURE block_cycles`` at most 154 at 4 lanes),
-       ``late_hpass``
+       ``late_window``
    * - R2
      - Pair index (4 bits), distortion (22 bits) and the 40-bit cost are 66
        bits before the rate, so one header word cannot hold them.
      - high
      - Two header words, 26-word result packet. Latency counts to the first
        header word.
-     - ``extremes``: source all 255, window all 0, largest lambda and table
+     - ``corners``: source all 255, window all 0, largest lambda and table
        entries, bit-exact
    * - R3
      - W2 overwrites a tile's level rows 7 cycles after W1 wrote them. A rate
@@ -50,7 +50,7 @@ design and the test or run that covers it. Bench runs are named by their
      - high
      - The vertical pass issues a pair only when both winner memories will
        have a free slot for it, holding at the pair boundary.
-     - ``stall_ready`` (100 cycles low from a header), ``random_ready``
+     - ``result_hold`` (100 cycles low from a header), ``result_random``
    * - R5
      - With framing by position, a reset of this block alone while a sender is
        mid-packet, or one wrong length field, misaligns every later window,
@@ -58,7 +58,7 @@ design and the test or run that covers it. Bench runs are named by their
      - high
      - Last bit on every stream, block tag in window, block packet and
        result, drops through the last word, pairing by tag.
-     - ``reset``, ``bad_packets``
+     - ``resets``, ``bad_packets``
    * - R6
      - A reset asserted between edges left the registered readies high until
        the next edge, and gated configuration tables never saw their
@@ -67,8 +67,9 @@ design and the test or run that covers it. Bench runs are named by their
      - Readies and ``res_valid`` are gated by a registered port enable (see
        R12), and the reset is ORed into the enable of every clock gate whose
        registers take a reset.
-     - ``reset`` (``rst_n`` between edges with valid high, a block after
-       reset with no configuration), four-state run
+     - ``resets`` (``rst_n`` between edges with valid high, a block after
+       reset with no configuration), ``resets +test_mode`` (reset through
+       the bypass), four-state run
    * - R7
      - The size table put about 6,200 um2 in the west half (84% of its free
        area) and 13% in the east, and the ``src_`` pins landed on
@@ -85,7 +86,7 @@ design and the test or run that covers it. Bench runs are named by their
      - medium
      - Three-entry header queue. Source words wait at intake until the chain
        frees a buffer at its block's last residual.
-     - ``workload``, ``src_stall``
+     - ``workload``, ``source_stall``
    * - R9
      - The plan gave about 250 ps from west pin to first flop. With 25 ps
        uncertainty, 30 ps port-register skew, OCV and setup it is about
@@ -112,7 +113,7 @@ design and the test or run that covers it. Bench runs are named by their
      - After every reset each sender finishes an interrupted packet and sends
        a one-word sync packet. Intake discards through the first one-word
        packet.
-     - ``reset`` (power-on lambda packet takes effect, reset in a gap)
+     - ``resets`` (power-on lambda packet takes effect, reset in a gap)
    * - R12
      - A ready that falls with ``rst_n`` through a gate changes between clock
        edges, so the neighbour's flops can see a partial transfer or go
@@ -120,7 +121,7 @@ design and the test or run that covers it. Bench runs are named by their
      - high
      - Reset assertion is synchronized too. Readies and ``res_valid`` fall on
        a clock edge, one cycle before the logic behind them enters reset.
-     - ``reset`` (outputs change only at rising edges)
+     - ``resets`` (outputs change only at rising edges)
    * - R13
      - A short block packet is dropped after its horizontal pass started,
        but its queue entry and bank remain, so its predictions are costed
@@ -136,7 +137,7 @@ design and the test or run that covers it. Bench runs are named by their
      - high
      - The first packet after every reset is a one-word abort packet with
        last set.
-     - ``reset`` (mid-result reset)
+     - ``resets`` (mid-result reset)
    * - R15
      - "Drops the older" read as the earlier arrival never realigns the
        streams after a lost window, and the tag has no wrap rule.

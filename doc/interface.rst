@@ -262,7 +262,9 @@ register           value after reset
 =================  ==========================================================
 
 A configuration packet takes effect only when it has been received whole and
-correct. It applies to every block whose block packet arrives after it, and to
+correct. A cancelled or dropped block counts as decided once its window has been
+consumed or dropped, and acceptance on the north stream never waits for a
+window. It applies to every block whose block packet arrives after it, and to
 no block whose block packet arrived before it. Intake accepts the packet and
 then holds ``src_ready`` low until every earlier block has been decided or
 dropped, so a change costs about two block times.
@@ -323,7 +325,10 @@ Throughput and latency
 
 With ``LANES`` = 4, windows and block packets offered back to back and
 ``res_ready`` high, the unit accepts one block every 154 cycles or fewer (308
-with ``LANES`` = 2). From the last residual of a block to the first word of
+with ``LANES`` = 2), measured as the spacing of result headers in steady
+state. Intake may hold ``ref_ready`` low between windows even while a bank is
+free, so the order of acceptance between the two streams is free within that
+bound. From the last residual of a block to the first word of
 its result packet on ``res_data`` is at most 40 cycles. The last residual is
 the cycle in which the final tile column of pair 8 enters the forward
 transform.
@@ -353,4 +358,6 @@ boundary whether or not the sender was mid-packet. The first word after the
 sync packet may be sent in the cycle after it.
 
 In ``test_mode`` the synchronizer is bypassed, so that ``rst_n`` acts on the
-logic directly through the scan-controlled path.
+logic directly. The readies and ``res_valid`` are then low while ``rst_n`` is
+low and may change when ``rst_n`` changes, and the abort packet still follows
+every reset.

@@ -47,9 +47,9 @@ def flat(value, size):
     return [[value] * size for _ in range(size)]
 
 
-def near_prediction(rng, window, phase_x, phase_y):
+def near_prediction(rng, window, phase_x, phase_y, k=None):
     """Source close to one pair's prediction, so that the pairs compete."""
-    k = rng.randrange(9)
+    k = rng.randrange(9) if k is None else k
     pred = model.predict(window, k // 3, k % 3, phase_x, phase_y)
     sigma = rng.choice([0.0, 1.0, 2.0, 4.0, 8.0, 16.0])
     return [[clip8(pred[r][c] + round(rng.gauss(0.0, sigma))) for c in range(8)] for r in range(8)]
@@ -65,6 +65,19 @@ def random_block(rng):
         window = textured_window(rng)
         src = near_prediction(rng, window, phase_x, phase_y)
     return dict(window=window, src=src, phase_x=phase_x, phase_y=phase_y, round_offset=rng.randrange(256))
+
+
+def block_won_by(rng, k, cfg):
+    """Block content whose winner under cfg is pair k."""
+    for _ in range(400):
+        phase_x = rng.randrange(1, 16)
+        phase_y = rng.randrange(1, 16)
+        window = textured_window(rng, rng.choice([12.0, 30.0, 60.0]))
+        src = near_prediction(rng, window, phase_x, phase_y, k)
+        round_offset = rng.randrange(256)
+        if model.cost_block(window, src, phase_x, phase_y, round_offset, cfg).k == k:
+            return dict(window=window, src=src, phase_x=phase_x, phase_y=phase_y, round_offset=round_offset)
+    raise SystemExit(f"no block found that pair {k} wins")
 
 
 def mild_config(rng):
@@ -101,7 +114,7 @@ class Case:
         self.north = []
         self.resets = []
         self.knobs = dict(west_gap=0, north_gap=0, result_busy=0, hold_every=0, hold_cycles=100,
-                          power_on=8, flags=0)
+                          hold_long_cycles=0, power_on=8, flags=0)
         self.knobs.update(knobs)
         self.tag = self.rng.randrange(1 << 16) if first_tag is None else first_tag
         self.cfg = model.Config()
@@ -111,9 +124,11 @@ class Case:
 
     # Streams
 
-    def send(self, stream, packet, delays=None, last_at=None):
-        """Append a packet. last_at moves the last bit to another word, cutting or padding the packet."""
+    def send(self, stream, packet, delays=None, last_at=None, after=None):
+        """Append a packet. last_at moves the last bit to another word, cutting or padding the packet, and
+        after holds its first word until the other stream has sent that many packets."""
         delays = delays or {}
+        assert after is None or (delays.get(0, 0) == 0 and after <= MAX_DELAY)
         words = [word for _, word in packet]
         if last_at is not None:
             while len(words) <= last_at:
@@ -121,30 +136,33 @@ class Case:
             words = words[:last_at + 1]
         start = len(stream)
         for i, word in enumerate(words):
-            stream.append([delays.get(i, 0), int(i == len(words) - 1), word])
+            stream.append([delays.get(i, 0), int(i == len(words) - 1), word, after if i == 0 else None])
         return start
 
-    def send_west(self, packet, delays=None, last_at=None):
-        return self.send(self.west, packet, delays, last_at)
+    def send_west(self, packet, delays=None, last_at=None, after=None):
+        return self.send(self.west, packet, delays, last_at, after)
 
-    def send_north(self, packet, delays=None, last_at=None):
-        return self.send(self.north, packet, delays, last_at)
+    def send_north(self, packet, delays=None, last_at=None, after=None):
+        return self.send(self.north, packet, delays, last_at, after)
+
+    def packets_sent(self, stream):
+        return sum(item[1] for item in stream)
 
     def next_tag(self):
         tag = self.tag
         self.tag = (self.tag + 1) & 0xFFFF
         return tag
 
-    def window(self, tag, content, delays=None, last_at=None):
-        start = self.send_west(model.window_packet(tag, content["window"]), delays, last_at)
+    def window(self, tag, content, delays=None, last_at=None, after=None):
+        start = self.send_west(model.window_packet(tag, content["window"]), delays, last_at, after)
         if last_at is None:
             self.window_at[tag] = start
         return start
 
-    def block_packet(self, tag, content, delays=None, last_at=None):
+    def block_packet(self, tag, content, delays=None, last_at=None, after=None):
         packet = model.block_packet(tag, content["phase_x"], content["phase_y"], content["round_offset"],
                                     content["src"])
-        start = self.send_north(packet, delays, last_at)
+        start = self.send_north(packet, delays, last_at, after)
         if last_at is None:
             self.block_at[tag] = start
         return start
@@ -225,8 +243,8 @@ class Case:
             unit = model.DaleaUnit()
             unit.feed_west([(1, self.rng.getrandbits(64))])
             unit.feed_north(model.sync_packet())
-            unit.feed_west([(last, data) for _, last, data in self.west[west_range[0]:west_range[1]]])
-            unit.feed_north([(last, data) for _, last, data in self.north[north_range[0]:north_range[1]]])
+            unit.feed_west([(last, data) for _, last, data, _ in self.west[west_range[0]:west_range[1]]])
+            unit.feed_north([(last, data) for _, last, data, _ in self.north[north_range[0]:north_range[1]]])
             results = unit.results()
             self.epoch_results.append(len(results))
             for words in results:
@@ -284,22 +302,25 @@ class Case:
         delays = sum(item[0] for item in self.west) + sum(item[0] for item in self.north)
         blocks = len(self.block_at) + len(self.window_at)
         slow = 1 + max(self.knobs["west_gap"], self.knobs["north_gap"], self.knobs["result_busy"]) / 25
-        holds = self.knobs["hold_cycles"] * (len(self.entries) // max(1, self.knobs["hold_every"])) \
+        hold_longest = max(self.knobs["hold_cycles"], self.knobs["hold_long_cycles"])
+        holds = hold_longest * (len(self.entries) // max(1, self.knobs["hold_every"])) \
             if self.knobs["hold_every"] else 0
         max_cycles = int(3000 + delays + holds + slow * (200 * blocks + 400 * len(self.resets)
                                                          + 60 * len(self.north) // 4))
         control = [len(self.west), len(self.north), len(self.entries), len(self.resets),
                    self.knobs["west_gap"], self.knobs["north_gap"], self.knobs["result_busy"],
                    self.knobs["hold_every"], self.knobs["hold_cycles"], self.knobs["power_on"], max_cycles,
-                   self.knobs["flags"]]
+                   self.knobs["flags"], self.knobs["hold_long_cycles"]]
         write_lines(folder / "control.hex", [f"{value:08x}" for value in control])
         return len(self.entries)
 
 
 def stream_line(item):
-    delay, last, data = item
+    delay, last, data, after = item
+    if after is not None:
+        delay = after
     assert 0 <= delay <= MAX_DELAY
-    return f"{delay:03x}{last:01x}{data & model.WORD_MASK:016x}"
+    return f"{delay:03x}{last | (after is not None) << 1:01x}{data & model.WORD_MASK:016x}"
 
 
 def write_lines(path, lines):
@@ -309,7 +330,7 @@ def write_lines(path, lines):
 def packet_ordinals(stream):
     ordinals = []
     ordinal = 0
-    for _, last, _ in stream:
+    for _, last, _, _ in stream:
         ordinals.append(ordinal)
         ordinal += last
     return ordinals or [0]
@@ -318,7 +339,7 @@ def packet_ordinals(stream):
 def packet_tags(stream, ordinals, header_tag):
     found = {}
     first = True
-    for index, (_, last, data) in enumerate(stream):
+    for index, (_, last, data, _) in enumerate(stream):
         if first:
             tag = header_tag(data)
             if tag is not None:
@@ -424,9 +445,17 @@ def corners():
 
 
 def result_hold():
-    case = Case("result_hold", seed=404, hold_every=2, hold_cycles=100)
-    for _ in range(16):
-        case.block()
+    """Short and long holds of res_ready. A long hold queues a decided block behind the one being sent.
+    Every pair index wins some block, and pairs 4 to 7 win most, because bit 2 of the index is set only there."""
+    case = Case("result_hold", seed=404, hold_every=2, hold_cycles=100, hold_long_cycles=400)
+    winners = list(range(9)) + [4, 5, 6, 7] * 3
+    case.rng.shuffle(winners)
+    for k in winners:
+        case.block(block_won_by(case.rng, k, case.cfg))
+
+    won = [words[0] >> 16 & 0xF for _, words in case.intended]
+    assert sorted(set(won)) == list(range(9)), won
+    assert sum(k & 4 != 0 and k != 8 for k in won) >= 15, won
     return case
 
 
@@ -587,6 +616,30 @@ def bad_packets():
                     + [(1, rng.getrandbits(64))])
     case.send_west([(0, JUNK_TAG)] + [(0, rng.getrandbits(64)) for _ in range(39)] + [(1, 0)])
     case.block()
+
+    # Wrong length fields on configuration packets whose word count still fits the type
+    wrong_lengths = ((model.quant_packet(1, 1, 0xFFFF, 0xFFFF), 2), (model.lambda_packet(0), 0),
+                     (model.rate_packet([4095] * 16, 4095, 0), 4), (model.filter_packet([0] + [4095] * 8), 7))
+    for packet, length in wrong_lengths:
+        packet[0] = (0, packet[0][1] & ~0xFF0 | length << 4)
+        case.send_north(packet)
+    case.block()
+    case.block()
+
+    # Block cancelled before its window arrives, then a lambda change that must wait for the cancelled
+    # entry to settle. Each later window is held until its block packet has been sent, so the change
+    # has to commit on the cancelled window alone.
+    tag = case.next_tag()
+    body = content()
+    case.block_packet(tag, body, last_at=3)
+    case.window(tag, body, after=case.packets_sent(case.north))
+    case.configure(model.Config(lam=rng.randrange(1 << 16, 1 << 20)), parts=("lambda",))
+    for _ in range(2):
+        tag = case.next_tag()
+        body = content()
+        case.block_packet(tag, body)
+        case.window(tag, body, after=case.packets_sent(case.north))
+        case.intend(tag, body)
     return case
 
 

@@ -31,6 +31,7 @@ module dalea_ifs_tb;
   localparam int CONTROL_POWER_ON = 9;
   localparam int CONTROL_MAX_CYCLES = 10;
   localparam int CONTROL_FLAGS = 11;
+  localparam int CONTROL_HOLD_LONG_CYCLES = 12;
 
   // reset file fields
   localparam int RESET_WEST_INDEX = 0;
@@ -91,7 +92,7 @@ module dalea_ifs_tb;
   // VECTORS
   string       test_name;
   string       case_path;
-  logic [79:0] stream_memory [2 * STREAM_DEPTH];  // {delay[11:0], 3'b0, last, data}
+  logic [79:0] stream_memory [2 * STREAM_DEPTH];  // {delay[11:0], 2'b0, after, last, data}
   logic [63:0] expect_memory [ENTRY_DEPTH * ENTRY_LINES];
   logic [31:0] control_memory [32];
   logic [31:0] reset_memory [RESET_DEPTH * RESET_FIELDS];
@@ -103,9 +104,11 @@ module dalea_ifs_tb;
   int unsigned result_busy_percent;
   int unsigned hold_every;
   int unsigned hold_cycles;
+  int unsigned hold_long_cycles;
   int unsigned power_on_cycles;
   int unsigned max_cycles;
   int unsigned flags;
+  int unsigned lanes;
   logic        verbose;
 
   // RUN STATE
@@ -126,6 +129,7 @@ module dalea_ifs_tb;
   int unsigned drain_left;
   logic        draining;
   event        reset_start;
+  realtime     reset_move_time;
   int unsigned fall_permille;
   int unsigned rise_permille;
   int unsigned low_cycles;
@@ -158,6 +162,8 @@ module dalea_ifs_tb;
   int unsigned packets_ended;
   logic        hold_armed;
   int unsigned hold_count;
+  int unsigned hold_length;
+  int unsigned holds_started;
   logic        receive_ready;
   logic        received [ENTRY_DEPTH];
   int          last_received;
@@ -209,7 +215,7 @@ module dalea_ifs_tb;
     src_data = '0;
     res_ready = 1'b0;
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    test_mode = $test$plusargs("test_mode");
     scan_in = '0;
 
     cycle = 0;
@@ -230,6 +236,7 @@ module dalea_ifs_tb;
     fall_permille = 0;
     rise_permille = 0;
     low_cycles = 0;
+    reset_move_time = 0;
 
     for (int s = 0; s < 2; s++) begin
       stream_index[s] = 0;
@@ -262,6 +269,8 @@ module dalea_ifs_tb;
     packets_ended = 0;
     hold_armed = 1'b0;
     hold_count = 0;
+    hold_length = 0;
+    holds_started = 0;
     receive_ready = 1'b0;
     for (int e = 0; e < ENTRY_DEPTH; e++)
       received[e] = 1'b0;
@@ -289,6 +298,8 @@ module dalea_ifs_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    lanes = 0;
+    void'($value$plusargs("lanes=%d", lanes));
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0100_0193);
     if (random_state == 0)
       random_state = 1;
@@ -308,6 +319,7 @@ module dalea_ifs_tb;
     result_busy_percent = control_memory[CONTROL_RESULT_BUSY];
     hold_every = control_memory[CONTROL_HOLD_EVERY];
     hold_cycles = control_memory[CONTROL_HOLD_CYCLES];
+    hold_long_cycles = control_memory[CONTROL_HOLD_LONG_CYCLES];
     power_on_cycles = control_memory[CONTROL_POWER_ON];
     max_cycles = control_memory[CONTROL_MAX_CYCLES];
     flags = control_memory[CONTROL_FLAGS];
@@ -319,6 +331,8 @@ module dalea_ifs_tb;
     end
     $display("BENCH case %s seed %0d: %0d west words, %0d north words, %0d results, %0d resets",
              test_name, seed, stream_words[WEST], stream_words[NORTH], entry_count, reset_count);
+    if (test_mode)
+      $display("BENCH test_mode high and scan_en low, so rst_n bypasses the synchronizer");
   end
 
   // CLOCK
@@ -351,23 +365,28 @@ module dalea_ifs_tb;
     #0;
     repeat (power_on_cycles) @(posedge clk);
     #(period_ns * 0.4);
+    reset_move_time = $realtime;
     rst_n = 1'b1;
     power_on_done = 1'b1;
 
     forever begin
       @(reset_start);
       #(period_ns * fall_permille / 1000.0);
+      reset_move_time = $realtime;
       rst_n = 1'b0;
       repeat (low_cycles) @(posedge clk);
       #(period_ns * rise_permille / 1000.0);
+      reset_move_time = $realtime;
       rst_n = 1'b1;
       resets_done++;
     end
   end
 
   // EDGE-ONLY OUTPUTS
+  // In test_mode the pin reaches the port gates without the synchronizer, so the outputs may
+  // also move in the instant that rst_n does.
   always @(ref_ready or src_ready or res_valid) begin
-    if (reset_acted && $realtime != edge_time)
+    if (reset_acted && $realtime != edge_time && !(test_mode && $realtime == reset_move_time))
       fail($sformatf("ready or res_valid moved at %0.3f ns, between clock edges", $realtime));
   end
 
@@ -475,6 +494,8 @@ module dalea_ifs_tb;
       if (hold_every != 0 && packets_ended % hold_every == 0) begin
         hold_armed = 1'b1;
         hold_count = 0;
+        hold_length = hold_long_cycles != 0 && holds_started % 2 == 1 ? hold_long_cycles : hold_cycles;
+        holds_started++;
       end
 
       if (frame_count == RESULT_WORDS)
@@ -507,7 +528,7 @@ module dalea_ifs_tb;
     else if (hold_armed) begin
       if (res_valid)
         hold_count++;
-      if (hold_count >= hold_cycles) begin
+      if (hold_count >= hold_length) begin
         hold_armed = 1'b0;
         receive_ready = 1'b1;
       end else
@@ -522,6 +543,7 @@ module dalea_ifs_tb;
   task automatic drive_stream(input int s, input logic ready);
     logic [79:0] line;
     logic        marker;
+    logic        after_other;
 
     // Word taken at this edge
     if (drive_valid[s] && ready) begin
@@ -561,13 +583,16 @@ module dalea_ifs_tb;
         end
       end else if (stream_index[s] < stream_words[s] && !marker) begin
         line = stream_line(s, stream_index[s]);
+        // With the after bit set, the delay field is the number of packets that the other stream
+        // must have sent before this word.
+        after_other = line[65] && stream_packet[1 - s] < line[79:68];
         if (!stream_delay_loaded[s]) begin
-          stream_wait[s] = line[79:68];
+          stream_wait[s] = line[65] ? 0 : line[79:68];
           stream_delay_loaded[s] = 1'b1;
         end
         if (stream_wait[s] != 0)
           stream_wait[s]--;
-        else if (!roll(stream_gap_percent[s])) begin
+        else if (!after_other && !roll(stream_gap_percent[s])) begin
           drive_valid[s] = 1'b1;
           drive_last[s] = line[64];
           drive_data[s] = line[63:0];
@@ -615,8 +640,11 @@ module dalea_ifs_tb;
         fail($sformatf("ready %b%b or res_valid %b high at edge %0d of reset", ref_ready, src_ready, res_valid,
                        low_edges));
     end
-    if (reset_acted && high_edges == 2 && (ref_ready || src_ready))
+    if (reset_acted && !test_mode && high_edges == 2 && (ref_ready || src_ready))
       fail("a ready rose at the first edge after reset release");
+    if (power_on_done && test_mode && !rst_n && (ref_ready || src_ready || res_valid))
+      fail($sformatf("ready %b%b or res_valid %b high at edge %0d of a test_mode reset", ref_ready, src_ready,
+                     res_valid, low_edges));
 
     // Unknown outputs
     // Reduction XOR rather than $isunknown, which Icarus gets wrong on a concatenation.
@@ -743,6 +771,11 @@ module dalea_ifs_tb;
         block_cycles = (header_cycle[header_count - 1] - header_cycle[first] + (header_count - 1 - first) - 1)
                        / (header_count - 1 - first);
         $display("FIGURE block_cycles %0d", block_cycles);
+        if (lanes != 2 && lanes != 4)
+          fail("the throughput limit needs +lanes=2 or +lanes=4");
+        else if (block_cycles * lanes > 616)
+          fail($sformatf("%0d cycles a block at %0d lanes, above the limit of %0d", block_cycles, lanes,
+                         616 / lanes));
       end
     end
     if (error_count == 0)

@@ -1,0 +1,235 @@
+Dalea-IFS implementation plan
+=============================
+
+Dalea-IFS searches the nine AV1 dual-filter pairs for one 8x8 luma block and
+motion vector, costs each pair in the reconstruction domain, and sends the
+winner's quantized levels and reconstruction to mode decision. It sits between
+motion estimation and mode decision in each of the four 4K60 encoder pipelines
+of the transcoding chip. The block is one flat ASAP7 hard macro, ``dalea_ifs``,
+clocked at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C. What is seen at the ports is
+defined in the interface specification (``doc/interface.rst``); this note
+covers the pipeline, memories, clocking, floorplan and the budgets behind them.
+
+Requirements
+------------
+
+The specification's targets, which the sign-off configuration holds:
+
+=======================================  =========================================
+item                                     target
+=======================================  =========================================
+clock                                    833 ps at SS with 5% OCV, 25 ps setup and
+                                         8 ps hold uncertainty; scan shift 10 ns
+throughput                               one block per 154 cycles at 4 lanes
+                                         (308 at 2 lanes)
+latency                                  40 cycles from a block's last residual to
+                                         its first result word
+register-file read                       one cycle from registered address to
+                                         registered data, at every port
+hold                                     met at SS and FF
+SLVT share                               at most 35% of cells
+hold buffers                             under 8% of cell area
+static IR drop                           at most 2% on each rail, SRAMs at 2 mW
+routing                                  signals on M1 to M7, supply on M8 and M9
+=======================================  =========================================
+
+Throughput follows from the pixel rate. 4K60 luma is 7.776 million 8x8 blocks
+a second, and 1.2 GHz / 7.776 M gives 154 cycles a block.
+
+Pipeline
+--------
+
+A block moves through four block-level stages, each working on a different
+block and handing memories over by ping-pong:
+
+* intake writes the window into a reference bank, the block header into the
+  three-entry header queue, and the source words into one of two source
+  buffers
+* the horizontal pass filters the window with all three horizontal filters
+  into an h-pass bank (3 x 15 x 8 outputs, ``LANES`` a cycle)
+* the vertical pass and the costing chain cost the nine pairs, one tile column
+  a cycle at 4 lanes
+* the result stage drains the winner's packet from the winner memories
+
+The vertical filter keeps two window buffers of 15 x 8 intermediates. One
+serves the three vertical filters of the current horizontal filter while the
+other loads the next 30 words from the h-pass bank. The loader takes the next
+block's h-pass bank during the current block's last 48 cycles, so the vertical
+pass runs without a gap between blocks. At 4 lanes the nine pairs take
+9 x 16 = 144 column cycles, and the block boundary adds a few cycles, so the
+measured figure is 147 cycles a block (bench run ``workload``).
+
+Costing chain
+~~~~~~~~~~~~~
+
+From the forward transform on, the chain works on whole tile rows or columns,
+one a cycle. The register file holds eight 4x4 tiles of 16-bit values, with
+three write and four read ports:
+
+====  ======================  ===========
+port  user                    orientation
+====  ======================  ===========
+W0    forward column pass     column
+W1    quantizer levels        row
+W2    inverse row pass        row
+R0    forward row pass        row
+R1    rate estimator          row
+R2    dequantizer             row
+R3    inverse column pass     column
+====  ======================  ===========
+
+One tile slot follows a residual tile through all three phases. W2 overwrites
+the level rows in place 7 cycles after W1 wrote them, so R1 reads each level
+row inside that window, and the rate estimator builds the tile's skip context
+from the rows as they arrive. An assertion in ``dalea_regfile`` checks that no
+tile is written by two ports in one cycle and that R1 never reads a row that
+W2 has already written in the same tile life.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The schedule below counts from the cycle in which a tile column is on the
+column stream, for the last column of the last tile of pair 8.
+
+=====================================================  ============
+step                                                   cycle
+=====================================================  ============
+residual and column butterfly                          1
+column products, W0 write                              2
+R0 address and data, rows 0 to 3                       3 to 7
+forward row pass                                       5 to 9
+quantizer (two-stage 16 x 16 multiply), W1 write       7 to 11
+R1 and R2 reads                                        9 to 13
+dequantizer                                            11 to 15
+inverse row pass, W2 write                             13 to 18
+R3 address and data, columns 0 to 3                    19 to 23
+inverse column pass                                    21 to 26
+reconstruction, squared error, distortion sum          24 to 28
+distortion valid, cost, compare                        29 to 31
+first header word on ``res_data``                      32
+=====================================================  ============
+
+The measured latency is 32 cycles against the limit of 40 (bench figure
+``latency_cycles``), at both lane counts. The rate is summed as levels leave
+the quantizer, so lambda times rate is ready before the distortion.
+
+Winner memories
+~~~~~~~~~~~~~~~
+
+A slot holds the best pair so far, an open candidate, or an earlier winner
+whose result words are still being read. A pair takes the lowest free slot at
+its first write (11 cycles after issue for levels, 27 for the reconstruction at
+4 lanes). Each decision of pairs 1 to 8 frees the loser's slot. The vertical
+pass issues a pair only when, counting the slots that already scheduled
+decisions will free before the pair's first write, both memories have a slot
+for it. A drain is counted only once it has happened, because it depends on
+``res_ready``. With ``res_ready`` high the hold never fires, and with
+``res_ready`` low the back-pressure reaches the inputs only through it.
+
+Memory map
+----------
+
+All seven memories are the platform's abstracts behind wrappers, with the
+project's own behavioural models. Their Liberty is typical only, so SRAM timing
+figures are estimates.
+
+==================================  =================  =====================================
+instance                            macro              contents
+==================================  =================  =====================================
+``u_ref_bank0``, ``u_ref_bank1``    fakeram7_128x64    window row r at words 2r and 2r + 1
+``u_hpass_bank0``,                  fakeram7_128x64    horizontal filter h, row r at words
+``u_hpass_bank1``                                      32h + 2r and 32h + 2r + 1, four 16-bit
+                                                       intermediates a word
+``u_delay_mem``                     fakeregfile_64x64  one tile column a word, circular:
+                                                       prediction and source per row
+``u_level_mem``                     fakeregfile_64x64  four slots of 16 words, one tile row
+                                                       of levels a word
+``u_recon_mem``                     fakeregfile_64x64  eight slots of 8 words, two tile
+                                                       columns a word by write mask
+==================================  =================  =====================================
+
+The reference and h-pass banks are single-port, and ping-pong keeps the writer
+and the reader of one bank in different blocks. Each SRAM read is registered
+next to its macro, because the access takes 218 ps of the 833.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, ``clk``. The tree is built on LVT buffers with clock wire
+on M5, and the SRAM clock pins are hung on the register tree after it is
+built, so that they are balanced with the flops. Clock gates are ICG cells
+behind the ``dalea_clock_gate`` wrapper, with the test enable on ``scan_en``.
+They gate the window buffers, source buffers, configuration tables,
+register-file entries and idle pipeline stages.
+
+``rst_n`` is synchronized for both assertion and release by two flops with no
+asynchronous clear. A third register closes the ports first: every ready and
+``res_valid`` fall on a clock edge, and one edge later ``rst`` resets the
+control registers. Datapath flops have no reset. A clock gate whose registers
+take a reset has the reset ORed into its enable, so gated tables reach their
+defaults. In ``test_mode`` the synchronizer is bypassed and the pin drives the
+reset directly.
+
+Scan uses eight chains stitched by location after global placement, with
+``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``test_mode`` on the south
+edge. Plain flops are mapped to DFFHQN and swapped for SDFH scan flops after the
+floorplan. No chain ends on a synchronizer stage.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers. The minimum
+input and output delay is 0 ps on every port.
+
+========  ==============  ===================================================
+port      budget          margin left inside the block
+========  ==============  ===================================================
+``ref_``  542 ps in/out   833 - 542 - 25 uncertainty - 30 port-register skew
+                          - about 20 setup and 10 OCV = about 200 ps
+``src_``  375 ps in/out   about 370 ps
+``res_``  333 ps in/out   about 410 ps
+========  ==============  ===================================================
+
+On the west side only about 200 ps remain, and hold padding for the 0 ps
+minimum delay must fit in them too. The ``ref_`` inputs are therefore
+registered on entry, and ``ref_ready`` is driven straight from a flop through
+the ``ports_open`` gate. The capture and ready flops are placed within about
+10 um of the pins.
+
+Floorplan
+---------
+
+The outline is derived from the first synthesis. FLOORPLAN_FIGURES
+
+Data flows from west to east through a middle band that holds no macro. The
+macros sit flush with the core edges, with their pin edge facing the logic
+that uses them. The fakeram pins are all on one vertical edge, so only R0 and
+MY are used:
+
+* ``u_ref_bank0`` in the north-west and ``u_ref_bank1`` in the south-west
+  corner, MY, pins facing east
+* ``u_hpass_bank0`` on the north and ``u_hpass_bank1`` on the south edge, about
+  28 um east of the reference banks, R0, pins facing west. The horizontal
+  filter and the window loader sit in the channel between each pair
+* ``u_delay_mem`` on the south edge between the forward and inverse regions, R0
+* ``u_level_mem`` and ``u_recon_mem`` on the east edge, north and south of the
+  ``res_`` pins, R0, pins facing west
+
+The ``ref_`` pins take the middle of the west edge between the two reference
+banks. The ``src_`` pins sit on the north edge east of ``u_hpass_bank0``, above
+the source buffers and configuration tables. ``clk``, ``rst_n`` and the test
+pins are on the south edge, and the ``res_`` pins on the east edge between the
+winner memories.
+
+Intake and the interpolator fill the west half. The forward transform,
+quantizer, register file and dequantizer form one cluster centred on the
+core's centre line, with the register file in its middle and a lower placement
+density there to give its read buses room. The inverse passes, reconstruction
+and rate and select lie east of it.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with
+the block's VDD and VSS pins on M9. Signals use M1 to M7. Each SRAM counts as
+2 mW for IR analysis.
