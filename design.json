@@ -41,7 +41,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +lanes=4",
+      "+test=workload +lanes=2",
       "+test=late_window",
       "+test=corners",
       "+test=result_hold",

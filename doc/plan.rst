@@ -56,8 +56,9 @@ serves the three vertical filters of the current horizontal filter while the
 other loads the next 30 words from the h-pass bank. The loader takes the next
 block's h-pass bank during the current block's last 48 cycles, so the vertical
 pass runs without a gap between blocks. At 4 lanes the nine pairs take
-9 x 16 = 144 column cycles, and the block boundary adds a few cycles, so the
-measured figure is 147 cycles a block (bench run ``workload``).
+9 x 16 = 144 column cycles, at 2 lanes 288. ``LANES`` is 2, set from the first
+synthesis count (runs R01), and the bench's ``workload`` run measures 289
+cycles a block against the limit of 308.
 
 Costing chain
 ~~~~~~~~~~~~~
@@ -88,28 +89,30 @@ W2 has already written in the same tile life.
 Latency budget
 ~~~~~~~~~~~~~~
 
-The schedule below counts from the cycle in which a tile column is on the
-column stream, for the last column of the last tile of pair 8.
+The budget counts pipeline stages from the cycle in which the last tile column
+of pair 8 is on the column stream. Every multiplier and every wide sum has a
+stage of its own, because an ASAP7 SS ripple adder of 16 to 30 bits takes 250 to
+350 ps of the 780 usable.
 
-=====================================================  ============
-step                                                   cycle
-=====================================================  ============
-residual and column butterfly                          1
-column products, W0 write                              2
-R0 address and data, rows 0 to 3                       3 to 7
-forward row pass                                       5 to 9
-quantizer (two-stage 16 x 16 multiply), W1 write       7 to 11
-R1 and R2 reads                                        9 to 13
-dequantizer                                            11 to 15
-inverse row pass, W2 write                             13 to 18
-R3 address and data, columns 0 to 3                    19 to 23
-inverse column pass                                    21 to 26
-reconstruction, squared error, distortion sum          24 to 28
-distortion valid, cost, compare                        29 to 31
-first header word on ``res_data``                      32
-=====================================================  ============
+=====================================================  ======
+step                                                   cycles
+=====================================================  ======
+residual, column butterfly and products, W0 write      2
+tile complete, R0 reads rows 0 to 3                    5
+forward row pass                                       2
+quantizer: digit products, rounded sum, sign, W1       3
+R2 read into a local register                          2
+dequantizer: digit products, masked sum and sign       3
+inverse row pass (four stages), W2 write               4
+tile complete, R3 reads columns 0 to 3                 4
+inverse column pass (four stages)                      4
+reconstruction, error, squares, distortion sum         3
+cost and compare                                       3
+first header word register                             1
+total                                                  36
+=====================================================  ======
 
-The measured latency is 32 cycles against the limit of 40 (bench figure
+The measured latency is 36 cycles against the limit of 40 (bench figure
 ``latency_cycles``), at both lane counts. The rate is summed as levels leave
 the quantizer, so lambda times rate is ready before the distortion.
 
@@ -163,9 +166,9 @@ They gate the window buffers, source buffers, configuration tables,
 register-file entries and idle pipeline stages.
 
 ``rst_n`` is synchronized for both assertion and release by two flops with no
-asynchronous clear. A third register closes the ports first: every ready and
-``res_valid`` fall on a clock edge, and one edge later ``rst`` resets the
-control registers. Datapath flops have no reset. A clock gate whose registers
+asynchronous clear. The port enable falls first: every ready and ``res_valid``
+fall on a clock edge, and one edge later ``rst`` resets the control
+registers. Datapath flops have no reset. A clock gate whose registers
 take a reset has the reset ORed into its enable, so gated tables reach their
 defaults. In ``test_mode`` the synchronizer is bypassed and the pin drives the
 reset directly.
@@ -192,9 +195,11 @@ port      budget          margin left inside the block
 
 On the west side only about 200 ps remain, and hold padding for the 0 ps
 minimum delay must fit in them too. The ``ref_`` inputs are therefore
-registered on entry, and ``ref_ready`` is driven straight from a flop through
-the ``ports_open`` gate. The capture and ready flops are placed within about
-10 um of the pins.
+registered on entry. The ``ref_ready`` flop registers the ready condition
+together with the value the port enable takes at the next edge, so the pin is
+that flop and one AND gate, which only passes ``rst_n`` through in
+``test_mode``. ``src_ready`` is built the same way. The capture and ready flops
+are placed within about 10 um of the pins.
 
 Floorplan
 ---------

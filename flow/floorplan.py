@@ -25,7 +25,8 @@ SRC_PINS_SPAN = 36.0
 REF_PINS_SPAN = 30.0
 RES_PINS_SPAN = 24.0        # between the winner memories
 SOUTH_PINS_SPAN = 24.0
-REGFILE_DENSITY = 0.40      # target density over the register-file cluster
+REGFILE_DENSITY = 0.45      # placement density inside the register-file fence
+RESET_BOX = 8.0             # side of the reset synchronizer's fence beside the ref_ pins
 
 MACRO_KINDS = ("fakeram7_128x64", "fakeregfile_64x64")
 
@@ -181,10 +182,16 @@ def plan(macros, synthesis, liberty_areas):
         ("south", "clk rst_n scan_en test_mode scan_in* scan_out*", "bottom", south_from, south_to),
     ]
 
-    # Register-file cluster: its cells at REGFILE_DENSITY fill a square on the centre point.
-    side = math.sqrt(regfile_share * cell_area / REGFILE_DENSITY)
-    centre_x = (x0 + x1) / 2
-    regfile_region = (centre_x - side / 2, centre_y - side / 2, centre_x + side / 2, centre_y + side / 2)
+    # FENCES
+    # The register file fills a square on the centre point at REGFILE_DENSITY.
+    side = snap_near(math.sqrt(regfile_share * cell_area / REGFILE_DENSITY), MACRO_STEP)
+    centre_x = snap_near((x0 + x1) / 2, SITE_WIDTH)
+    centre_y = snap_near(centre_y, ROW_HEIGHT)
+    regfile_fence = (centre_x - side / 2, centre_y - side / 2, centre_x + side / 2, centre_y + side / 2)
+
+    # The synchronizer drives ports_open into every ready and res_valid. The west budget is the
+    # tightest, so it sits in front of the ref_ pins.
+    reset_fence = (x0 + 2.0, centre_y - RESET_BOX / 2, x0 + 2.0 + RESET_BOX, centre_y + RESET_BOX / 2)
 
     return {
         "die": die,
@@ -194,7 +201,7 @@ def plan(macros, synthesis, liberty_areas):
         "utilization": (cell_area + macro_area) / (width * height),
         "placements": placements,
         "pins": pins,
-        "regfile_region": regfile_region,
+        "fences": [("u_regfile", regfile_fence), ("u_reset_sync", reset_fence)],
         "regfile_share": regfile_share,
         "cluster_share": cluster_share,
     }
@@ -241,13 +248,30 @@ def write_macros(out, layout, macros):
         lines.append("$inst setPlacementStatus FIRM")
         lines.append("")
 
-    x1, y1, x2, y2 = layout["regfile_region"]
     lines += [
-        "# REGISTER-FILE CLUSTER",
-        f"# Its read buses need room, so the placer keeps the cells here at {REGFILE_DENSITY:.0%} density.",
-        f"create_blockage -region {{{x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}}} -max_density {REGFILE_DENSITY * 100:.0f}",
+        "# FENCES",
+        "# Each unit's cells are held inside its box by an inclusive region, so repair and clock",
+        "# buffers may still be placed there. Global placement keeps other cells out, which gives the",
+        f"# register file its {REGFILE_DENSITY:.0%} density.",
+        "proc fence {unit box} {",
+        "  set block [ord::get_db_block]",
+        "  set region [odb::dbRegion_create $block $unit]",
+        "  $region setRegionType INCLUSIVE",
+        "  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]",
+        "  set group [odb::dbGroup_create $region $unit]",
+        "  foreach inst [$block getInsts] {",
+        "    if {[string match $unit/* [$inst getName]]} {",
+        "      $group addInst $inst",
+        "      $region addInst $inst",
+        "    }",
+        "  }",
+        "  puts \"Fence $unit: [llength [$region getRegionInsts]] instances\"",
+        "}",
         "",
     ]
+    for unit, box in layout["fences"]:
+        lines.append(f"fence {unit} {{{fmt(box)}}}")
+    lines.append("")
     write_if_changed(out / "macros.tcl", "\n".join(lines))
 
 

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set database [expr {[info exists ::env(REVIEW_ODB)] ? $::env(REVIEW_ODB) : "3_place.odb"}]
+load_design $database 2_floorplan.sdc
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)/place_review
 file mkdir $reports

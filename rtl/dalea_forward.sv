@@ -110,11 +110,27 @@ module dalea_forward (
   logic signed [23:0] column_x2;
   logic signed [23:0] column_x3;
 
+  // The constant multiplies are written as signed-digit shift-adds (2896 = 2048 + 1024 - 128 -
+  // 64 + 16, 1567 = 1024 + 512 + 32 - 1, 3784 = 4096 - 256 - 64 + 8), which map to a much
+  // shallower adder tree than a multiply by a constant.
+  logic signed [23:0] column_sum_wide;
+  logic signed [23:0] column_diff_wide;
+  logic signed [23:0] column_d0_wide;
+  logic signed [23:0] column_d1_wide;
+
   always_comb begin
-    column_x0 = 24'(column_sum) * 24'sd2896 + 24'sd512;
-    column_x2 = 24'(column_diff) * 24'sd2896 + 24'sd512;
-    column_x1 = 24'(column_d1) * 24'sd1567 + 24'(column_d0) * 24'sd3784 + 24'sd512;
-    column_x3 = 24'(column_d0) * 24'sd1567 - 24'(column_d1) * 24'sd3784 + 24'sd512;
+    column_sum_wide = 24'(column_sum);
+    column_diff_wide = 24'(column_diff);
+    column_d0_wide = 24'(column_d0);
+    column_d1_wide = 24'(column_d1);
+    column_x0 = (column_sum_wide <<< 11) + (column_sum_wide <<< 10) - (column_sum_wide <<< 7) - (column_sum_wide <<< 6)
+              + (column_sum_wide <<< 4) + 24'sd512;
+    column_x2 = (column_diff_wide <<< 11) + (column_diff_wide <<< 10) - (column_diff_wide <<< 7) - (column_diff_wide <<< 6)
+              + (column_diff_wide <<< 4) + 24'sd512;
+    column_x1 = (column_d1_wide <<< 10) + (column_d1_wide <<< 9) + (column_d1_wide <<< 5) - column_d1_wide
+              + (column_d0_wide <<< 12) - (column_d0_wide <<< 8) - (column_d0_wide <<< 6) + (column_d0_wide <<< 3) + 24'sd512;
+    column_x3 = (column_d0_wide <<< 10) + (column_d0_wide <<< 9) + (column_d0_wide <<< 5) - column_d0_wide
+              - (column_d1_wide <<< 12) + (column_d1_wide <<< 8) + (column_d1_wide <<< 6) - (column_d1_wide <<< 3) + 24'sd512;
   end
 
   logic       w0_clk;
@@ -264,22 +280,47 @@ module dalea_forward (
     butterfly_offset <= read_offset;
   end
 
+  // QUANTIZER RECIPROCALS
+  // Local copies keep the wire from the intake tables out of the multiplier stage. The tables
+  // change only while the chain is idle, so the copies never lag a block.
+  logic [15:0] recip_dc;
+  logic [15:0] recip_ac;
+
+  always_ff @(posedge clk) begin
+    recip_dc <= cfg_recip_dc;
+    recip_ac <= cfg_recip_ac;
+  end
+
   // ROW PRODUCTS
   logic signed [27:0] row_y0;
   logic signed [27:0] row_y1;
   logic signed [27:0] row_y2;
   logic signed [27:0] row_y3;
 
+  logic signed [27:0] row_sum_wide;
+  logic signed [27:0] row_diff_wide;
+  logic signed [27:0] row_d0_wide;
+  logic signed [27:0] row_d1_wide;
+
   always_comb begin
-    row_y0 = 28'(row_sum) * 28'sd2896 + 28'sd2048;
-    row_y2 = 28'(row_diff) * 28'sd2896 + 28'sd2048;
-    row_y1 = 28'(row_d1) * 28'sd1567 + 28'(row_d0) * 28'sd3784 + 28'sd2048;
-    row_y3 = 28'(row_d0) * 28'sd1567 - 28'(row_d1) * 28'sd3784 + 28'sd2048;
+    row_sum_wide = 28'(row_sum);
+    row_diff_wide = 28'(row_diff);
+    row_d0_wide = 28'(row_d0);
+    row_d1_wide = 28'(row_d1);
+    row_y0 = (row_sum_wide <<< 11) + (row_sum_wide <<< 10) - (row_sum_wide <<< 7) - (row_sum_wide <<< 6)
+           + (row_sum_wide <<< 4) + 28'sd2048;
+    row_y2 = (row_diff_wide <<< 11) + (row_diff_wide <<< 10) - (row_diff_wide <<< 7) - (row_diff_wide <<< 6)
+           + (row_diff_wide <<< 4) + 28'sd2048;
+    row_y1 = (row_d1_wide <<< 10) + (row_d1_wide <<< 9) + (row_d1_wide <<< 5) - row_d1_wide
+           + (row_d0_wide <<< 12) - (row_d0_wide <<< 8) - (row_d0_wide <<< 6) + (row_d0_wide <<< 3) + 28'sd2048;
+    row_y3 = (row_d0_wide <<< 10) + (row_d0_wide <<< 9) + (row_d0_wide <<< 5) - row_d0_wide
+           - (row_d1_wide <<< 12) + (row_d1_wide <<< 8) + (row_d1_wide <<< 6) - (row_d1_wide <<< 3) + 28'sd2048;
   end
 
   logic               coefficient_valid;
   logic               coefficient_clk;
   logic signed [13:0] coefficient [4];
+  logic [15:0]        coefficient_recip_first;  // reciprocal of lane 0, DC on row 0
   logic [2:0]         coefficient_slot;
   logic [1:0]         coefficient_row;
   logic [3:0]         coefficient_pair;
@@ -307,17 +348,15 @@ module dalea_forward (
     coefficient[3] <= 14'(row_y3 >>> 12);
     coefficient_slot <= butterfly_slot;
     coefficient_row <= butterfly_row;
+    coefficient_recip_first <= butterfly_row == 2'd0 ? recip_dc : recip_ac;
     coefficient_pair <= butterfly_pair;
     coefficient_offset <= butterfly_offset;
   end
 
-  // QUANTIZER FIRST STAGE
+  // QUANTIZER PRODUCTS
   // |Y| * recip is formed as (Y ^ s) * recip + s * recip, so no negation sits before the
-  // multiplier. Each 16x16 product is split into two 13x8 halves, and the rounding offset
-  // joins the low half.
-  logic [20:0] product_low_next [4];
-  logic [20:0] product_high_next [4];
-  logic [23:0] low_with_offset [4];
+  // multiplier. Each 16-bit reciprocal is split into four 4-bit digits with a product each.
+  logic [16:0] digit_product_next [4][4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -327,21 +366,21 @@ module dalea_forward (
 
       negative = coefficient[i][13];
       magnitude_ones = coefficient[i][12:0] ^ {13{negative}};
-      recip = (i == 0 && coefficient_row == 2'd0) ? cfg_recip_dc : cfg_recip_ac;
-      product_low_next[i] = 21'(magnitude_ones) * 21'(recip[7:0]) + (negative ? 21'(recip[7:0]) : 21'd0);
-      product_high_next[i] = 21'(magnitude_ones) * 21'(recip[15:8]) + (negative ? 21'(recip[15:8]) : 21'd0);
-      low_with_offset[i] = 24'(product_low_next[i]) + {8'd0, coefficient_offset, 8'd0};
+      recip = i == 0 ? coefficient_recip_first : recip_ac;
+      for (int j = 0; j < 4; j++) begin
+        digit_product_next[i][j] = 17'(magnitude_ones) * 17'(recip[4*j +: 4]) + (negative ? 17'(recip[4*j +: 4]) : 17'd0);
+      end
     end
   end
 
   logic        product_valid;
   logic        product_clk;
-  logic [23:0] product_low [4];
-  logic [20:0] product_high [4];
+  logic [16:0] digit_product [4][4];
   logic [3:0]  product_negative;
   logic [2:0]  product_slot;
   logic [1:0]  product_row;
   logic [3:0]  product_pair;
+  logic [7:0]  product_offset;
 
   dalea_clock_gate u_gate_product (
     .clk     (clk),
@@ -360,24 +399,72 @@ module dalea_forward (
 
   always_ff @(posedge product_clk) begin
     for (int i = 0; i < 4; i++) begin
-      product_low[i] <= low_with_offset[i];
-      product_high[i] <= product_high_next[i];
+      for (int j = 0; j < 4; j++) begin
+        digit_product[i][j] <= digit_product_next[i][j];
+      end
       product_negative[i] <= coefficient[i][13];
     end
     product_slot <= coefficient_slot;
     product_row <= coefficient_row;
     product_pair <= coefficient_pair;
+    product_offset <= coefficient_offset;
   end
 
-  // QUANTIZER SECOND STAGE AND W1
+  // QUANTIZER SUM
+  logic [15:0] magnitude_next [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [29:0] scaled;
+
+      scaled = 30'(digit_product[i][0])
+             + (30'(digit_product[i][1]) << 4)
+             + (30'(digit_product[i][2]) << 8)
+             + (30'(digit_product[i][3]) << 12)
+             + (30'(product_offset) << 8);
+      magnitude_next[i] = scaled[29:16];
+    end
+  end
+
+  logic        magnitude_valid;
+  logic        magnitude_clk;
+  logic [15:0] magnitude [4];
+  logic [3:0]  magnitude_negative;
+  logic [2:0]  magnitude_slot;
+  logic [1:0]  magnitude_row;
+  logic [3:0]  magnitude_pair;
+
+  dalea_clock_gate u_gate_magnitude (
+    .clk     (clk),
+    .enable  (product_valid),
+    .scan_en (scan_en),
+    .gclk    (magnitude_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      magnitude_valid <= 1'b0;
+    end else begin
+      magnitude_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge magnitude_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      magnitude[i] <= magnitude_next[i];
+    end
+    magnitude_negative <= product_negative;
+    magnitude_slot <= product_slot;
+    magnitude_row <= product_row;
+    magnitude_pair <= product_pair;
+  end
+
+  // LEVEL SIGN AND W1
   logic [15:0] level_next [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [15:0] magnitude;
-
-      magnitude = 16'(({product_high[i], 8'd0} + 30'(product_low[i])) >> 16);
-      level_next[i] = product_negative[i] ? -magnitude : magnitude;
+      level_next[i] = magnitude_negative[i] ? -magnitude[i] : magnitude[i];
     end
   end
 
@@ -385,7 +472,7 @@ module dalea_forward (
 
   dalea_clock_gate u_gate_w1 (
     .clk     (clk),
-    .enable  (product_valid),
+    .enable  (magnitude_valid),
     .scan_en (scan_en),
     .gclk    (w1_clk)
   );
@@ -394,7 +481,7 @@ module dalea_forward (
     if (rst) begin
       w1_enable <= 1'b0;
     end else begin
-      w1_enable <= product_valid;
+      w1_enable <= magnitude_valid;
     end
   end
 
@@ -402,9 +489,9 @@ module dalea_forward (
     for (int i = 0; i < 4; i++) begin
       w1_data[16*i +: 16] <= level_next[i];
     end
-    w1_slot <= product_slot;
-    w1_row <= product_row;
-    w1_pair <= product_pair;
+    w1_slot <= magnitude_slot;
+    w1_row <= magnitude_row;
+    w1_pair <= magnitude_pair;
   end
 
   // ASSERTIONS

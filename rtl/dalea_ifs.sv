@@ -1,6 +1,6 @@
 // Dalea-IFS switchable interpolation filter search with reconstruction-domain costing.
 module dalea_ifs #(
-  parameter int LANES = 4
+  parameter int LANES = 2                 // set from the first synthesis count
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,13 +29,17 @@ module dalea_ifs #(
   // RESET
   logic rst;
   logic ports_open;
+  logic ports_open_next;
+  logic ports_test_open;
 
   dalea_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .ports_open (ports_open),
-    .rst        (rst)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .ports_open      (ports_open),
+    .ports_open_next (ports_open_next),
+    .ports_test_open (ports_test_open),
+    .rst             (rst)
   );
 
   // SCAN OUTPUTS
@@ -97,7 +101,8 @@ module dalea_ifs #(
   dalea_intake u_intake (
     .clk                 (clk),
     .rst                 (rst),
-    .ports_open          (ports_open),
+    .ports_open_next     (ports_open_next),
+    .ports_test_open     (ports_test_open),
     .scan_en             (scan_en),
     .ref_valid           (ref_valid),
     .ref_last            (ref_last),

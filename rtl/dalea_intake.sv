@@ -2,7 +2,8 @@
 module dalea_intake (
   input  logic          clk,
   input  logic          rst,
-  input  logic          ports_open,
+  input  logic          ports_open_next,
+  input  logic          ports_test_open,
   input  logic          scan_en,
 
   // WEST STREAM
@@ -93,7 +94,7 @@ module dalea_intake (
   logic        ref_word_last;
   logic [63:0] ref_word;
 
-  assign ref_ready = ref_ready_q & ports_open;
+  assign ref_ready = ref_ready_q & ports_test_open;
 
   always_ff @(posedge clk) begin
     ref_word <= ref_data;
@@ -176,8 +177,9 @@ module dalea_intake (
     end
   end
 
-  // The ready flop sees only internal state. A completed window moves the write pointer, and
-  // the word already in flight is the next header, which needs no bank.
+  // The ready flop sees only internal state and the port gate, and drives the pin through one
+  // gate. A completed window moves the write pointer, and the word already in flight is the
+  // next header, which needs no bank.
   always_ff @(posedge clk) begin
     if (rst) begin
       ref_full <= '0;
@@ -195,7 +197,7 @@ module dalea_intake (
       end
       ref_write_pointer <= ref_write_pointer ^ ref_complete;
       ref_read_pointer <= ref_read_pointer ^ (pair_match | window_drop);
-      ref_ready_q <= !ref_full_next[ref_write_pointer ^ ref_complete];
+      ref_ready_q <= !ref_full_next[ref_write_pointer ^ ref_complete] & ports_open_next;
     end
   end
 
@@ -220,7 +222,7 @@ module dalea_intake (
   logic [63:0] north_word;
   logic        north_word_last;
 
-  assign src_ready = src_ready_q & ports_open;
+  assign src_ready = src_ready_q & ports_test_open;
   assign north_push = src_valid & src_ready;
   assign north_pop = (north_count != 2'd0) & north_consume;
   assign north_count_next = north_count + {1'b0, north_push} - {1'b0, north_pop};
@@ -237,7 +239,7 @@ module dalea_intake (
       north_count <= north_count_next;
       north_write_pointer <= north_write_pointer ^ north_push;
       north_read_pointer <= north_read_pointer ^ north_pop;
-      src_ready_q <= north_count_next != 2'd2;
+      src_ready_q <= (north_count_next != 2'd2) & ports_open_next;
     end
   end
 

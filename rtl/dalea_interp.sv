@@ -294,15 +294,19 @@ module dalea_interp #(
   logic               h1_valid;
   logic               h2_valid;
   logic               h3_valid;
+  logic               h4_valid;
   logic [6:0]         h1_address;
   logic [6:0]         h2_address;
   logic [6:0]         h3_address;
+  logic [6:0]         h4_address;
   logic               h1_half;
   logic               h2_half;
   logic               h3_half;
+  logic               h4_half;
   logic               h1_last;
   logic               h2_last;
   logic               h3_last;
+  logic               h4_last;
   logic               h1_clock;
   logic               hlane_clock;
 
@@ -315,7 +319,7 @@ module dalea_interp #(
 
   dalea_clock_gate u_hlane_gate (
     .clk     (clk),
-    .enable  (h1_valid | h2_valid),
+    .enable  (h1_valid | h2_valid | h3_valid),
     .scan_en (scan_en),
     .gclk    (hlane_clock)
   );
@@ -332,10 +336,12 @@ module dalea_interp #(
       h1_valid <= 1'b0;
       h2_valid <= 1'b0;
       h3_valid <= 1'b0;
+      h4_valid <= 1'b0;
     end else begin
       h1_valid <= hc_valid;
       h2_valid <= h1_valid;
       h3_valid <= h2_valid;
+      h4_valid <= h3_valid;
     end
   end
 
@@ -343,16 +349,19 @@ module dalea_interp #(
     h1_address <= hc_address;
     h2_address <= h1_address;
     h3_address <= h2_address;
+    h4_address <= h3_address;
     h1_half <= hc_half;
     h2_half <= h1_half;
     h3_half <= h2_half;
+    h4_half <= h3_half;
     h1_last <= hc_last;
     h2_last <= h1_last;
     h3_last <= h2_last;
+    h4_last <= h3_last;
   end
 
   // LANES
-  logic [14*LANES-1:0] h3_result;
+  logic [14*LANES-1:0] h4_result;
 
   for (genvar l = 0; l < LANES; l++) begin : g_hlane
     dalea_filter_lane #(
@@ -364,49 +373,49 @@ module dalea_interp #(
       .clk       (hlane_clock),
       .samples   (h1_pixels[9*l +: 72]),
       .half_taps (h1_taps),
-      .result    (h3_result[14*l +: 14])
+      .result    (h4_result[14*l +: 14])
     );
   end
 
   // H-PASS WRITE
   logic [6:0]  hp_write_address_q;
   logic [63:0] hp_write_data_q;
-  logic [63:0] h3_word;
-  logic        h3_write;
+  logic [63:0] h4_word;
+  logic        h4_write;
 
   if (LANES == 4) begin : g_hword_full
     for (genvar l = 0; l < 4; l++) begin : g_slot
-      assign h3_word[16*l +: 16] = {{2{h3_result[14*l + 13]}}, h3_result[14*l +: 14]};
+      assign h4_word[16*l +: 16] = {{2{h4_result[14*l + 13]}}, h4_result[14*l +: 14]};
     end
 
   end else begin : g_hword_halves
     logic [31:0] low_half;
 
     always_ff @(posedge clk) begin
-      if (h3_valid && !h3_half) begin
-        low_half <= {{2{h3_result[27]}}, h3_result[27:14], {2{h3_result[13]}}, h3_result[13:0]};
+      if (h4_valid && !h4_half) begin
+        low_half <= {{2{h4_result[27]}}, h4_result[27:14], {2{h4_result[13]}}, h4_result[13:0]};
       end
     end
 
-    assign h3_word = {{2{h3_result[27]}}, h3_result[27:14], {2{h3_result[13]}}, h3_result[13:0], low_half};
+    assign h4_word = {{2{h4_result[27]}}, h4_result[27:14], {2{h4_result[13]}}, h4_result[13:0], low_half};
   end
 
-  assign h3_write = h3_valid & ((LANES == 4) | h3_half);
+  assign h4_write = h4_valid & ((LANES == 4) | h4_half);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hp_write_q <= 1'b0;
       hp_write_last_q <= 1'b0;
     end else begin
-      hp_write_q <= h3_write;
-      hp_write_last_q <= h3_last;
+      hp_write_q <= h4_write;
+      hp_write_last_q <= h4_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (h3_write) begin
-      hp_write_address_q <= h3_address;
-      hp_write_data_q <= h3_word;
+    if (h4_write) begin
+      hp_write_address_q <= h4_address;
+      hp_write_data_q <= h4_word;
     end
   end
 
@@ -646,7 +655,7 @@ module dalea_interp #(
   end
 
   // Column 0 of a pair is read only in a cycle that follows pair_issue_ok high, and leaves on
-  // the column stream three cycles later (four at two lanes).
+  // the column stream four cycles later (five at two lanes).
   assign next_go = pair_issue_ok & (|next_hit);
   assign block_begin = !vs_block & head_present & !entry_dead[queue_head] & entry_source_done[queue_head] & next_go;
 
@@ -746,24 +755,31 @@ module dalea_interp #(
   logic                v1_valid;
   logic                v2_valid;
   logic                v3_valid;
+  logic                v4_valid;
   logic [3:0]          v1_pair;
   logic [3:0]          v2_pair;
   logic [3:0]          v3_pair;
+  logic [3:0]          v4_pair;
   logic [3:0]          v1_index;
   logic [3:0]          v2_index;
   logic [3:0]          v3_index;
+  logic [3:0]          v4_index;
   logic                v1_half;
   logic                v2_half;
   logic                v3_half;
+  logic                v4_half;
   logic [31:0]         v1_source;
   logic [31:0]         v2_source;
   logic [31:0]         v3_source;
+  logic [31:0]         v4_source;
   logic [15:0]         v1_tag;
   logic [15:0]         v2_tag;
   logic [15:0]         v3_tag;
+  logic [15:0]         v4_tag;
   logic [7:0]          v1_round_offset;
   logic [7:0]          v2_round_offset;
   logic [7:0]          v3_round_offset;
+  logic [7:0]          v4_round_offset;
   logic                v1_clock;
   logic                vlane_clock;
 
@@ -776,7 +792,7 @@ module dalea_interp #(
 
   dalea_clock_gate u_vlane_gate (
     .clk     (clk),
-    .enable  (v1_valid | v2_valid),
+    .enable  (v1_valid | v2_valid | v3_valid),
     .scan_en (scan_en),
     .gclk    (vlane_clock)
   );
@@ -795,16 +811,22 @@ module dalea_interp #(
   always_ff @(posedge vlane_clock) begin
     v2_pair <= v1_pair;
     v3_pair <= v2_pair;
+    v4_pair <= v3_pair;
     v2_index <= v1_index;
     v3_index <= v2_index;
+    v4_index <= v3_index;
     v2_half <= v1_half;
     v3_half <= v2_half;
+    v4_half <= v3_half;
     v2_source <= v1_source;
     v3_source <= v2_source;
+    v4_source <= v3_source;
     v2_tag <= v1_tag;
     v3_tag <= v2_tag;
+    v4_tag <= v3_tag;
     v2_round_offset <= v1_round_offset;
     v3_round_offset <= v2_round_offset;
+    v4_round_offset <= v3_round_offset;
   end
 
   always_ff @(posedge clk) begin
@@ -812,15 +834,17 @@ module dalea_interp #(
       v1_valid <= 1'b0;
       v2_valid <= 1'b0;
       v3_valid <= 1'b0;
+      v4_valid <= 1'b0;
     end else begin
       v1_valid <= vs_active;
       v2_valid <= v1_valid;
       v3_valid <= v2_valid;
+      v4_valid <= v3_valid;
     end
   end
 
   // LANES
-  logic [8*LANES-1:0] v3_pred;
+  logic [8*LANES-1:0] v4_pred;
 
   for (genvar l = 0; l < LANES; l++) begin : g_vlane
     dalea_filter_lane #(
@@ -832,32 +856,32 @@ module dalea_interp #(
       .clk       (vlane_clock),
       .samples   (v1_samples[14*l +: 112]),
       .half_taps (v1_taps),
-      .result    (v3_pred[8*l +: 8])
+      .result    (v4_pred[8*l +: 8])
     );
   end
 
   // COLUMN STREAM
-  assign col_valid = v3_valid & ((LANES == 4) | v3_half);
+  assign col_valid = v4_valid & ((LANES == 4) | v4_half);
 
   if (LANES == 4) begin : g_column_full
-    assign col_pred = v3_pred;
+    assign col_pred = v4_pred;
   end else begin : g_column_halves
     logic [15:0] upper_rows_pending;
 
     always_ff @(posedge clk) begin
-      if (v3_valid && !v3_half) begin
-        upper_rows_pending <= v3_pred;
+      if (v4_valid && !v4_half) begin
+        upper_rows_pending <= v4_pred;
       end
     end
 
-    assign col_pred = {v3_pred, upper_rows_pending};
+    assign col_pred = {v4_pred, upper_rows_pending};
   end
 
-  assign col_src = v3_source;
-  assign col_index = v3_index;
-  assign col_pair = v3_pair;
-  assign col_tag = v3_tag;
-  assign col_round_offset = v3_round_offset;
+  assign col_src = v4_source;
+  assign col_index = v4_index;
+  assign col_pair = v4_pair;
+  assign col_tag = v4_tag;
+  assign col_round_offset = v4_round_offset;
 
   // CHECKS
 

@@ -80,37 +80,88 @@ module dalea_inverse (
     level_row <= r2_row;
   end
 
-  // DEQUANTIZER FIRST STAGE
-  // |L| * q is formed as (L ^ s) * q + s * q in two 15x8 halves. Only the low 24 bits of the
-  // product survive the mask, so 16 bits of the high half are kept.
-  logic [22:0] dequant_low_next [4];
-  logic [22:0] dequant_high_next [4];
+  // QUANTIZER STEPS
+  // Local copies keep the wire from the intake tables out of the multiplier stage. The tables
+  // change only while the chain is idle, so the copies never lag a block.
+  logic [15:0] step_dc;
+  logic [15:0] step_ac;
+
+  always_ff @(posedge clk) begin
+    step_dc <= cfg_q_dc;
+    step_ac <= cfg_q_ac;
+  end
+
+  // LEVEL INPUT
+  // The R2 data crosses from the register file, so it is registered here before the multiplier.
+  logic [14:0] input_magnitude_ones_next [4];
+  logic [3:0]  input_negative_next;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic        negative;
-      logic [14:0] magnitude_ones;
+      input_negative_next[i] = r2_data[16*i + 15];
+      input_magnitude_ones_next[i] = r2_data[16*i +: 15] ^ {15{input_negative_next[i]}};
+    end
+  end
+
+  logic        input_valid;
+  logic        input_clk;
+  logic [14:0] input_magnitude_ones [4];
+  logic [3:0]  input_negative;
+  logic [15:0] input_step_first;      // step of lane 0, DC on row 0
+  logic [2:0]  input_slot;
+  logic [1:0]  input_row;
+
+  dalea_clock_gate u_gate_input (
+    .clk     (clk),
+    .enable  (level_valid),
+    .scan_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= level_valid;
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      input_magnitude_ones[i] <= input_magnitude_ones_next[i];
+    end
+    input_step_first <= level_row == 2'd0 ? step_dc : step_ac;
+    input_negative <= input_negative_next;
+    input_slot <= level_slot;
+    input_row <= level_row;
+  end
+
+  // DEQUANTIZER PRODUCTS
+  // |L| * q is formed as (L ^ s) * q + s * q, with one product for each 4-bit digit of q.
+  logic [18:0] digit_product_next [4][4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
       logic [15:0] step;
 
-      negative = r2_data[16*i + 15];
-      magnitude_ones = r2_data[16*i +: 15] ^ {15{negative}};
-      step = (i == 0 && level_row == 2'd0) ? cfg_q_dc : cfg_q_ac;
-      dequant_low_next[i] = 23'(magnitude_ones) * 23'(step[7:0]) + (negative ? 23'(step[7:0]) : 23'd0);
-      dequant_high_next[i] = 23'(magnitude_ones) * 23'(step[15:8]) + (negative ? 23'(step[15:8]) : 23'd0);
+      step = i == 0 ? input_step_first : step_ac;
+      for (int j = 0; j < 4; j++) begin
+        digit_product_next[i][j] = 19'(input_magnitude_ones[i]) * 19'(step[4*j +: 4])
+                                 + (input_negative[i] ? 19'(step[4*j +: 4]) : 19'd0);
+      end
     end
   end
 
   logic        dequant_valid;
   logic        dequant_clk;
-  logic [22:0] dequant_low [4];
-  logic [15:0] dequant_high [4];
+  logic [18:0] digit_product [4][4];
   logic [3:0]  dequant_negative;
   logic [2:0]  dequant_slot;
   logic [1:0]  dequant_row;
 
   dalea_clock_gate u_gate_dequant (
     .clk     (clk),
-    .enable  (level_valid),
+    .enable  (input_valid),
     .scan_en (scan_en),
     .gclk    (dequant_clk)
   );
@@ -119,32 +170,44 @@ module dalea_inverse (
     if (rst) begin
       dequant_valid <= 1'b0;
     end else begin
-      dequant_valid <= level_valid;
+      dequant_valid <= input_valid;
     end
   end
 
   always_ff @(posedge dequant_clk) begin
     for (int i = 0; i < 4; i++) begin
-      dequant_low[i] <= dequant_low_next[i];
-      dequant_high[i] <= dequant_high_next[i][15:0];
-      dequant_negative[i] <= r2_data[16*i + 15];
+      for (int j = 0; j < 4; j++) begin
+        digit_product[i][j] <= digit_product_next[i][j];
+      end
     end
-    dequant_slot <= level_slot;
-    dequant_row <= level_row;
+    dequant_negative <= input_negative;
+    dequant_slot <= input_slot;
+    dequant_row <= input_row;
   end
 
-  // DEQUANTIZER SECOND STAGE
+  // DEQUANTIZER SUM AND CLAMP
+  // Only the low 24 bits of |L| * q survive the mask. The negated sum is formed beside the sum
+  // rather than from it, so the sign costs a mux and not a second carry chain.
   logic signed [15:0] dequant_next [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [23:0] masked;
+      logic [15:0] negated;
       logic        saturate;
 
-      masked = {dequant_high[i], 8'd0} + 24'(dequant_low[i]);
+      masked = 24'(digit_product[i][0])
+             + (24'(digit_product[i][1]) << 4)
+             + (24'(digit_product[i][2]) << 8)
+             + (24'(digit_product[i][3]) << 12);
+      negated = 16'd0
+              - 16'(digit_product[i][0])
+              - (16'(digit_product[i][1]) << 4)
+              - (16'(digit_product[i][2]) << 8)
+              - (16'(digit_product[i][3]) << 12);
       saturate = masked[23:15] != 9'd0;
       if (dequant_negative[i]) begin
-        dequant_next[i] = saturate ? -16'sd32768 : -$signed(masked[15:0]);
+        dequant_next[i] = saturate ? -16'sd32768 : $signed(negated);
       end else begin
         dequant_next[i] = saturate ? 16'sd32767 : $signed(masked[15:0]);
       end
@@ -284,6 +347,7 @@ module dalea_inverse (
   logic [5:0]  delay_read_address;
   logic [63:0] delay_write_data;
   logic [63:0] delay_read_data;
+  logic        delay_request;
   logic        delay_read;
   logic        delay_data_valid;
   logic        delay_clk;
@@ -297,10 +361,12 @@ module dalea_inverse (
     if (rst) begin
       delay_write_address <= 6'd0;
       delay_read_address <= 6'd0;
+      delay_request <= 1'b0;
       delay_read <= 1'b0;
       delay_data_valid <= 1'b0;
     end else begin
-      delay_read <= residual_read_valid;
+      delay_request <= residual_read_valid;
+      delay_read <= delay_request;
       if (col_valid) begin
         delay_write_address <= delay_write_address + 6'd1;
       end
@@ -334,27 +400,41 @@ module dalea_inverse (
   end
 
   // RECONSTRUCTION
+  // The error magnitude against the source is formed beside the clipped sum rather than from it,
+  // so the square stage starts from a registered 8-bit value.
   logic [31:0] recon_next;
+  logic [7:0]  error_next [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic signed [15:0] sum;
+      logic signed [15:0] above;
+      logic signed [15:0] below;
+      logic [7:0]         prediction;
+      logic [7:0]         source;
 
-      sum = $signed(residual_data[16*i +: 16]) + $signed({8'd0, delay_data[16*i +: 8]});
+      prediction = delay_data[16*i +: 8];
+      source = delay_data[16*i + 8 +: 8];
+      sum = $signed(residual_data[16*i +: 16]) + $signed({8'd0, prediction});
+      above = $signed({8'd0, source}) - $signed({8'd0, prediction}) - $signed(residual_data[16*i +: 16]);
+      below = $signed(residual_data[16*i +: 16]) + $signed({8'd0, prediction}) - $signed({8'd0, source});
       if (sum < 16'sd0) begin
         recon_next[8*i +: 8] = 8'd0;
+        error_next[i] = source;
       end else if (sum > 16'sd255) begin
         recon_next[8*i +: 8] = 8'd255;
+        error_next[i] = 8'd255 - source;
       end else begin
         recon_next[8*i +: 8] = sum[7:0];
+        error_next[i] = above[15] ? below[7:0] : above[7:0];
       end
     end
   end
 
-  logic        recon_clk;
-  logic        recon_first;
-  logic        recon_last;
-  logic [31:0] recon_src;
+  logic       recon_clk;
+  logic       recon_first;
+  logic       recon_last;
+  logic [7:0] recon_error [4];
 
   dalea_clock_gate u_gate_recon (
     .clk     (clk),
@@ -374,7 +454,7 @@ module dalea_inverse (
   always_ff @(posedge recon_clk) begin
     recon_data <= recon_next;
     for (int i = 0; i < 4; i++) begin
-      recon_src[8*i +: 8] <= delay_data[16*i + 8 +: 8];
+      recon_error[i] <= error_next[i];
     end
     recon_tile <= residual_tile;
     recon_column <= residual_column;
@@ -383,14 +463,13 @@ module dalea_inverse (
   end
 
   // SQUARED ERROR
-  logic [15:0] square_next [4];
+  // Squares are summed in pairs here, and the pairs join the running sum in the next stage.
+  logic [16:0] square_pair_next [2];
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic signed [8:0] error;
-
-      error = $signed({1'b0, recon_src[8*i +: 8]}) - $signed({1'b0, recon_data[8*i +: 8]});
-      square_next[i] = 16'(error * error);
+    for (int k = 0; k < 2; k++) begin
+      square_pair_next[k] = 17'(recon_error[2*k]) * 17'(recon_error[2*k])
+                          + 17'(recon_error[2*k + 1]) * 17'(recon_error[2*k + 1]);
     end
   end
 
@@ -398,7 +477,7 @@ module dalea_inverse (
   logic        square_clk;
   logic        square_first;
   logic        square_last;
-  logic [15:0] square [4];
+  logic [16:0] square_pair [2];
 
   dalea_clock_gate u_gate_square (
     .clk     (clk),
@@ -416,18 +495,17 @@ module dalea_inverse (
   end
 
   always_ff @(posedge square_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      square[i] <= square_next[i];
-    end
+    square_pair[0] <= square_pair_next[0];
+    square_pair[1] <= square_pair_next[1];
     square_first <= recon_first;
     square_last <= recon_last;
   end
 
   // DISTORTION SUM
-  logic [17:0] column_error;
+  logic [21:0] dist_start;
   logic        sum_clk;
 
-  assign column_error = 18'(square[0]) + 18'(square[1]) + 18'(square[2]) + 18'(square[3]);
+  assign dist_start = square_first ? 22'd0 : dist_value;
 
   dalea_clock_gate u_gate_sum (
     .clk     (clk),
@@ -437,11 +515,7 @@ module dalea_inverse (
   );
 
   always_ff @(posedge sum_clk) begin
-    if (square_first) begin
-      dist_value <= 22'(column_error);
-    end else begin
-      dist_value <= dist_value + 22'(column_error);
-    end
+    dist_value <= dist_start + 22'(square_pair[0]) + 22'(square_pair[1]);
   end
 
   always_ff @(posedge clk) begin

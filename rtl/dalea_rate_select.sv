@@ -52,9 +52,9 @@ module dalea_rate_select #(
 
   // Cycles from the first column of a pair to the edge of its first level-memory write and of
   // its first reconstruction-memory write, and from the last column of a pair to its compare.
-  localparam int LEVEL_WRITE_LEAD = LANES == 4 ? 11 : 14;
-  localparam int RECON_WRITE_LEAD = LANES == 4 ? 27 : 30;
-  localparam int COMPARE_DELAY = 30;
+  localparam int LEVEL_WRITE_LEAD = LANES == 4 ? 12 : 15;
+  localparam int RECON_WRITE_LEAD = LANES == 4 ? 31 : 34;
+  localparam int COMPARE_DELAY = 34;
   localparam int LEVEL_WINDOW_LOW = COMPARE_DELAY - 1 - LEVEL_WRITE_LEAD;
   localparam int RECON_WINDOW_LOW = COMPARE_DELAY - 1 - RECON_WRITE_LEAD < 0 ? 0 : COMPARE_DELAY - 1 - RECON_WRITE_LEAD;
 
@@ -156,13 +156,15 @@ module dalea_rate_select #(
   end
 
   // TILE RATE
+  // The coded-tile rate joins the first row's sum, so the pair stage adds only one term.
   logic [13:0] row_rate;
   logic        tile_clk;
-  logic [15:0] tile_rate;
+  logic [16:0] tile_rate;
   logic        tile_nonzero;
   logic        tile_done;
   logic [1:0]  tile_index;
   logic [3:0]  tile_pair;
+  logic [11:0] tile_filter_cost;
 
   assign row_rate = 14'(level_rate[0]) + 14'(level_rate[1]) + 14'(level_rate[2]) + 14'(level_rate[3]);
 
@@ -175,14 +177,15 @@ module dalea_rate_select #(
 
   always_ff @(posedge tile_clk) begin
     if (rate_row == 2'd0) begin
-      tile_rate <= 16'(row_rate);
+      tile_rate <= 17'(cfg_rate_coded) + 17'(row_rate);
       tile_nonzero <= row_nonzero;
     end else begin
-      tile_rate <= tile_rate + 16'(row_rate);
+      tile_rate <= tile_rate + 17'(row_rate);
       tile_nonzero <= tile_nonzero || row_nonzero;
     end
     tile_index <= rate_tile;
     tile_pair <= rate_pair;
+    tile_filter_cost <= cfg_filter_cost[12*rate_pair +: 12];
   end
 
   always_ff @(posedge clk) begin
@@ -201,8 +204,8 @@ module dalea_rate_select #(
   logic        pair_done;
   logic [3:0]  pair_index;
 
-  assign tile_cost = tile_nonzero ? 17'(cfg_rate_coded) + 17'(tile_rate) : 17'(cfg_rate_skip);
-  assign pair_start = tile_index == 2'd0 ? 19'(cfg_filter_cost[12*tile_pair +: 12]) : pair_rate;
+  assign tile_cost = tile_nonzero ? tile_rate : 17'(cfg_rate_skip);
+  assign pair_start = tile_index == 2'd0 ? 19'(tile_filter_cost) : pair_rate;
 
   dalea_clock_gate u_gate_pair (
     .clk     (clk),
@@ -225,11 +228,18 @@ module dalea_rate_select #(
   end
 
   // LAMBDA TIMES RATE
-  // The 20x19 product is split on rate bit 10 into two pipeline stages.
+  // The 20x19 product is formed from one product for each 5-bit digit of the rate, summed in the
+  // next stage. The local copy of lambda keeps the wire from the intake tables out of the
+  // multiplier stage, and the tables change only while the chain is idle.
+  logic [19:0] lambda;
+
+  always_ff @(posedge clk) begin
+    lambda <= cfg_lambda;
+  end
+
   logic        scale_valid;
   logic        scale_clk;
-  logic [29:0] scale_low;
-  logic [28:0] scale_high;
+  logic [24:0] scale_digit [4];
   logic [18:0] scale_rate;
   logic [3:0]  scale_pair;
 
@@ -249,8 +259,10 @@ module dalea_rate_select #(
   end
 
   always_ff @(posedge scale_clk) begin
-    scale_low <= 30'(cfg_lambda) * 30'(pair_rate[9:0]);
-    scale_high <= 29'(cfg_lambda) * 29'(pair_rate[18:10]);
+    scale_digit[0] <= 25'(lambda) * 25'(pair_rate[4:0]);
+    scale_digit[1] <= 25'(lambda) * 25'(pair_rate[9:5]);
+    scale_digit[2] <= 25'(lambda) * 25'(pair_rate[14:10]);
+    scale_digit[3] <= 25'(lambda) * 25'(pair_rate[18:15]);
     scale_rate <= pair_rate;
     scale_pair <= pair_index;
   end
@@ -269,7 +281,10 @@ module dalea_rate_select #(
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_lambda_rate <= {scale_high, 10'd0} + 39'(scale_low);
+    hold_lambda_rate <= 39'(scale_digit[0])
+                      + (39'(scale_digit[1]) << 5)
+                      + (39'(scale_digit[2]) << 10)
+                      + (39'(scale_digit[3]) << 15);
     hold_rate <= scale_rate;
     hold_pair <= scale_pair;
   end

@@ -4,6 +4,8 @@ module dalea_reset_sync (
   input  logic rst_n,
   input  logic test_mode,
   output logic ports_open,
+  output logic ports_open_next,   // ports_open after the next edge, held high in test mode
+  output logic ports_test_open,   // low only while rst_n is low in test mode
   output logic rst
 );
 
@@ -11,6 +13,7 @@ module dalea_reset_sync (
   logic sync_second;
   logic rst_q;
   logic ports_open_q;
+  logic ports_open_d;
 
   // SYNCHRONIZER
   always_ff @(posedge clk) begin
@@ -20,13 +23,21 @@ module dalea_reset_sync (
 
   // Closing the ports also reads the first stage, so that the readies fall one edge before
   // the control reset rises. On release the reset falls first and the ports open one edge later.
+  assign ports_open_d = sync_first & sync_second & !rst_q;
+
   always_ff @(posedge clk) begin
     rst_q <= !sync_second;
-    ports_open_q <= sync_first & sync_second & !rst_q;
+    ports_open_q <= ports_open_d;
   end
 
   // TEST MODE BYPASS
   assign ports_open = test_mode ? rst_n : ports_open_q;
   assign rst = test_mode ? !rst_n : rst_q;
+
+  // READY FLOP TERMS
+  // The port readies are registered in intake from ports_open_next, so that a ready pin sees
+  // one flop and one gate. In test mode rst_n reaches the pins through ports_test_open.
+  assign ports_open_next = test_mode | ports_open_d;
+  assign ports_test_open = rst_n | !test_mode;
 
 endmodule
