@@ -463,13 +463,12 @@ module dalea_inverse (
   end
 
   // SQUARED ERROR
-  // Squares are summed in pairs here, and the pairs join the running sum in the next stage.
-  logic [16:0] square_pair_next [2];
+  // Each square has a stage of its own, and the four squares join the running sum in the next.
+  logic [15:0] square_next [4];
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      square_pair_next[k] = 17'(recon_error[2*k]) * 17'(recon_error[2*k])
-                          + 17'(recon_error[2*k + 1]) * 17'(recon_error[2*k + 1]);
+    for (int i = 0; i < 4; i++) begin
+      square_next[i] = 16'(recon_error[i]) * 16'(recon_error[i]);
     end
   end
 
@@ -477,7 +476,7 @@ module dalea_inverse (
   logic        square_clk;
   logic        square_first;
   logic        square_last;
-  logic [16:0] square_pair [2];
+  logic [15:0] square [4];
 
   dalea_clock_gate u_gate_square (
     .clk     (clk),
@@ -495,8 +494,9 @@ module dalea_inverse (
   end
 
   always_ff @(posedge square_clk) begin
-    square_pair[0] <= square_pair_next[0];
-    square_pair[1] <= square_pair_next[1];
+    for (int i = 0; i < 4; i++) begin
+      square[i] <= square_next[i];
+    end
     square_first <= recon_first;
     square_last <= recon_last;
   end
@@ -515,7 +515,7 @@ module dalea_inverse (
   );
 
   always_ff @(posedge sum_clk) begin
-    dist_value <= dist_start + 22'(square_pair[0]) + 22'(square_pair[1]);
+    dist_value <= dist_start + 22'(square[0]) + 22'(square[1]) + 22'(square[2]) + 22'(square[3]);
   end
 
   always_ff @(posedge clk) begin
