@@ -11,7 +11,8 @@ export DALEA_FLOW_SDC  = $(SDC_FILE)
 export NUM_CORES       = 8
 
 # LIBRARIES
-# LVT comes first, so flops, clock buffers and tie cells are LVT and SLVT is taken only where repair needs it.
+# LVT comes first, so flops, clock buffers and tie cells are LVT, and SLVT is taken only where
+# repair needs it.
 export ASAP7_USE_VT    = LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
@@ -53,12 +54,11 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DALEA_ROOT)/flow/scan_stitch.tcl
-export TNS_END_PERCENT        = 100
+export PRE_DETAIL_PLACE_TCL   = $(DALEA_ROOT)/flow/fence_adopt.tcl
+export POST_DETAIL_PLACE_TCL  = $(DALEA_ROOT)/flow/place_connect.tcl
 export HOLD_SLACK_MARGIN      = 10
-export SKIP_REPORT_METRICS    = 0
 
 # CLOCK TREE
 # Port delays follow the built tree, so timing repair waits for the SDC to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

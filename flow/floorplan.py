@@ -25,8 +25,7 @@ SRC_PINS_SPAN = 36.0
 REF_PINS_SPAN = 30.0
 RES_PINS_SPAN = 24.0        # between the winner memories
 SOUTH_PINS_SPAN = 24.0
-REGFILE_DENSITY = 0.45      # placement density inside the register-file fence
-RESET_BOX = 8.0             # side of the reset synchronizer's fence beside the ref_ pins
+REGFILE_DENSITY = 0.55      # placement density inside the register-file fence
 
 MACRO_KINDS = ("fakeram7_128x64", "fakeregfile_64x64")
 
@@ -152,11 +151,11 @@ def plan(macros, synthesis, liberty_areas):
     middle_y = y0 + snap_near(height / 2, MACRO_STEP)
     res_half = snap_up(RES_PINS_SPAN / 2, MACRO_STEP)
 
-    # The forward, quantizer, register-file and dequantizer cluster is centred on the centre line.
-    # The delay memory sits on its east boundary, with the inverse path beyond it.
-    regfile_share = synthesis.unit_areas.get("u_regfile", 0.0) / cell_area
+    # The forward transform, quantizer and register file (u_forward, u_regfile) form the cluster on
+    # the centre line. The delay memory sits on its east boundary, with the inverse path beyond it.
+    regfile_share = synthesis.unit_areas.get("u_regfile", 0.0) / synthesis.cell_area
     cluster_units = ("u_forward", "u_regfile")
-    cluster_share = sum(synthesis.unit_areas.get(unit, 0.0) for unit in cluster_units) / cell_area
+    cluster_share = sum(synthesis.unit_areas.get(unit, 0.0) for unit in cluster_units) / synthesis.cell_area
     cluster_east = x0 + width * (0.5 + cluster_share / 2)
     delay_x = x0 + snap_near(cluster_east - x0 - regfile.width / 2, SITE_WIDTH)
 
@@ -189,10 +188,6 @@ def plan(macros, synthesis, liberty_areas):
     centre_y = snap_near(centre_y, ROW_HEIGHT)
     regfile_fence = (centre_x - side / 2, centre_y - side / 2, centre_x + side / 2, centre_y + side / 2)
 
-    # The synchronizer drives ports_open into every ready and res_valid. The west budget is the
-    # tightest, so it sits in front of the ref_ pins.
-    reset_fence = (x0 + 2.0, centre_y - RESET_BOX / 2, x0 + 2.0 + RESET_BOX, centre_y + RESET_BOX / 2)
-
     return {
         "die": die,
         "core": core,
@@ -201,7 +196,7 @@ def plan(macros, synthesis, liberty_areas):
         "utilization": (cell_area + macro_area) / (width * height),
         "placements": placements,
         "pins": pins,
-        "fences": [("u_regfile", regfile_fence), ("u_reset_sync", reset_fence)],
+        "fences": [("u_regfile", regfile_fence)],
         "regfile_share": regfile_share,
         "cluster_share": cluster_share,
     }
@@ -250,9 +245,9 @@ def write_macros(out, layout, macros):
 
     lines += [
         "# FENCES",
-        "# Each unit's cells are held inside its box by an inclusive region, so repair and clock",
-        "# buffers may still be placed there. Global placement keeps other cells out, which gives the",
-        f"# register file its {REGFILE_DENSITY:.0%} density.",
+        "# A unit's cells are held inside its box by an inclusive region, so repair and clock buffers",
+        "# may still be placed there. Global placement keeps other cells out, which gives the register",
+        f"# file its {REGFILE_DENSITY:.0%} density.",
         "proc fence {unit box} {",
         "  set block [ord::get_db_block]",
         "  set region [odb::dbRegion_create $block $unit]",

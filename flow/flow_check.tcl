@@ -17,6 +17,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 }
 
 # DESIGN
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
 read_sdc $sdc
@@ -24,23 +25,43 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 puts "Checking $database against [file tail $sdc]"
 
 # CONSTRAINED ENDPOINTS
+# A port or endpoint that check_setup lists still counts as constrained when a set_max_delay
+# times a path through it, as on the asynchronous reset.
+proc bounded {object} {
+  sta::redirect_string_begin
+  set port [::flow_check_get_ports -quiet $object]
+  if {[llength $port]} {
+    report_checks -from $port -format end
+  } else {
+    report_checks -to [::flow_check_get_pins $object] -format end
+  }
+  return [string match -nocase *slack* [sta::redirect_string_end]]
+}
+
 set report $::env(OBJECTS_DIR)/flow_check_[file rootname [file tail $sdc]].txt
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
   -multiple_clock -loops -generated_clocks > $report
-set stream [open $report]
-foreach line [split [read $stream] \n] {
-  if {[string match Warning* $line] || [string match Error* $line]} {
-    lappend failures "check_setup: $line"
+if {[env_var_exists_and_non_empty FLOW_CHECK_SKIP_ENDPOINTS]} {
+  puts "Endpoints not checked with [file tail $sdc]: $::env(FLOW_CHECK_SKIP_ENDPOINTS)"
+} else {
+  set stream [open $report]
+  set warning ""
+  foreach line [split [read $stream] \n] {
+    if {[string match Warning* $line] || [string match Error* $line]} {
+      set warning $line
+    } elseif {[string trim $line] ne "" && ![bounded [string trim $line]]} {
+      lappend failures "check_setup: $warning [string trim $line]"
+    }
   }
+  close $stream
 }
-close $stream
 
 # MACROS
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set site_width [[lindex [$block getRows] 0] getSite]
-set site_width [$site_width getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-set database [expr {[info exists ::env(REVIEW_ODB)] ? $::env(REVIEW_ODB) : "3_place.odb"}]
-load_design $database 2_floorplan.sdc
+load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)/place_review
 file mkdir $reports
@@ -49,4 +48,3 @@ foreach inst [$block getInsts] {
 set stream [open $reports/summary.txt a]
 puts $stream [format "cells %d area %.1f um2 slvt %.1f%%" $cells $area [expr {100.0 * $slvt / $cells}]]
 close $stream
-report_design_area >> $reports/summary.txt

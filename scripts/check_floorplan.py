@@ -6,7 +6,7 @@ import sys
 import odb
 
 UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.03
+UTILIZATION_TOLERANCE = 0.03     # taps, tie cells and floorplan sizing come after the outline
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYER = "M9"
 CHAIN_COUNT = 8
@@ -45,6 +45,10 @@ def load(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     return db.getChip().getBlock()
+
+
+def rect(box):
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
 def microns(block, value):
@@ -181,6 +185,42 @@ def check_pins(block, macros):
                   f"{name}: not between the winner memories")
 
 
+def check_regfile_cluster(block):
+    regions = {region.getName(): region for region in block.getRegions()}
+    if not check("u_regfile" in regions, "u_regfile: no fence"):
+        return
+    fence = rect(regions["u_regfile"].getBoundaries()[0])
+    core = block.getCoreArea()
+    off_centre = max(abs(fence.xCenter() - core.xCenter()) / core.dx(), abs(fence.yCenter() - core.yCenter()) / core.dy())
+    check(off_centre < 0.02, f"u_regfile: fence centre {off_centre:.1%} of the core away from its centre")
+
+    inside_area = 0
+    other_area = 0
+    macro_area = 0
+    strays = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macro_area += area
+            continue
+        box = rect(inst.getBBox())
+        inside = fence.xMin() <= box.xCenter() <= fence.xMax() and fence.yMin() <= box.yCenter() <= fence.yMax()
+        if inside:
+            inside_area += area
+        else:
+            other_area += area
+    for inst in regions["u_regfile"].getRegionInsts():
+        box = rect(inst.getBBox())
+        if not (fence.xMin() <= box.xCenter() <= fence.xMax() and fence.yMin() <= box.yCenter() <= fence.yMax()):
+            strays += 1
+    inside_density = inside_area / fence.area()
+    other_density = other_area / (core.area() - fence.area() - macro_area)
+    print(f"register-file fence density {inside_density:.1%}, rest of the core {other_density:.1%}")
+    check(strays == 0, f"u_regfile: {strays} members outside its fence")
+    check(inside_density < other_density, "register-file fence is no less dense than the rest of the core")
+
+
 def check_layers(settings):
     check(settings.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER,
           f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, expected {TOP_SIGNAL_LAYER}")
@@ -209,12 +249,32 @@ def reaches_port(net, port, depth=12):
     return False
 
 
+def scan_loads(net):
+    # Scan inputs and ports behind the buffers that repair puts on a long stitch
+    inputs = []
+    ports = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        ports += [bterm.getName() for bterm in current.getBTerms()]
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                inputs.append(inst)
+            elif inst.getMaster().getName().startswith("BUF"):
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    pending.append(output)
+    return inputs, ports
+
+
 def check_scan(block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
     check(not plain, f"{len(plain)} flops without scan, first {plain[:3]}")
 
-    enabled = {}
     lengths = []
     visited = set()
     for index in range(CHAIN_COUNT):
@@ -222,20 +282,21 @@ def check_scan(block):
         net = scan_in.getNet() if scan_in else None
         length = 0
         last = None
+        ports = []
         while net is not None:
-            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
-            if not loads:
+            inputs, ports = scan_loads(net)
+            if not inputs:
                 break
-            if not check(len(loads) == 1, f"chain {index}: {net.getName()} feeds {len(loads)} scan inputs"):
+            if not check(len(inputs) == 1, f"chain {index}: {net.getName()} feeds {len(inputs)} scan inputs"):
                 break
-            last = loads[0].getInst()
+            last = inputs[0]
             if not check(last.getId() not in visited, f"chain {index}: {last.getName()} is in two chains"):
                 break
             visited.add(last.getId())
             length += 1
             net = last.findITerm("QN").getNet()
-        ends = net is not None and any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms())
-        check(length > 0 and ends, f"chain {index}: {length} flops and not ended on scan_out[{index}]")
+        check(length > 0 and f"scan_out[{index}]" in ports,
+              f"chain {index}: {length} flops and not ended on scan_out[{index}]")
         if last is not None:
             check("u_reset_sync/" not in last.getName(), f"chain {index}: ends on {last.getName()}")
         lengths.append(length)
@@ -245,6 +306,7 @@ def check_scan(block):
     if min(lengths) > 0:
         check(max(lengths) / min(lengths) - 1 <= CHAIN_SPREAD, f"chain lengths {min(lengths)} to {max(lengths)}")
 
+    enabled = {}
     for flop in flops:
         net = flop.findITerm("SE").getNet()
         key = net.getId() if net else None
@@ -267,6 +329,7 @@ def main():
     placed = load(args.placed)
     macros = check_macros(placed, settings)
     check_pins(placed, macros)
+    check_regfile_cluster(placed)
     check_scan(placed)
 
     for failure in failures:

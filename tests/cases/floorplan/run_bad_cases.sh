@@ -19,8 +19,11 @@ expect_failure() {
   echo "$name: check_floorplan failed as it should ($message)"
 }
 
-openroad -python -no_splash tests/cases/floorplan/turned_ref_bank.py \
-  "$results/3_place.odb" "$scratch/turned_ref_bank.odb" > "$scratch/turned_ref_bank_build.log" 2>&1
+if ! openroad -python -no_splash tests/cases/floorplan/turned_ref_bank.py \
+  "$results/3_place.odb" "$scratch/turned_ref_bank.odb" > "$scratch/turned_ref_bank_build.log" 2>&1; then
+  echo "turned_ref_bank: the bad database could not be written"
+  exit 1
+fi
 
 expect_failure turned_ref_bank "u_ref_bank0: orientation R0" \
   openroad -python -no_splash scripts/check_floorplan.py --floorplan "$results/2_floorplan.odb" \

@@ -11,6 +11,8 @@ block = db.getChip().getBlock()
 for inst in block.getInsts():
     if inst.getName().endswith("u_ref_bank0/u_macro"):
         origin = inst.getBBox()
+        inst.setPlacementStatus("PLACED")
         inst.setOrient("R0")
         inst.setLocation(origin.xMin(), origin.yMin())
+        inst.setPlacementStatus("FIRM")
 odb.write_db(db, target)
