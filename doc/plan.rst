@@ -204,7 +204,13 @@ are placed within about 10 um of the pins.
 Floorplan
 ---------
 
-The outline is derived from the first synthesis. FLOORPLAN_FIGURES
+The outline is derived from the synthesized netlist by ``flow/floorplan.py``.
+For commit ``6a40dbb`` the netlist has 88,521 standard cells. Their area with
+every flop counted as its SDFH scan twin is 12,920 um2, and the seven macros add
+2,147 um2 (4 x 16.72 x 21.60 and 3 x 8.36 x 28.00). At 54% utilization the core
+needs 27,900 um2, which at 1.4:1 gives 198.72 x 140.40 um on the placement grid,
+inside a die of 203.04 x 144.72 um. The outline is fixed only at RTL freeze,
+so it follows the netlist until then.
 
 Data flows from west to east through a middle band that holds no macro. The
 macros sit flush with the core edges, with their pin edge facing the logic

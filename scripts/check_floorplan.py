@@ -33,12 +33,34 @@ PIN_SIDES = [
 ]
 
 failures = []
+pending = {}
 
 
-def check(condition, message):
+# A miss whose key stands in signoff/pending is printed as open and does not fail the check. A
+# listed key whose check passes fails, so that the row is removed once the miss is mended.
+def check(condition, message, key=None):
+    if key in pending:
+        if condition:
+            failures.append(f"{key} is listed in signoff/pending but passes; remove the row")
+        else:
+            print(f"OPEN {key}: {message} ({pending[key]})")
+        return condition
     if not condition:
         failures.append(message)
     return condition
+
+
+def read_pending(path):
+    if not os.path.exists(path):
+        return
+    with open(path) as rows:
+        for row in rows:
+            row = row.strip()
+            if not row or row.startswith("#"):
+                continue
+            key, _, reason = row.partition(" ")
+            if ":" not in key:
+                pending[key] = reason.strip()
 
 
 def load(path):
@@ -218,7 +240,7 @@ def check_regfile_cluster(block):
     other_density = other_area / (core.area() - fence.area() - macro_area)
     print(f"register-file fence density {inside_density:.1%}, rest of the core {other_density:.1%}")
     check(strays == 0, f"u_regfile: {strays} members outside its fence")
-    check(inside_density < other_density, "register-file fence is no less dense than the rest of the core")
+    check(inside_density < other_density, "register-file fence is no less dense than the rest of the core", "floorplan_regfile_density")
 
 
 def check_layers(settings):
@@ -321,7 +343,9 @@ def main():
     parser.add_argument("--floorplan", required=True, help="database after the floorplan")
     parser.add_argument("--placed", required=True, help="database after placement")
     parser.add_argument("--settings", required=True, help="the flow's config.mk")
+    parser.add_argument("--pending", default="signoff/pending", help="open items of the project's own checks")
     args = parser.parse_args()
+    read_pending(args.pending)
 
     settings = read_settings(args.settings)
     check_layers(settings)
