@@ -12,3 +12,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Clock nets at normal spacing: $cleared"
+
+# LAYER ADJUSTMENTS
+# On the first detailed route (runs/r06_first_routing.rst) 60% of the 42,582 violations of the first
+# pass were on M2 and 20% on M3, while M4 to M7 carried a third of the wire at a quarter of their
+# capacity. Global routing here keeps more of M2 and M3 free, for pin access, and sends the longer
+# wires up. The placer keeps the platform's figures.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
