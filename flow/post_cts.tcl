@@ -41,6 +41,7 @@ while {[llength $pending]} {
 puts "Ungated registers on the tree: [llength $leaf_flops]"
 
 set macro_index 0
+set ::macro_buffers {}
 dict for {name pins} $::macro_clock_pins {
   set inst [$block findInst $name]
   set outline [$inst getBBox]
@@ -86,6 +87,7 @@ dict for {name pins} $::macro_clock_pins {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  dict set ::macro_buffers [$buffer getName] [list $name $pins]
   puts "Macro $name: [join $pins /] on [$buffer getName] ([[$leaf_buffer getMaster] getName]) from [$branch_net getName],\
     beside [$nearest getName]"
   incr macro_index
@@ -98,7 +100,50 @@ detailed_placement
 # mean clock arrival. ORFS has unset SDC_FILE by now, so the path comes under its own name.
 set ::clock_tree_built 1
 source $::env(DALEA_FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# MACRO CLOCK BALANCE
+# A macro pin hung beside its neighbour leaf arrives one buffer and the macro's clock load after
+# that leaf's input. Where it then arrives more than 15 ps, about half a tree stage, after the mean
+# of the flops, its buffer moves one level up the tree, at most twice. Arrivals are midway between
+# early and late at the slow corner, as in scripts/check_clock_tree.tcl.
+proc mid_arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+proc flop_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [mid_arrival $pin]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set mean [flop_mean_arrival]
+puts [format "Flop mean clock arrival %.1f ps" $mean]
+dict for {buffer_name macro} $::macro_buffers {
+  lassign $macro name pins
+  set buffer [$block findInst $buffer_name]
+  for {set level 0} {1} {incr level} {
+    set offset [expr {[mid_arrival [get_pins $name/[lindex $pins 0]]] - $mean}]
+    puts [format "Macro %s on %s: %+.1f ps from the flop mean" $name [[[$buffer findITerm A] getNet] getName] $offset]
+    if {$offset <= 15.0 || $level == 2} {
+      break
+    }
+    set driver [driver_of [[$buffer findITerm A] getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    estimate_parasitics -placement
+  }
+}
 report_clock_skew -setup
 report_clock_skew -hold
 

@@ -1,4 +1,7 @@
 include = "signoff/dalea_ifs.limits.toml"
+# The flat block has about 100,000 cells after the tree, so every tool gets three times its
+# usual time.
+patience = 3
 design = "design.json"
 
 [files]
