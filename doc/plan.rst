@@ -166,7 +166,10 @@ Clocking, reset and test
 
 There is one clock, ``clk``. The tree is built on LVT buffers with clock wire
 on M5, and the SRAM clock pins are hung on the register tree after it is
-built, so that they are balanced with the flops. Clock gates are ICG cells
+built, so that they are balanced with the flops: each macro gets a buffer
+beside its clock pins, fed from the tree level nearest the leaves at which the macro's
+clock arrives within 15 ps of the mean arrival at the flops
+(``flow/post_cts.tcl``). Clock gates are ICG cells
 behind the ``dalea_clock_gate`` wrapper, with the test enable on ``scan_en``.
 They gate the window buffers, source buffers, configuration tables,
 register-file entries and idle pipeline stages.

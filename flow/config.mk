@@ -71,9 +71,9 @@ export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL   = $(DALEA_ROOT)/flow/route_rules.tcl
-# With repair at global route, the incremental route after 1,548 hold buffers ended in congestion
-# (GRT-0116) after 43 minutes. Timing is repaired on the routed database instead (flow/eco.tcl).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired at global route, with global-route parasitics at both corners. The routed
+# database gets a last repair by flow/eco.tcl (make eco).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL   = $(DALEA_ROOT)/flow/final_layers.tcl

@@ -11,6 +11,7 @@ if {$stage eq "4_cts"} {
   estimate_parasitics -placement
 } elseif {$stage eq "5_1_grt"} {
   source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -allow_congestion
   estimate_parasitics -global_routing
 } else {
