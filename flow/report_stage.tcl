@@ -87,4 +87,22 @@ foreach corner $::env(CORNERS) {
   report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -scenes $corner \
     -format end > $reports/hold_endpoints_$corner.txt
 }
+# REFERENCE PORTS
+# The ref_ inputs and ref_ready carry the tightest port budget (542 ps), so their paths are
+# reported at both corners on their own.
+set ref_inputs [get_ports ref_* -filter "direction == input"]
+set ref_outputs [get_ports ref_* -filter "direction == output"]
+set ref_report $reports/ref_ports.txt
+file delete $ref_report
+foreach corner $::env(CORNERS) {
+  foreach side {max min} {
+    set heading [open $ref_report a]
+    puts $heading "$corner $side"
+    close $heading
+    report_checks -path_delay $side -scenes $corner -from $ref_inputs -group_path_count 3 \
+      -endpoint_path_count 1 -format end -digits 1 >> $ref_report
+    report_checks -path_delay $side -scenes $corner -to $ref_outputs -group_path_count 3 \
+      -endpoint_path_count 1 -format end -digits 1 >> $ref_report
+  }
+}
 puts [exec cat $reports/summary.txt]
