@@ -1,7 +1,10 @@
 # SCAN CHAINS
 # Eight chains, one for each eighth of the scan flops from west to east. Each chain climbs the
 # west half of its strip and comes back down the east half, so it starts and ends near the south
-# edge where its ports are.
+# edge where its ports are. Within a strip the flops go clock domain by clock domain, a domain
+# being the clock gate that drives them or the ungated clock: of the shift paths between two
+# domains three quarters needed hold buffers after the tree, and of those inside one domain 4%
+# (runs/r11_macro_clocks_and_grt_repair.rst).
 set block [ord::get_db_block]
 set chain_count 8
 
@@ -30,6 +33,41 @@ foreach inst [$block getInsts] {
 }
 set flops [by_position 0 -increasing $flops]
 
+# CLOCK DOMAINS
+# Before the tree, a gated flop's clock net is driven by its clock gate, and an ungated flop's
+# clock net is the clock port's.
+proc clock_domain {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Flops of one half strip, domain by domain in the order of the domains' mean height, and by
+# height inside a domain
+proc by_domain {direction insts} {
+  set members {}
+  foreach inst $insts {
+    dict lappend members [clock_domain $inst] $inst
+  }
+  set keyed {}
+  dict for {domain flops} $members {
+    set sum 0
+    foreach flop $flops {
+      incr sum [lindex [centre $flop] 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $flops]}] $domain]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $direction $keyed] {
+    lappend sorted {*}[by_position 1 $direction [dict get $members [lindex $pair 1]]]
+  }
+  return $sorted
+}
+
 # STRIPS
 set chains {}
 set total [llength $flops]
@@ -38,8 +76,8 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   set last [expr {($strip + 1) * $total / $chain_count - 1}]
   set members [lrange $flops $first $last]
   set half [expr {[llength $members] / 2}]
-  set up [by_position 1 -increasing [lrange $members 0 [expr {$half - 1}]]]
-  set down [by_position 1 -decreasing [lrange $members $half end]]
+  set up [by_domain -increasing [lrange $members 0 [expr {$half - 1}]]]
+  set down [by_domain -decreasing [lrange $members $half end]]
   set chain [concat $up $down]
 
   # A synchronizer stage must not drive a scan output, so such a flop moves one place up.
