@@ -145,3 +145,16 @@ design and the test or run that covers it. Bench runs are named by their
      - Senders number blocks consecutively modulo 65,536, and the tag behind
        by signed 16-bit difference is dropped.
      - ``bad_packets`` (lost window, wrap from 65535 to 0)
+   * - R16
+     - The reset synchronizer's first stage also fed the port-enable logic,
+       so a metastable first stage could reach the readies and
+       ``res_valid`` (sign-off ``crossings`` in run R10: stage 1 feeds
+       ``u_intake.ref_ready_q``, ``u_intake.src_ready_q``,
+       ``u_reset_sync.ports_open_q`` and one more).
+     - high
+     - The first stage feeds only the second. The port enable reads the
+       second stage and the control reset a third flop, so the readies still
+       fall one edge before the logic enters reset, one edge later than
+       before.
+     - sign-off ``crossings`` on the next whole run; ``resets`` and the
+       four-state run

@@ -343,11 +343,11 @@ Reset
 
 ``rst_n`` is asynchronous to ``clk`` and is synchronized for both assertion
 and release, and ``clk`` must run while it is low. It must stay low for at
-least four clock cycles. At the second rising edge after ``rst_n`` falls (the
-third if the fall comes too close to an edge), every ready and ``res_valid``
+least four clock cycles. At the third rising edge after ``rst_n`` falls (the
+fourth if the fall comes too close to an edge), every ready and ``res_valid``
 fall together, and one edge later the rest of the logic enters reset. A word
 transferred on the edge where a ready falls is discarded. After ``rst_n`` rises
-the logic leaves reset within four rising edges, and no ready rises before the
+the logic leaves reset within five rising edges, and no ready rises before the
 edge after that.
 
 A reset returns every unit to idle, drops every block in flight, cuts a result

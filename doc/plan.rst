@@ -175,14 +175,16 @@ They gate the window buffers, source buffers, configuration tables,
 register-file entries and idle pipeline stages.
 
 ``rst_n`` is synchronized for both assertion and release by two flops with no
-asynchronous clear. The port enable falls first: every ready and ``res_valid``
-fall on a clock edge, and one edge later ``rst`` resets the control
-registers. Datapath flops have no reset. A clock gate whose registers
+asynchronous clear; the first stage feeds only the second. The port enable,
+read from the second stage, falls first: every ready and ``res_valid`` fall
+on a clock edge, and one edge later ``rst``, delayed by a third flop, resets
+the control registers. Datapath flops have no reset. A clock gate whose registers
 take a reset has the reset ORed into its enable, so gated tables reach their
 defaults. In ``test_mode`` the synchronizer is bypassed and the pin drives the
 reset directly.
 
-Scan uses eight chains stitched by location after global placement, with
+Scan uses eight chains stitched by location and clock domain after global
+placement, with
 ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``test_mode`` on the south
 edge. Plain flops are mapped to DFFHQN and swapped for SDFH scan flops after the
 floorplan. No chain ends on a synchronizer stage.

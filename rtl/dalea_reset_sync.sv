@@ -11,22 +11,26 @@ module dalea_reset_sync (
 
   logic sync_first;
   logic sync_second;
+  logic sync_third;
   logic rst_q;
   logic ports_open_q;
   logic ports_open_d;
 
   // SYNCHRONIZER
+  // The first stage feeds the second and nothing else. The third stage delays the control reset
+  // by one edge behind the port gate.
   always_ff @(posedge clk) begin
     sync_first <= rst_n;
     sync_second <= sync_first;
+    sync_third <= sync_second;
   end
 
-  // Closing the ports also reads the first stage, so that the readies fall one edge before
-  // the control reset rises. On release the reset falls first and the ports open one edge later.
-  assign ports_open_d = sync_first & sync_second & !rst_q;
+  // Closing the ports reads the second stage, so that the readies fall one edge before the
+  // control reset rises. On release the reset falls first and the ports open one edge later.
+  assign ports_open_d = sync_second & sync_third & !rst_q;
 
   always_ff @(posedge clk) begin
-    rst_q <= !sync_second;
+    rst_q <= !sync_third;
     ports_open_q <= ports_open_d;
   end
 

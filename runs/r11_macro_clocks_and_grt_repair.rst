@@ -77,6 +77,31 @@ The forward-transform path that limited R08 (-49.4 ps) now meets. Worst
 hold at FF is -6.75 ps on a register-file scan input; the misses at FF add
 up to -48.8 ps.
 
+Trial: chains by clock domain
+-----------------------------
+
+The same placement was stitched again with the chains ordered clock domain
+by clock domain inside each half strip (``flow/scan_stitch.tcl`` of
+``6470396``, run on ``3_place.odb`` by a scratch script, so after detailed
+placement rather than after global placement as in the flow), and the tree
+built again with the flow of R11. Shift paths by the clock of their two
+flops after the tree, and the hold buffers on their scan inputs:
+
+=====================  ===============  ===================
+pair of flops          location order   domain order
+=====================  ===============  ===================
+same leaf net          3,139 (0%)       7,985 (0%)
+same clock gate        2,439 (4%)       4,563 (3%)
+different clock gates  8,128 (75%)      1,158 (32%)
+=====================  ===============  ===================
+
+After repair the tree stage had 1,651 hold endpoints in place of 7,342 and
+3,187 hold buffers in place of 12,297; the hold-buffer share fell from 6.32%
+to 1.72% of cell area, cell area from 14,185 to 13,521 um2 and utilization
+from 58.9% to 56.5%. Setup (+0.2 ps) and hold (+9.1 ps) after repair were
+as before. The domain order is kept; it changes the placement stage, so it
+comes in with the next full run.
+
 Decision: both changes are kept. Timing is close enough to start detailed
 routing, which had to wait for R10's router to free the memory (about 30 GB
 each). Not run: detailed routing, fill, GDS and sign-off.
