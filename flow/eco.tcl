@@ -4,9 +4,16 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
+# The detailed wires are extracted. Repair estimates the nets that it changes from global routes,
+# and guides read from a file carry no parasitics (GRT-0008), so the design is routed globally
+# again, with the flow's layer settings, before the extracted parasitics are read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -allow_congestion
+estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
 }
@@ -36,7 +43,6 @@ set before [pin_places $block]
 
 # REPAIR
 remove_fillers
-read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
