@@ -275,8 +275,11 @@ def main():
     # Verilator and C++ optimization are both off. They take two thirds of the build time and
     # win nothing on a run of two thousand cycles, and a scheduling fault cannot pass the check.
     build = os.path.join(args.work, "verilator")
+    # While shifting, the macros' controls carry scan data, so their models' usage checks are
+    # left out.
     run(["verilator", "--binary", "--timing", "-j", "4", "--top-module", "scan_shift_tb", "--Mdir", build,
-         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O0", "-CFLAGS", "-O0"] + sources,
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O0", "-CFLAGS", "-O0",
+         "+define+DALEA_NO_MACRO_USAGE_CHECKS"] + sources,
         os.path.join(args.work, "verilator_build.log"), checks)
     run([os.path.join(build, "Vscan_shift_tb")] + plusargs, os.path.join(args.work, "simulation.log"), checks)
     if f"SCAN_TB_DONE {cycles}" not in open(os.path.join(args.work, "simulation.log")).read():

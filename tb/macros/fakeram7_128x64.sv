@@ -36,6 +36,9 @@ module fakeram7_128x64 (
     address_before = '0;
   end
 
+// The scan shift simulation drives the controls with scan data and compiles the model with
+// DALEA_NO_MACRO_USAGE_CHECKS, which leaves this check out.
+`ifndef DALEA_NO_MACRO_USAGE_CHECKS
   always @(posedge clk) begin
     if (edges < SETTLE_EDGES) begin
       edges++;
@@ -45,5 +48,6 @@ module fakeram7_128x64 (
     read_before = ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in);
     address_before = addr_in;
   end
+`endif
 
 endmodule

@@ -42,6 +42,9 @@ module fakeregfile_64x64 (
     address_before = '0;
   end
 
+// The scan shift simulation drives the controls with scan data and compiles the model with
+// DALEA_NO_MACRO_USAGE_CHECKS, which leaves this check out.
+`ifndef DALEA_NO_MACRO_USAGE_CHECKS
   always @(posedge rclk) begin
     if (edges < SETTLE_EDGES) begin
       edges++;
@@ -52,5 +55,6 @@ module fakeregfile_64x64 (
                   && !(wen_in === 1'b1 && waddr_in === raddr_in);
     address_before = raddr_in;
   end
+`endif
 
 endmodule
