@@ -79,7 +79,8 @@ design and the test or run that covers it. Bench runs are named by their
        centred on the core's centre line, with inverse and rate and select
        east of it, and the ``src_`` pins east of ``u_hpass_bank0``.
      - first global placement: density map, layout picture, register-file
-       read slack (runs/)
+       read slack (runs/); after routing, R10: routed layout and density
+       map, global-route usage, register-file read slack at every port
    * - R8
      - Two source buffers serve three blocks in flight. By ping-pong, block
        n+2 overwrites block n's source while pairs 3 to 8 still read it.
@@ -94,7 +95,8 @@ design and the test or run that covers it. Bench runs are named by their
      - low
      - The plan says 200 ps. The ``ref_`` inputs are registered on entry and
        ``ref_ready`` is driven from a flop.
-     - ``ref_`` port paths in every placed and sign-off timing report
+     - ``ref_`` port paths in every placed and sign-off timing report;
+       after routing at SS and FF in R10 (inputs -9.2 ps setup at SS)
    * - R10
      - Counting winner slots from the first level write while holding at
        issue stalls every block: block n's winner drains while block n+1's

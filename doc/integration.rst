@@ -30,6 +30,10 @@ file                            contents
 ``dalea_ifs_capture.sdc``       scan capture at 10 ns
 ==============================  ==============================================
 
+The views were first built in run R10 (``runs/r10_first_signoff.rst``), from
+the RTL before the freeze and a database with open timing and IR-drop misses;
+they show the form of the hand-off, not its final figures.
+
 The timing models are written from the routed block with propagated clocks
 and no port driver, so the clock insertion delay is inside each arc and the
 driver's delay is not counted twice. The SDC files keep the driver and loads
@@ -83,7 +87,8 @@ finishes an interrupted packet and sends one sync packet
 Test
 ----
 
-The block is full scan with eight chains of SDFH flops, stitched by location.
+The block is full scan with eight chains of SDFH flops, stitched by location
+and, inside each strip, clock domain by clock domain.
 For test, ``test_mode`` is held high, which bypasses the reset synchronizer so
 that ``rst_n`` acts directly, and ``scan_en`` selects shift. The clock gates
 are transparent while ``scan_en`` is high. Shift runs at 100 MHz

@@ -223,6 +223,12 @@ needs 27,900 um2, which at 1.4:1 gives 198.72 x 140.40 um on the placement grid,
 inside a die of 203.04 x 144.72 um. The outline is fixed only at RTL freeze,
 so it follows the netlist until then.
 
+At RTL freeze (commit ``7520371``) synthesis gives 89,667 cells, and the
+generator gives the same outline: core 198.72 x 140.40 um (2.16 um margins)
+in a die of 203.04 x 144.72 um. That is the block's outline from then on. The
+generator still derives it from the netlist, so it is not yet pinned against a
+later netlist change.
+
 Data flows from west to east through a middle band that holds no macro. The
 macros sit flush with the core edges, with their pin edge facing the logic
 that uses them. The fakeram pins are all on one vertical edge, so only R0 and

@@ -5,13 +5,9 @@ set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 
 # ROUTED VIEW
-# Macros, the signal and clock wires on M2 to M7 and the straps on M8 and M9, without cells
+# Cells and macros, the signal and clock wires on M2 to M7 and the straps up to M9, without fill
 gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/Block" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 save_image -area $area -width 640 $::env(IMAGE_DIR)/routed.png
 

@@ -9,8 +9,12 @@ tree. R06 runs on the R05 placement (RTL of ``9454fe8``) with the flow of
 figure is the router's violation count at that point. R08 takes the CI
 placement of ``03815b8`` through the tree and global route with the flow of
 ``6fbd7a3``; hold after the tree there is the repair's own figure with a
-10 ps margin. R09 is the macro clock trial inside the R08 record. R11 takes
-the same placement with the flow named in its row, at four threads.
+10 ps margin. R09 is the macro clock trial inside the R08 record. R10 continues R08's tree
+of the ``03815b8`` placement through routing, GDS and the first whole
+sign-off run (setup and hold from sign-off, DRC from the router and the
+deck). R11 takes
+the same placement with the flow named in its row, at four threads. R12 is
+the CI placement of ``6470396``.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -28,8 +32,12 @@ R06    6fbd7a3  detail route  n/a        n/a         n/a        n/a       26,165
 R07    03815b8  placement     +7.9       0           -15.7      n/a       n/a     12,718       ``r07_select_registers``
 R08    03815b8  clock tree    +0.6       0           +9.3       n/a       n/a     14,229       ``r08_tree_and_global_route``
 R08    03815b8  global route  -49.4      -1.98       -6.2       0         n/a     14,229       ``r08_tree_and_global_route``
+R10    ed2f927  global route  n/a        n/a         n/a        0         n/a     14,229       ``r10_first_signoff``
+R10    ed2f927  detail route  n/a        n/a         n/a        n/a       0       14,229       ``r10_first_signoff``
+R10    8cb7e23  sign-off      -41.0      -0.51       -22.7      n/a       0       14,229       ``r10_first_signoff``
 R11    8cb7e23  clock tree    -0.7       -0.00       +8.3       n/a       n/a     14,185       ``r11_macro_clocks_and_grt_repair``
 R11    2ab07bf  global route  -8.6       -0.08       -6.8       0         n/a     14,271       ``r11_macro_clocks_and_grt_repair``
+R12    6470396  clock tree    +0.2       0           +9.9       n/a       n/a     13,515       ``r12_domain_chains_tree``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros
