@@ -71,8 +71,8 @@ export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL   = $(DALEA_ROOT)/flow/route_rules.tcl
-# Timing is repaired at global route, with global-route parasitics at both corners. The routed
-# database gets a last repair by flow/eco.tcl (make eco).
+# Timing is repaired at global route, with global-route parasitics at both corners. A last repair
+# of the routed database (flow/eco.tcl, make eco) does not work yet (runs/r10_first_signoff.rst).
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISHING

@@ -132,14 +132,16 @@ scan check defines (``fa87827``). Run again on this database::
   check_scan_shift: PASS (0 failures)
 
 The bad cases: nine failed with their own message; ``skipped_scan_flop``
-failed for the stopped simulation rather than its own message, which the
-same fix addresses.
+failed for the stopped simulation rather than its own message. Run again on
+this database with the fix, all ten fail with their own message, the last
+as ``skipped_scan_flop: failed as it should (scan_chain_3 .* flops out of
+order)``.
 
 ECO trial
 ---------
 
-``flow/eco.tcl`` (``make eco``) was tried twice on a copy of this routed
-database, eight threads, and neither trial gave a database:
+``flow/eco.tcl`` (``make eco``) was tried three times on a copy of this routed
+database, eight threads, and no trial gave a database:
 
 1. With the guides read back from ``route.guide``, repair stopped on
    RSZ-0074 (no route tree for a changed net), since guides read from a file
@@ -153,6 +155,13 @@ database, eight threads, and neither trial gave a database:
    taking every net's new global route over the wires it kept, and the run
    was stopped. (An earlier start of the same script was killed by the
    kernel for memory while the sign-off run was active.)
+
+3. With the guides read back again and placement estimates set before
+   the extracted parasitics, repair stopped on RSZ-0074 as in the first
+   trial: once the incremental global route is open, the resizer estimates
+   the nets it changes from global routes, and the guides read back reach
+   only 3 of the 51 pins of a placement buffer's net. This version was not
+   kept.
 
 The ECO stage is therefore not part of the flow that ``make signoff`` runs.
 A working round needs the changed nets' guides without routing every other

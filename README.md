@@ -132,9 +132,10 @@ sign-off ones.
 - Timing (R10): setup -41.0 ps at SS and hold -22.7 ps at FF. R11 reached
   -8.6 ps setup and -6.8 ps hold at FF at global route with repair there.
   The ECO stage after routing (`flow/eco.tcl`, `make eco`) does not work yet:
-  its repair met timing by its own estimate, but the detailed route that
-  followed rerouted every net over the kept wires (1.15 million violations
-  in its first pass) and was stopped. It is not part of `make signoff`.
+  in one trial its repair met timing by its own estimate, but the detailed
+  route that followed rerouted every net over the kept wires (1.15 million
+  violations in its first pass) and was stopped; in the two others repair
+  stopped on RSZ-0074. It is not part of `make signoff`.
 - Static IR drop 4.27% on VDD and 3.94% on VSS against 2% (R10), at the
   register-file macros, whose M4 supply bars reach the grid only through
   the core's M5 straps. The grid needs straps of its own over the macros;
@@ -156,9 +157,6 @@ sign-off ones.
 - The outline of the freeze is derived again from the netlist by
   `flow/floorplan.py` on every run; it is not pinned against a later netlist
   change.
-- The own checks' bad case `skipped_scan_flop` failed in R10 for the stopped
-  simulation rather than its own message; with the scan fix it has not run
-  again on a routed database.
 - The abstract LEF obstructs M9 over the whole outline, so a chip grid cannot
   yet run over the block (`doc/integration.rst`).
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
