@@ -98,8 +98,12 @@ Each stands in ``signoff/pending`` with its figure. What they point to:
 * crossings: the reset synchronizer's first stage fed the port-enable
   logic. Fixed in the RTL before the freeze (``7520371``, review R16).
 * ir: the drop is at the register-file macros, whose M4 supply bars reach
-  the grid only through the core M5 straps over them; standard cells reach
-  2.1% at the east edge. The grid needs straps of its own over the macros.
+  the grid only through the core M5 straps over them. In
+  ``ir/VDD.voltage.csv`` the node at which each register file's current is
+  drawn lies 23 mV below its supply-pin nodes (0.670 V against 0.693 to
+  0.694 V); the SRAMs' nodes read 0.687 to 0.689 V. Standard cells reach 2.07% (0.6855 V) at the east edge, over the limit
+  too. The grid needs straps of its own over the macros and more supply at
+  the east edge; how the macro current enters the grid needs a closer look.
 * slack: no repair ran at global route or after routing in this run. R11
   shows repair at global route taking the same placement from -49.4 to
   -8.6 ps; the hold misses are on register-file scan inputs, which the
