@@ -45,3 +45,8 @@ included, for R01). R04b is the placement of a clean-checkout run of
 ``.ci/run``: 88,528 cells at synthesis and 85,647 after placement, 12.3% SLVT, eight scan chains of 1,687 or 1,688
 flops (13,498 in all), utilization at the floorplan 54.2% over a core of
 198.72 x 140.40 um.
+
+The clean-checkout CI run of ``365bed1`` (the frozen RTL of ``7520371`` with
+the flow of R12) passed in 69 minutes: 89,667 cells at synthesis, 54.2%
+utilization at the floorplan over 198.72 x 140.40 um, 13,715 flops in eight
+chains of 1,714 or 1,715. Its placement was not taken further.

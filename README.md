@@ -43,7 +43,7 @@ the run behind each figure; runs are recorded in `runs/`.
 | SLVT share | 35% of cells | 11.4% | R10, `make check-slvt` |
 | hold buffers | 8% of cell area | 6.61% routed (R10); 1.71% after the tree with chains by clock domain (R12) | R10, R12 |
 | macro clock pins against the flop mean | 30 ps (own) | +38.8 ps routed (R10); +22.4 ps after the tree with the current flow (R12) | R10, R12 |
-| cells (estimate 50,000) | 150,000 synthesized (lock) | 89,667 synthesized at freeze; 102,709 routed (R10) | CI of `42628bf`, R10 |
+| cells (estimate 50,000) | 150,000 synthesized (lock) | 89,667 synthesized at freeze; 102,709 routed (R10) | CI of `365bed1`, R10 |
 | DRC, LVS, routing | clean | DRC 0 (43,562 stock markers), LVS pass, 0 router violations | R10 sign-off |
 | bench | every run bit-exact | 15 of 15 items pass, also on the synthesized and final netlists | R10 sign-off, CI |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | `signoff --only coverage` (CI) |
@@ -67,7 +67,8 @@ routing, and the seven macros on the west, south and east edges.
 The RTL is frozen at commit `7520371`. Its one change after R10 is the reset
 synchronizer, whose first stage fed the port-enable logic (sign-off
 `crossings` in R10, review R16). At freeze `LANES` is 2, synthesis gives
-89,667 cells (the clean-checkout CI run of `42628bf`), and the outline is the
+89,667 cells (the clean-checkout CI run of `365bed1`, 54.2% at the
+floorplan and 13,715 flops in eight chains), and the outline is the
 one derived in `doc/plan.rst` from the synthesis area at 54% utilization and
 an aspect ratio of 1.4:1: a core of 198.72 x 140.40 um in a die of
 203.04 x 144.72 um. A later RTL change needs a reason from a report, a review
