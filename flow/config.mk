@@ -69,6 +69,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
+# REPAIR
+# Design repair aims 15% under the Liberty slew limit of 320 ps: R10 routed eight pins up to 6.6 ps
+# over it with no margin (runs/r10_first_signoff.rst).
+export SLEW_MARGIN            = 15
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL   = $(DALEA_ROOT)/flow/route_rules.tcl
 # Timing is repaired at global route, with global-route parasitics at both corners. A last repair

@@ -4,16 +4,17 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# The detailed wires are extracted. Repair estimates the nets that it changes from global routes,
-# and guides read from a file carry no parasitics (GRT-0008), so the design is routed globally
-# again, with the flow's layer settings, before the extracted parasitics are read.
+# The routed wires are extracted at each corner and read back. The global router is not run
+# again over the whole design: guides that it makes afresh send the detailed router over every
+# net (in one trial, 1.15 million violations in its first pass), and guides read from a file make
+# repair estimate changed nets from routes that no longer reach their pins (RSZ-0074). Nets that
+# repair changes are estimated from their placement until they are routed.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -allow_congestion
-estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
 }

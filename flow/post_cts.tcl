@@ -144,6 +144,86 @@ dict for {buffer_name macro} $::macro_buffers {
     estimate_parasitics -placement
   }
 }
+
+# PORT REGISTERS
+# Sign-off holds the registers on the ref_, src_ and res_ port paths to 5% of the period around
+# the flop mean at every corner. A port register that the tree clocks more than 25 ps before the
+# mean gets a buffer of its own in front of its clock pin, one level of delay, and the check is
+# repeated once. One clocked late is only reported: no buffer can make it earlier.
+set port_window 25.0
+set data_ports [get_ports {ref_* src_* res_*}]
+proc port_register_clock_pins {ports} {
+  set cells {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    foreach cell $ends {
+      if {[string match SDFH* [get_property $cell ref_name]]} {
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+  }
+  set pins {}
+  foreach name [dict keys $cells] {
+    lappend pins [get_pins $name/CLK]
+  }
+  return $pins
+}
+set port_clock_pins [port_register_clock_pins $data_ports]
+puts "Port registers: [llength $port_clock_pins]"
+set port_buffer_index 0
+for {set round 0} {$round < 2} {incr round} {
+  set mean [flop_mean_arrival]
+  set early {}
+  foreach pin $port_clock_pins {
+    set offset [expr {[mid_arrival $pin] - $mean}]
+    if {$offset < -$port_window} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    } elseif {$offset > $port_window} {
+      puts [format "Port register %s %+.1f ps from the flop mean, late" [get_full_name $pin] $offset]
+    }
+  }
+  puts "Port registers more than $port_window ps early, round $round: [llength [concat {*}[dict values $early]]]"
+  if {[dict size $early] == 0} {
+    break
+  }
+  dict for {net_name pins} $early {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      lassign [$inst getLocation] px py
+      incr x $px
+      incr y $py
+    }
+    set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
+    set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
+    set name clkbuf_port_$port_buffer_index
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+      -location [list $x $y] -buffer_name $name -net_name clknet_port_$port_buffer_index
+    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+    incr port_buffer_index
+  }
+  estimate_parasitics -placement
+}
+set mean [flop_mean_arrival]
+set worst 0.0
+foreach pin $port_clock_pins {
+  set offset [expr {[mid_arrival $pin] - $mean}]
+  if {abs($offset) > abs($worst)} {
+    set worst $offset
+  }
+}
+puts [format "Port registers: worst %+.1f ps from the flop mean after %d buffers" $worst $port_buffer_index]
+detailed_placement
+
+# The port budgets are read once more against the tree as it now stands.
+source $::env(DALEA_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 

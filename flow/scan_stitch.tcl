@@ -105,6 +105,19 @@ foreach pair [lsort -integer -index 0 $pairs] {
   lappend ports [lindex $pair 1]
 }
 
+# PORT BUFFER
+# Each scan output gets a buffer of its own, the smallest LVT one, as the flow's port buffering
+# gives the other outputs; the chains are stitched after that buffering has run.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$port_buffer_master eq "NULL"} {
+  error "Scan stitch: no BUFx2_ASAP7_75t_L for the scan output ports"
+}
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [expr {[$core xMax] - [$port_buffer_master getWidth]}]
+set core_y1 [expr {[$core yMax] - [$port_buffer_master getHeight]}]
+
 # STITCH
 set record [open $::env(RESULTS_DIR)/3_scan_chains.txt w]
 foreach chain $chains index $ports {
@@ -133,7 +146,16 @@ foreach chain $chains index $ports {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tied
   }
-  $scan_out connect $previous
+  # The last flop of the chain drives the port buffer, not the port's load.
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$index]
+  set box [[lindex [$scan_out getBPins] 0] getBBox]
+  $buffer setLocation [expr {min(max([$box xMin], $core_x0), $core_x1)}] \
+    [expr {min(max([$box yMin], $core_y0), $core_y1)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block scan_out_net_$index]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
 
   puts $record "chain $index [llength $chain] scan_in\[$index\] scan_out\[$index\]"
   foreach flop $chain {
