@@ -162,13 +162,17 @@ proc port_register_clock_pins {ports} {
     }
     foreach cell $ends {
       if {[string match SDFH* [get_property $cell ref_name]]} {
-        dict set cells [get_full_name $cell] 1
+        dict set cells [get_full_name $cell] $cell
       }
     }
   }
   set pins {}
-  foreach name [dict keys $cells] {
-    lappend pins [get_pins $name/CLK]
+  foreach cell [dict values $cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend pins $pin
+      }
+    }
   }
   return $pins
 }
@@ -181,7 +185,7 @@ for {set round 0} {$round < 2} {incr round} {
   foreach pin $port_clock_pins {
     set offset [expr {[mid_arrival $pin] - $mean}]
     if {$offset < -$port_window} {
-      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      dict lappend early [get_nets -of_objects $pin] $pin
     } elseif {$offset > $port_window} {
       puts [format "Port register %s %+.1f ps from the flop mean, late" [get_full_name $pin] $offset]
     }
@@ -190,21 +194,21 @@ for {set round 0} {$round < 2} {incr round} {
   if {[dict size $early] == 0} {
     break
   }
-  dict for {net_name pins} $early {
+  dict for {leaf_net pins} $early {
     set x 0
     set y 0
     foreach pin $pins {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] px py
       incr x $px
       incr y $py
     }
     set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
     set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
-    set name clkbuf_port_$port_buffer_index
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
-      -location [list $x $y] -buffer_name $name -net_name clknet_port_$port_buffer_index
-    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $leaf_net -load_pins $pins \
+      -location [list $x $y] -buffer_name clkbuf_port_$port_buffer_index \
+      -net_name clknet_port_$port_buffer_index
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
     incr port_buffer_index
   }
   estimate_parasitics -placement
