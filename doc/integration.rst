@@ -63,7 +63,7 @@ south  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,  clock, reset and test
 Signals use M1 to M7 inside the block, and its power grid uses M1, M2 and M5
 to M9. The abstract obstructs every layer from M1 to M9 over the whole outline, so no
 chip wiring crosses the block. The supply pins are the block's vertical M9
-straps (``VDD`` and ``VSS``, 1.6 um wide, each net at a 21.6 um pitch), and
+straps (``VDD`` and ``VSS``, 1.6 um wide, each net at a 10.8 um pitch), and
 the chip's supply must land on them. A chip grid that runs over the block on
 M9 would need the obstruction on M9 narrowed to the gaps between the straps,
 which the abstract does not do yet.

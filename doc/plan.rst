@@ -258,6 +258,12 @@ and rate and select lie east of it.
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with
-the block's VDD and VSS pins on M9. Signals use M1 to M7. Each SRAM counts as
-2 mW for IR analysis.
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
+10.8 um, and M8 and M9 straps at 10.8 um, with the block's VDD and VSS pins on
+M9. Signals use M1 to M7, so the straps on M8 and M9 take no routing and stand
+at half their first pitch. Over each macro the M5 straps stand 1.08 um apart
+and meet every one of its M4 supply bars several times; with the core's 5.4 um
+mesh alone one VDD strap crossed each register file, and the first whole
+sign-off run (R10) found the register files' current node 23 mV below their
+pins. For IR analysis each SRAM draws 2 mW on top of its Liberty power (8.6 mW in all
+for a register file on the R10 workload).
