@@ -3,7 +3,9 @@ set_wire_rc -clock -layer M5
 # MACRO CLOCKS
 # Each macro gets a buffer of its own beside its clock pins. The buffer is driven from the net
 # that feeds the leaf buffer of the nearest ungated register, so the macro is clocked as one more
-# leaf of the register tree.
+# leaf of the register tree. It is a BUFx12: with the leaf's BUFx8, the register files' rclk read
+# 67 ps of slew at SS on the R13 tree at placement parasitics, and 49 ps with a BUFx12, 10 ps
+# earlier (runs/r13_first_frozen_signoff.rst).
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
@@ -77,7 +79,7 @@ dict for {name pins} $::macro_clock_pins {
     set x [expr {[$outline xMax] + $gap}]
   }
 
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro_$macro_index]
   set macro_net [odb::dbNet_create $block clknet_macro_$macro_index]
   $macro_net setSigType CLOCK
   [$buffer findITerm A] connect $branch_net
@@ -88,12 +90,28 @@ dict for {name pins} $::macro_clock_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   dict set ::macro_buffers [$buffer getName] [list $name $pins]
-  puts "Macro $name: [join $pins /] on [$buffer getName] ([[$leaf_buffer getMaster] getName]) from [$branch_net getName],\
+  puts "Macro $name: [join $pins /] on [$buffer getName] ([[$buffer getMaster] getName]) from [$branch_net getName],\
     beside [$nearest getName]"
   incr macro_index
 }
 global_connect
 detailed_placement
+
+# WIDE CLOCK LEAVES
+# Leaves whose worst sink slew at the slow corner is over CLOCK_SPLIT_PS at placement parasitics
+# are split in two by location (flow/clock_split.tcl). The placement estimate read about two thirds
+# of the routed slew on R10's register-file entry leaves, so the limit stands well under the
+# sign-off limit of 60 ps.
+source [file join [file dirname [info script]] clock_split.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_pin_slew $::env(CLOCK_SPLIT_PS)
+if {[split_wide_clock_leaves $::env(CLOCK_SPLIT_PS) 4] > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  report_clock_pin_slew $::env(CLOCK_SPLIT_PS)
+}
 
 # PORT BUDGETS AFTER THE TREE
 # Reading the SDC again with the tree built moves every port delay onto the register nearest the
