@@ -7,9 +7,15 @@
 # original, so that both halves keep one buffer level between the gate or branch and the flops.
 # Each buffer then stands at the centre of its half; detailed placement legalizes them.
 #
-# split_wide_clock_leaves limit_ps min_fanout: splits every leaf net driven by a BUF* whose worst
-# sink slew at the slow corner, with the parasitics estimated at that moment, is over limit_ps.
+# split_wide_clock_leaves limit_ps min_fanout span_um: splits every leaf net driven by a BUF*, with
+# at least min_fanout sinks, whose worst sink slew at the slow corner, with the parasitics
+# estimated at that moment, is over limit_ps, or whose sinks' box has a half-perimeter over
+# span_um. The estimate alone misses many: on the routed R13 the entry leaves read 1.0 to 3.0
+# times their placement estimate at SS (median 1.8), up to 118 ps, since their routes ran up to
+# twice the sinks' half-perimeter; leaves under 40 um of half-perimeter stayed under 57 ps.
 # Returns the number of leaves split. Names: clkbuf_split_N driving clknet_split_N.
+
+set ::clock_split_index 0
 
 proc clock_leaf_nets {} {
   set nets {}
@@ -22,7 +28,7 @@ proc clock_leaf_nets {} {
   return [dict values $nets]
 }
 
-proc split_wide_clock_leaves {limit_ps min_fanout} {
+proc split_wide_clock_leaves {limit_ps min_fanout span_um} {
   set block [ord::get_db_block]
   # All slews are read before the first change.
   set candidates {}
@@ -40,10 +46,17 @@ proc split_wide_clock_leaves {limit_ps min_fanout} {
       continue
     }
     set worst 0.0
+    set xs {}
+    set ys {}
     foreach load $loads {
       set worst [expr {max($worst, [get_property $load slew_max])}]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
-    if {$worst > $limit_ps} {
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$worst > $limit_ps || $span > $span_um} {
       set iterms {}
       foreach load $loads {
         lappend iterms [sta::sta_to_db_pin $load]
@@ -54,6 +67,8 @@ proc split_wide_clock_leaves {limit_ps min_fanout} {
 
   set split 0
   foreach candidate $candidates {
+    set index $::clock_split_index
+    incr ::clock_split_index
     lassign $candidate driver_inst iterms worst
 
     # Sinks by place, cut across the longer side of their box
@@ -76,8 +91,8 @@ proc split_wide_clock_leaves {limit_ps min_fanout} {
 
     set db_net [[$driver_inst findITerm Y] getNet]
     set parent [[$driver_inst findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_split_$split]
-    set copy_net [odb::dbNet_create $block clknet_split_$split]
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_split_$index]
+    set copy_net [odb::dbNet_create $block clknet_split_$index]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $parent
     [$copy findITerm Y] connect $copy_net
@@ -101,7 +116,7 @@ proc split_wide_clock_leaves {limit_ps min_fanout} {
       [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $worst [llength $far] [$copy getName]]
     incr split
   }
-  puts "Clock leaves over $limit_ps ps: [llength $candidates], split: $split"
+  puts "Clock leaves over $limit_ps ps or $span_um um: [llength $candidates], split: $split"
   return $split
 }
 

@@ -13,11 +13,15 @@ foreach limit {40 50 60} {
   report_clock_pin_slew $limit
 }
 report_clock_skew -setup
-split_wide_clock_leaves $::env(CLOCK_SPLIT_PS) 4
-global_connect
-detailed_placement
+for {set round 0} {$round < 2} {incr round} {
+  if {[split_wide_clock_leaves $::env(CLOCK_SPLIT_PS) 4 $::env(CLOCK_SPLIT_SPAN_UM)] == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement -verbose
-estimate_parasitics -placement
 foreach limit {40 50 60} {
   report_clock_pin_slew $limit
 }

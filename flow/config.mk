@@ -68,9 +68,10 @@ export PRE_CTS_TCL            = $(DALEA_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
-# Clock leaves over this slew at SS, placement parasitics, are split in two after the tree: on the
-# R13 tree, 112 leaves (111 register-file entries) at 35 ps (runs/r13_first_frozen_signoff.rst).
+# Clock leaves over this slew at SS, placement parasitics, or whose sinks span more than this
+# half-perimeter, are split in two after the tree (runs/r13_first_frozen_signoff.rst).
 export CLOCK_SPLIT_PS         = 35
+export CLOCK_SPLIT_SPAN_UM    = 35
 
 # REPAIR
 # Design repair aims 15% under the Liberty slew limit of 320 ps: R10 routed eight pins up to 6.6 ps

@@ -1,11 +1,11 @@
 # IR TRIAL
-# Rebuilds the power grid of a routed database from the grid script in IR_TRIAL_PDN and reports
-# the supply voltage at each macro and the lowest at a standard cell, before and after. Signal
-# wires are left as they are, so the database is not written back. The input activity is the
+# Rebuilds the power grid of a stage database (IR_TRIAL_STAGE, 6_final by default) from the grid
+# script in IR_TRIAL_PDN and reports the supply voltage at each macro and the lowest at a standard
+# cell, before and after. Signal wires are left as they are, so the database is not written back. The input activity is the
 # flow's default guess, not the sign-off workload, so only the comparison between two grids means
 # anything; the sign-off command's ir check is the measure.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design $::env(IR_TRIAL_STAGE).odb $::env(IR_TRIAL_STAGE).sdc
 source $::env(PRE_FINAL_REPORT_TCL)
 set_power_activity -input -activity 0.2
 set ::block [ord::get_db_block]

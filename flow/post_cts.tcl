@@ -98,15 +98,19 @@ global_connect
 detailed_placement
 
 # WIDE CLOCK LEAVES
-# Leaves whose worst sink slew at the slow corner is over CLOCK_SPLIT_PS at placement parasitics
-# are split in two by location (flow/clock_split.tcl). The placement estimate read about two thirds
-# of the routed slew on R10's register-file entry leaves, so the limit stands well under the
-# sign-off limit of 60 ps.
+# Leaves whose worst sink slew at the slow corner is over CLOCK_SPLIT_PS at placement parasitics,
+# or whose sinks span more than CLOCK_SPLIT_SPAN_UM of half-perimeter, are split in two by location
+# (flow/clock_split.tcl), in up to two rounds, so that a wide leaf can end as four. The routed
+# slew of R13's register-file entry leaves was 1.0 to 3.0 times the estimate, so the span decides
+# most of them.
 source [file join [file dirname [info script]] clock_split.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_pin_slew $::env(CLOCK_SPLIT_PS)
-if {[split_wide_clock_leaves $::env(CLOCK_SPLIT_PS) 4] > 0} {
+for {set round 0} {$round < 2} {incr round} {
+  if {[split_wide_clock_leaves $::env(CLOCK_SPLIT_PS) 4 $::env(CLOCK_SPLIT_SPAN_UM)] == 0} {
+    break
+  }
   global_connect
   detailed_placement
   estimate_parasitics -placement
