@@ -15,7 +15,8 @@ grid of the routed R10 database, builds it again from the given script and
 runs the flow's static analysis (``analyze_power_grid -source_type
 STRAPS``) with a trial switching activity of 0.2, so its figures compare
 grids with one another and are not the sign-off ``ir`` figure (R10 at
-sign-off: 4.27% on VDD). Supply at 0.7 V, worst node of each kind, VDD:
+sign-off: 4.27% on VDD). The analysis runs at the slow corner's 0.63 V;
+worst node of each kind, VDD:
 
 =============================================  ==============  ==========  ===========
 grid                                           register files  SRAMs       lowest cell

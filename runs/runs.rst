@@ -14,7 +14,11 @@ of the ``03815b8`` placement through routing, GDS and the first whole
 sign-off run (setup and hold from sign-off, DRC from the router and the
 deck). R11 takes
 the same placement with the flow named in its row, at four threads. R12 is
-the CI placement of ``6470396``.
+the CI placement of ``6470396``. R13 is ``make signoff`` from a clean clone
+of ``84db198`` (frozen RTL), eight threads, every stage; its clock-tree and
+global-route figures are the repair's own (+0.025 and +0.020 ps), its
+sign-off row the sign-off tool's, and its areas up to routing include the
+macros (the flow's design area), the sign-off area cells only.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -38,6 +42,10 @@ R10    8cb7e23  sign-off      -41.0      -0.51       -22.7      n/a       0     
 R11    8cb7e23  clock tree    -0.7       -0.00       +8.3       n/a       n/a     14,185       ``r11_macro_clocks_and_grt_repair``
 R11    2ab07bf  global route  -8.6       -0.08       -6.8       0         n/a     14,271       ``r11_macro_clocks_and_grt_repair``
 R12    6470396  clock tree    +0.2       0           +9.9       n/a       n/a     13,515       ``r12_domain_chains_tree``
+R13    84db198  clock tree    +0.0       0           +10.0      n/a       n/a     15,586       ``r13_first_frozen_signoff``
+R13    84db198  global route  +0.0       0           +10.0      0         n/a     15,868       ``r13_first_frozen_signoff``
+R13    84db198  detail route  n/a        n/a         n/a        n/a       0       15,868       ``r13_first_frozen_signoff``
+R13    84db198  sign-off      -71.8      -1.06       -7.0       n/a       0       13,625       ``r13_first_frozen_signoff``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros
@@ -50,3 +58,8 @@ The clean-checkout CI run of ``365bed1`` (the frozen RTL of ``7520371`` with
 the flow of R12) passed in 69 minutes: 89,667 cells at synthesis, 54.2%
 utilization at the floorplan over 198.72 x 140.40 um, 13,715 flops in eight
 chains of 1,714 or 1,715. Its placement was not taken further.
+
+Trials on databases of other runs, which decided flow changes without a
+run of their own, are recorded in ``r10_review_trials`` (power grid, clock
+slew, ECO, port registers, on R10 and R12) and in the R13 record (clock
+leaf split, on R13).

@@ -18,38 +18,44 @@ and along the edges, the forward transform (cyan) around the register file
 
 ## Targets
 
-Nothing is signed off. The first whole sign-off run (R10,
-`runs/r10_first_signoff.rst`) took the RTL from just before the freeze
-(`03815b8`) through routing, GDS, the hand-off views, `signoff run` in every
-mode at every corner and the project's own checks, by `make signoff` in a
-clean clone. Its verdict is SIGNOFF FAIL with six checks missed, each listed
-in `signoff/pending`. No whole run of the frozen RTL exists yet. A row names
-the run behind each figure; runs are recorded in `runs/`.
+Nothing is signed off. The first whole run of the frozen RTL (R13,
+`runs/r13_first_frozen_signoff.rst`) ran `make signoff` in a clean clone of
+commit `84db198`: synthesis, placement, scan, clock tree, routing, GDS, the
+hand-off views, `signoff run signoff/dalea_ifs.toml --record` in every mode
+at every corner, and the project's own checks with their bad cases, in 178
+minutes. Its verdict is SIGNOFF FAIL: 22 checks passed, slack, clocks and
+electrical are open, and crossings, ir and record failed only because
+their R10 pending rows had nothing left to hold (those rows are now
+removed, so the same figures read OPEN). Every remaining miss stands in
+`signoff/pending`. The figures below come from R13 unless the row names
+another run; its recorded figures are in `runs/signoff.csv`.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup at SS with OCV, `func` | 0 ps slack | -41.0 ps (38 endpoints, -0.51 ns); no repair at global route or after routing in that run | R10 sign-off |
-| setup, `shift` and `capture` | 0 ps slack | +3,626 ps | R10 sign-off |
-| hold at SS, TT and FF, every mode | 0 ps slack | -10.1 ps SS, -18.4 ps TT, -22.7 ps FF (229 endpoints at FF), on register-file scan inputs | R10 sign-off |
-| setup at global route after repair | 0 ps slack | -8.6 ps (TNS -0.08 ns), hold -6.8 ps at FF | R11 |
-| port-register skew | 41.7 ps at SS | 45.2 ps (2 of 489 registers) | R10 sign-off |
-| clock slew | 60 ps at TT | 80.2 ps on 62 register-file clock pins | R10 sign-off |
-| throughput | 308 cycles a block at `LANES` = 2 | 289 | bench `workload` |
-| latency, last residual to first result word | 40 cycles | 36 | bench `workload` |
-| register-file read, registered address to data | one cycle | every port met after routing, worst R3 +54.7 ps setup at SS; the write paths miss by 17.2 ps (setup SS) and 19.8 ps (hold FF) | R10, `make check-regfile` |
-| `ref_` port paths (R9) | 0 ps slack | -9.2 ps setup at SS into `ref_write_data`, +25.2 ps hold at FF; `ref_ready` +86.7 ps | R10 |
-| static IR drop | 2% per rail | 4.27% VDD, 3.94% VSS, at the register-file macros | R10 sign-off |
-| power on the workload | none | 76.8 mW at TT | R10 sign-off |
-| SLVT share | 35% of cells | 11.4% | R10, `make check-slvt` |
-| hold buffers | 8% of cell area | 6.61% routed (R10); 1.71% after the tree with chains by clock domain (R12) | R10, R12 |
-| macro clock pins against the flop mean | 30 ps (own) | +38.8 ps routed (R10); +22.4 ps after the tree with the current flow (R12) | R10, R12 |
-| cells (estimate 50,000) | 150,000 synthesized (lock) | 89,667 synthesized at freeze; 102,709 routed (R10) | CI of `365bed1`, R10 |
-| DRC, LVS, routing | clean | DRC 0 (43,562 stock markers), LVS pass, 0 router violations | R10 sign-off |
-| bench | every run bit-exact | 15 of 15 items pass, also on the synthesized and final netlists | R10 sign-off, CI |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | `signoff --only coverage` (CI) |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
+| setup at SS with OCV, `func` | 0 ps slack | -71.8 ps (58 endpoints, -1.06 ns), all on register-file entry clock-gate enables; +0.020 ps at global route after repair | R13 sign-off |
+| setup at TT and FF, `func` | 0 ps slack | +111.0 ps, +144.8 ps | R13 sign-off |
+| setup, `shift` and `capture` | 0 ps slack | +3,568 ps | R13 sign-off |
+| hold at SS, TT and FF, every mode | 0 ps slack | +15.3 ps SS, +4.4 ps TT, -7.0 ps FF (7 endpoints, register-file scan inputs) | R13 sign-off |
+| port-register skew | 41.65 ps at SS | 33.2 ps (0 of 489 registers over) | R13 sign-off |
+| clock slew | 60 ps at TT | 111.75 ps on 273 of 13,715 register-file entry clock pins | R13 sign-off |
+| data slew | 320 ps | 384.5 ps at SS on 112 pins, all in the register file | R13 sign-off |
+| throughput | 308 cycles a block at `LANES` = 2 | 289 | bench `workload`, R13 sign-off |
+| latency, last residual to first result word | 40 cycles | 36 | bench `workload`, R13 sign-off |
+| register-file read, registered address to data | one cycle | every port met after routing, worst R3 +68.1 ps setup at SS; the write paths miss setup by 71.8 ps (the clock-gate enables above), hold +3.2 ps at FF | R13, `make check-regfile` |
+| `ref_` port paths (R9) | 0 ps slack | +29.2 ps setup and +30.4 ps hold at SS, +136.4 ps and +11.6 ps at FF; `ref_ready` +89.9 ps setup at SS | R13, `make stage-review` |
+| static IR drop | 2% per rail | 1.69% VDD, 1.63% VSS, at `u_recon_mem` | R13 sign-off |
+| power on the workload | none | 77.5 mW at TT (macros 47.2 mW, clock 10.0 mW) | R13 sign-off |
+| SLVT share | 35% of cells | 12.8% | R13, `make check-slvt` |
+| hold buffers | 8% of cell area | 1.76% (3,297 buffers) | R13, `make check-hold-buffers` |
+| utilization after routing | 62% (own) | 56.9% from 54% at the floorplan | R13, `make check-utilization` |
+| macro clock pins against the flop mean | 30 ps (own) | -12.9 ps worst | R13, `make check-clock-tree` |
+| cells (estimate 50,000) | 150,000 synthesized (lock) | 89,667 synthesized (89,660 by sign-off's count); 93,475 routed | R13 |
+| DRC, LVS, routing | clean | DRC 0 (50,469 stock markers not judged), LVS pass, 0 router violations, 0 opens | R13 sign-off |
+| bench | every run bit-exact | 15 of 15 items pass, also on the synthesized and final netlists | R13 sign-off, CI |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | R13 sign-off, CI (`make coverage`) |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | R13 sign-off, CI (`make mutants`) |
 | no unknown control output after reset | none | none, from an all-X start in Icarus | `make reset-x` (CI) |
-| scan shift through every chain | every flop in its place | 13,714 flops in 8 chains pass | R10 database, `make check-scan-shift` |
+| scan shift through every chain | every flop in its place | 13,715 flops in 8 chains pass | R13, `make check-scan-shift` |
 
 `LANES` is 2. The first synthesis gave 106,500 cells at four lanes and 93,336 at
 two (R01), and the lane count whose count lies nearest the specification's
@@ -57,10 +63,11 @@ estimate of 50,000 was taken. One unit then serves 4K30, so a 4K60 stream
 needs two units or the four-lane build, which measured 152 cycles a block in
 the bench before the lane count was set.
 
-![Routed layout of R10](runs/r10_routed.png)
+![Routed layout of R13](runs/r13_routed.png)
 
-The routed layout of R10: the M8 and M9 supply straps over the signal
-routing, and the seven macros on the west, south and east edges.
+The routed layout of R13: the M8 and M9 supply straps over the signal
+routing, and the seven macros on the west, south and east edges. Its
+routed density map is `runs/r13_routed_density.png`.
 
 ## RTL freeze
 
@@ -73,7 +80,9 @@ one derived in `doc/plan.rst` from the synthesis area at 54% utilization and
 an aspect ratio of 1.4:1: a core of 198.72 x 140.40 um in a die of
 203.04 x 144.72 um. A later RTL change needs a reason from a report, a review
 or a failing test, and names it in its commit. Coverage of lines and branches
-runs in CI (`make coverage`).
+runs in CI (`make coverage`). R13 is the first whole run of the frozen RTL:
+the same 89,667 cells at synthesis, the same outline, and sign-off
+`crossings` passes with the synchronizer fix.
 
 ## Test command
 
@@ -119,42 +128,32 @@ Only SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Every miss of the whole sign-off run stands in `signoff/pending`, with the
-project's own check keys (`clock_macro_balance`, `regfile_write`) beside the
-sign-off ones.
+Every miss of R13 stands in `signoff/pending`, with the own check key
+`regfile_write` beside the sign-off ones. The flow has changed since R13 in
+one place (the clock leaf split below), not yet run to sign-off.
 
-- No whole run of the frozen RTL. R10 ran `make signoff` on the RTL before
-  the freeze (clean clone, its early stages resumed from the CI run and the
-  R08 tree), and the flow has changed since in ways that only a new run shows
-  at sign-off: repair at global route (R11), macro clock balance (R11, R12)
-  and chains by clock domain (R12). A new `make signoff` from a clean
-  checkout, with `signoff run --record` to start `runs/signoff.csv`, is
-  next; it takes about four hours.
-- Timing (R10): setup -41.0 ps at SS and hold -22.7 ps at FF. R11 reached
-  -8.6 ps setup and -6.8 ps hold at FF at global route with repair there.
-  The ECO stage after routing (`flow/eco.tcl`, `make eco`) does not work yet:
-  in one trial its repair met timing by its own estimate, but the detailed
-  route that followed rerouted every net over the kept wires (1.15 million
-  violations in its first pass) and was stopped; in the two others repair
-  stopped on RSZ-0074. It is not part of `make signoff`.
-- Static IR drop 4.27% on VDD and 3.94% on VSS against 2% (R10), at the
-  register-file macros, whose M4 supply bars reach the grid only through
-  the core's M5 straps. The grid needs straps of its own over the macros;
-  the change is at the floorplan and needs a new run.
-- Clocks (R10): two port registers 45 ps before the mean (limit 41.7 ps),
-  80 ps clock slew at TT on 62 register-file entry clock pins (limit 60 ps),
-  and macro clock pins up to +38.8 ps from the flop mean after routing. The
-  current flow gives +22.4 ps after the tree (R12); the others are not yet
-  addressed.
-- Electrical (R10): eight data pins up to 6.6 ps over the 320 ps slew limit,
-  and no port buffer on the eight `scan_out` ports.
-- The register-file write paths miss by 17.2 ps (setup at SS) and 19.8 ps
-  (hold at FF) after routing in R10; the reads meet at every port.
-- The `ref_` inputs miss setup by 9.2 ps at SS after routing in R10 (R9),
-  through the port-register skew above.
-- The reset synchronizer fix (R16) passes the bench, the four-state run and
-  the mutant run, but has not yet been through a sign-off `crossings` run on
-  a netlist.
+- Setup at SS: -71.8 ps on 58 enables of the register-file entry clock
+  gates (R13). The worst path runs from `u_forward/w1_slot[0]` through the
+  write-address decode (fanout 27, then a BUFx24 of fanout 30) to an OR3x1
+  that takes 217 ps into a long wire; the gate's clock arrives 144 ps before
+  the launching register's. Global route read +0.020 ps on the same paths.
+  The decode wants a register stage nearer the gates, an RTL change with
+  this report as its reason, not yet made.
+- Hold at FF: -7.0 ps on seven register-file scan inputs (R13), which the
+  global-route repair with its 10 ps margin saw as met.
+- The ECO stage after routing does not run: in four trials repair on the
+  routed database stopped on RSZ-0074 or crashed inside the global router's
+  database callback, also with no global-route command in the session
+  (`runs/r10_review_trials.rst`, `runs/r13_first_frozen_signoff.rst`). It is
+  not part of `make signoff`.
+- Clock slew 111.75 ps at TT against 60 ps on 273 register-file entry clock
+  pins (R13). The routed leaves run up to twice their sinks'
+  half-perimeter. Since R13 the flow splits leaves that are over 35 ps by
+  the placement estimate or that span more than 35 um, in up to two rounds
+  (522 extra BUFx12 on the R13 tree), and gives the macros BUFx12 clock
+  buffers; neither has been routed to sign-off.
+- Data slew up to 384.5 ps at SS against 320 ps on 112 pins, all in the
+  register file (R13): the same long routes.
 - The outline of the freeze is derived again from the netlist by
   `flow/floorplan.py` on every run; it is not pinned against a later netlist
   change.
