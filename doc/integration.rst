@@ -31,8 +31,10 @@ file                            contents
 ==============================  ==============================================
 
 The views were first built in run R10 (``runs/r10_first_signoff.rst``), from
-the RTL before the freeze and a database with open timing and IR-drop misses;
-they show the form of the hand-off, not its final figures.
+the RTL before the freeze, and again in R13
+(``runs/r13_first_frozen_signoff.rst``) from the frozen RTL, whose database
+still misses setup by 71.8 ps at SS, hold by 7.0 ps at FF, and the clock and
+data slew limits; they show the form of the hand-off, not its final figures.
 
 The timing models are written from the routed block with propagated clocks
 and no port driver, so the clock insertion delay is inside each arc and the

@@ -266,4 +266,6 @@ and meet every one of its M4 supply bars several times; with the core's 5.4 um
 mesh alone one VDD strap crossed each register file, and the first whole
 sign-off run (R10) found the register files' current node 23 mV below their
 pins. For IR analysis each SRAM draws 2 mW on top of its Liberty power (8.6 mW in all
-for a register file on the R10 workload).
+for a register file on the R10 workload). With this grid the first whole run
+of the frozen RTL (R13) read a static drop of 1.69% on VDD and 1.63% on VSS,
+worst at the reconstruction register file, on the 77.5 mW workload.
