@@ -10,7 +10,7 @@
 # split_wide_clock_leaves limit_ps min_fanout span_um: splits every leaf net driven by a BUF*, with
 # at least min_fanout sinks, whose worst sink slew at the slow corner, with the parasitics
 # estimated at that moment, is over limit_ps, or whose sinks' box has a half-perimeter over
-# span_um. The estimate alone misses many: on the routed R13 the entry leaves read 1.0 to 3.0
+# span_um (0 leaves the span out). The estimate alone misses many: on the routed R13 the entry leaves read 1.0 to 3.0
 # times their placement estimate at SS (median 1.8), up to 118 ps, since their routes ran up to
 # twice the sinks' half-perimeter; leaves under 40 um of half-perimeter stayed under 57 ps.
 # Returns the number of leaves split. Names: clkbuf_split_N driving clknet_split_N.
@@ -56,7 +56,7 @@ proc split_wide_clock_leaves {limit_ps min_fanout span_um} {
     }
     set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    if {$worst > $limit_ps || $span > $span_um} {
+    if {$worst > $limit_ps || ($span_um > 0 && $span > $span_um)} {
       set iterms {}
       foreach load $loads {
         lappend iterms [sta::sta_to_db_pin $load]

@@ -13,7 +13,7 @@ foreach limit {40 50 60} {
   report_clock_pin_slew $limit
 }
 report_clock_skew -setup
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
   if {[split_wide_clock_leaves $::env(CLOCK_SPLIT_PS) 4 $::env(CLOCK_SPLIT_SPAN_UM)] == 0} {
     break
   }

@@ -69,9 +69,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 # Clock leaves over this slew at SS, placement parasitics, or whose sinks span more than this
-# half-perimeter, are split in two after the tree (runs/r13_first_frozen_signoff.rst).
+# half-perimeter (0: not by span), are split in two after the tree, in this many rounds. Two
+# rounds left hold at -15 ps after repair at global route; one round met it
+# (runs/r13_first_frozen_signoff.rst, R13b and R13c).
 export CLOCK_SPLIT_PS         = 35
 export CLOCK_SPLIT_SPAN_UM    = 35
+export CLOCK_SPLIT_ROUNDS     = 1
 
 # REPAIR
 # Design repair aims 15% under the Liberty slew limit of 320 ps: R10 routed eight pins up to 6.6 ps

@@ -100,14 +100,17 @@ detailed_placement
 # WIDE CLOCK LEAVES
 # Leaves whose worst sink slew at the slow corner is over CLOCK_SPLIT_PS at placement parasitics,
 # or whose sinks span more than CLOCK_SPLIT_SPAN_UM of half-perimeter, are split in two by location
-# (flow/clock_split.tcl), in up to two rounds, so that a wide leaf can end as four. The routed
-# slew of R13's register-file entry leaves was 1.0 to 3.0 times the estimate, so the span decides
-# most of them.
+# (flow/clock_split.tcl), in up to CLOCK_SPLIT_ROUNDS rounds. The routed slew of R13's
+# register-file entry leaves was 1.0 to 3.0 times the estimate, so the span decides most of them.
+# The split is not balanced again: the copy hangs on the leaf's parent net, whose wire then runs
+# to the far half. With two rounds, flops behind split leaves were clocked up to 119 ps after
+# their neighbours at global route and repair left hold at -15 ps (R13b); with one round, hold
+# read -50.5 ps before repair at global route and +10.0 ps after, setup -0.01 ps (R13c).
 source [file join [file dirname [info script]] clock_split.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_pin_slew $::env(CLOCK_SPLIT_PS)
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
   if {[split_wide_clock_leaves $::env(CLOCK_SPLIT_PS) 4 $::env(CLOCK_SPLIT_SPAN_UM)] == 0} {
     break
   }

@@ -200,13 +200,35 @@ and ``odb::dbInst::swapMaster``): the global router's database callback is
 there whether or not the session starts it, so the stage cannot avoid it
 this way.
 
-Clock leaf split by span
-------------------------
+Clock leaf split by span (R13b, R13c)
+-------------------------------------
 
 After this run the split also takes leaves whose sinks span more than
-35 um of half-perimeter (``CLOCK_SPLIT_SPAN_UM``), in up to two rounds.
-``make clock-split-trial`` on this run's ``4_cts.odb`` split 228 leaves in
-the first round and 294 in the second, 370 of the 522 on register-file
-entry leaves. A trial of the tree, routing and final report with this flow
-on the run's placement (R13b) is recorded in ``runs/runs.rst`` where it
-finished.
+35 um of half-perimeter (``CLOCK_SPLIT_SPAN_UM``). ``make
+clock-split-trial`` on this run's ``4_cts.odb`` split 228 leaves in a first
+round and 294 in a second, 370 of the 522 on register-file entry leaves.
+Two trials took this run's ``3_place.odb`` through the tree and global
+route with it:
+
+* R13b, two rounds, eight threads: after the tree 294 then 228 leaves
+  split, +0.3 ps setup and +9.5 ps hold by the repair's own figures, 2,934
+  hold buffers. At global route hold read -83.3 ps before repair on 725
+  endpoints and -15.2 ps after it (RSZ-0064, "Unable to repair all hold
+  checks within margin"), setup -19.5 ps. On the worst hold path (a scratch
+  timing script on ``5_1_grt.odb``, global route run again, its parasitics
+  at FF) the
+  capturing flop's split buffer ``clkbuf_split_441`` took 134.8 ps, since
+  the entry's first buffer then drove eight leaf buffers on 56.8 fF of wire
+  spread over the entry's sinks. The copy hangs on the leaf's parent net,
+  so the split moves the long wire up one level and nothing balances it
+  again. R13b went on to detailed routing; its routed figures are below
+  where it finished before this record was written.
+* R13c, one round (the flow as committed, ``CLOCK_SPLIT_ROUNDS`` = 1),
+  four threads: 294 leaves split, worst estimated leaf slew 59.5 to
+  49.5 ps, 2,939 hold buffers after the tree, +0.3 ps setup and +9.5 ps
+  hold. At global route hold read -50.5 ps on 959 endpoints before repair
+  and +10.0 ps after, setup -0.01 ps. Not routed.
+
+Whether the split brings the routed entry leaves under 60 ps at TT, and
+what the unbalanced parent nets do to routed hold, shows only in a routed
+run; R13 itself ran without the split.
