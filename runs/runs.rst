@@ -20,9 +20,8 @@ global-route figures are the repair's own (+0.025 and +0.020 ps), its
 sign-off row the sign-off tool's, and its areas up to routing include the
 macros (the flow's design area), the sign-off area cells only. R13b and
 R13c take R13's placement through the tree and global route with the clock
-leaf split by span, in two rounds and in one; (1) is the flow of the commit
-that follows ``1773228`` (one round), and their figures are the repair's
-own.
+leaf split by span, in two rounds and in one, and their figures are the
+repair's own.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -52,8 +51,8 @@ R13    84db198  detail route  n/a        n/a         n/a        n/a       0     
 R13    84db198  sign-off      -71.8      -1.06       -7.0       n/a       0       13,625       ``r13_first_frozen_signoff``
 R13b   1773228  clock tree    +0.3       0           +9.5       n/a       n/a     n/a          ``r13_first_frozen_signoff``
 R13b   1773228  global route  -19.5      -0.02       -15.2      0         n/a     n/a          ``r13_first_frozen_signoff``
-R13c   (1)      clock tree    +0.3       0           +9.5       n/a       n/a     n/a          ``r13_first_frozen_signoff``
-R13c   (1)      global route  -0.0       -0.00       +10.0      0         n/a     n/a          ``r13_first_frozen_signoff``
+R13c   7a86c78  clock tree    +0.3       0           +9.5       n/a       n/a     n/a          ``r13_first_frozen_signoff``
+R13c   7a86c78  global route  -0.0       -0.00       +10.0      0         n/a     n/a          ``r13_first_frozen_signoff``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros
