@@ -221,14 +221,32 @@ route with it:
   the entry's first buffer then drove eight leaf buffers on 56.8 fF of wire
   spread over the entry's sinks. The copy hangs on the leaf's parent net,
   so the split moves the long wire up one level and nothing balances it
-  again. R13b went on to detailed routing; its routed figures are below
-  where it finished before this record was written.
+  again. R13b went on through detailed routing (76 min, 0 violations),
+  fill and the final report; see below.
 * R13c, one round (the flow as committed, ``CLOCK_SPLIT_ROUNDS`` = 1),
   four threads: 294 leaves split, worst estimated leaf slew 59.5 to
   49.5 ps, 2,939 hold buffers after the tree, +0.3 ps setup and +9.5 ps
   hold. At global route hold read -50.5 ps on 959 endpoints before repair
   and +10.0 ps after, setup -0.01 ps. Not routed.
 
-Whether the split brings the routed entry leaves under 60 ps at TT, and
-what the unbalanced parent nets do to routed hold, shows only in a routed
-run; R13 itself ran without the split.
+R13b routed (``make clock-slew`` and ``make stage-review
+REVIEW_STAGE=6_final`` on copies of its final database, extracted
+parasitics; no sign-off run)::
+
+  SLEW 0 of 13722 register clock pins over 60 ps at the slow corner, on 0 leaf nets
+  SLEW 7 of 13722 register clock pins over 45 ps at the slow corner, on 5 leaf nets
+  slow  max worst    -60.4 ps  total    -1136.4 ps
+  slow  min worst      6.8 ps  total        0.0 ps
+  fast  max worst    131.9 ps  total        0.0 ps
+  fast  min worst    -37.0 ps  total     -160.6 ps
+  cells 94996 area 13824.1 um2 slvt 12.6% clock buffers 2531 hold buffers 2592
+
+The worst register clock pin read 50.2 ps at SS (a register-file
+``rclk`` on its BUFx12), where R13 read 117.8 ps and 876 pins over 50 ps:
+with two rounds the split takes every routed leaf under the 60 ps limit,
+even at the slow corner. It costs hold: 36 endpoints miss at FF, down to
+-37.0 ps, nearly all register-file entry flops behind split leaves; setup
+misses on 68 clock-gate enables as in R13 (-60.4 ps). The committed flow
+keeps one round, which met hold at global route (R13c) but has not been
+routed; two rounds with the parent nets balanced, or a hold repair after
+routing, are the ways to keep both.

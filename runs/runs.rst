@@ -21,7 +21,8 @@ sign-off row the sign-off tool's, and its areas up to routing include the
 macros (the flow's design area), the sign-off area cells only. R13b and
 R13c take R13's placement through the tree and global route with the clock
 leaf split by span, in two rounds and in one, and their figures are the
-repair's own.
+repair's own; R13b's detail-route row is ``make stage-review`` on its final
+database (extracted parasitics, cell area).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -51,6 +52,7 @@ R13    84db198  detail route  n/a        n/a         n/a        n/a       0     
 R13    84db198  sign-off      -71.8      -1.06       -7.0       n/a       0       13,625       ``r13_first_frozen_signoff``
 R13b   1773228  clock tree    +0.3       0           +9.5       n/a       n/a     n/a          ``r13_first_frozen_signoff``
 R13b   1773228  global route  -19.5      -0.02       -15.2      0         n/a     n/a          ``r13_first_frozen_signoff``
+R13b   1773228  detail route  -60.4      -1.14       -37.0      n/a       0       13,824       ``r13_first_frozen_signoff``
 R13c   7a86c78  clock tree    +0.3       0           +9.5       n/a       n/a     n/a          ``r13_first_frozen_signoff``
 R13c   7a86c78  global route  -0.0       -0.00       +10.0      0         n/a     n/a          ``r13_first_frozen_signoff``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================

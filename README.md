@@ -149,9 +149,12 @@ one place (the clock leaf split below), not yet run to sign-off.
 - Clock slew 111.75 ps at TT against 60 ps on 273 register-file entry clock
   pins (R13). The routed leaves run up to twice their sinks'
   half-perimeter. Since R13 the flow splits leaves that are over 35 ps by
-  the placement estimate or that span more than 35 um, in up to two rounds
-  (522 extra BUFx12 on the R13 tree), and gives the macros BUFx12 clock
-  buffers; neither has been routed to sign-off.
+  the placement estimate or that span more than 35 um, and gives the
+  macros BUFx12 clock buffers. A routed trial with two rounds of the split
+  (R13b) brought every register clock pin under 60 ps even at SS (worst
+  50.2 ps) but missed hold at FF by 37.0 ps on flops behind split leaves,
+  since the copies load the leaves' parent nets unbalanced; the flow keeps
+  one round, which met hold at global route (R13c) and is not yet routed.
 - Data slew up to 384.5 ps at SS against 320 ps on 112 pins, all in the
   register file (R13): the same long routes.
 - The outline of the freeze is derived again from the netlist by
