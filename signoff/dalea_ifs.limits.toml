@@ -73,3 +73,7 @@ max = 40
 figure = "block_lane_cycles"
 value = "bench_block_cycles * bench_lanes"
 max = 616
+
+[[goal]]
+figure = "die_area_um2"
+max = 29384
