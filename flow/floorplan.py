@@ -15,8 +15,10 @@ MACRO_STEP = 2.16
 DIE_MARGIN = 2.16
 
 # OUTLINE
-UTILIZATION = 0.54
-ASPECT = 1.4
+# The core was sized at RTL freeze from 89,667 cells at 54% utilization and an aspect of 1.4, and
+# stays fixed, so that a later RTL change cannot move the block's outline.
+CORE_WIDTH = 198.72
+CORE_HEIGHT = 140.40
 
 # DATA FLOW
 HPASS_CHANNEL = 28.0        # between the reference banks and the h-pass banks
@@ -136,9 +138,8 @@ def plan(macros, synthesis, liberty_areas):
     cell_area = synthesis.cell_area + scan_area(synthesis, liberty_areas)
 
     # CORE
-    core_area = (cell_area + macro_area) / UTILIZATION
-    height = snap_near(math.sqrt(core_area / ASPECT), MACRO_STEP)
-    width = snap_near(core_area / height, SITE_WIDTH)
+    width = CORE_WIDTH
+    height = CORE_HEIGHT
     core = (DIE_MARGIN, DIE_MARGIN, DIE_MARGIN + width, DIE_MARGIN + height)
     die = (0.0, 0.0, core[2] + DIE_MARGIN, core[3] + DIE_MARGIN)
     x0, y0, x1, y1 = core
@@ -184,7 +185,7 @@ def plan(macros, synthesis, liberty_areas):
     # FENCES
     # The cluster fills a box of the core's shape on the centre point at CLUSTER_DENSITY.
     fence_area = cluster_share * cell_area / CLUSTER_DENSITY
-    fence_height = snap_near(math.sqrt(fence_area / ASPECT), MACRO_STEP)
+    fence_height = snap_near(math.sqrt(fence_area * CORE_HEIGHT / CORE_WIDTH), MACRO_STEP)
     fence_width = snap_near(fence_area / fence_height, SITE_WIDTH)
     centre_x = snap_near((x0 + x1) / 2, SITE_WIDTH)
     centre_y = snap_near(centre_y, ROW_HEIGHT)
@@ -283,7 +284,7 @@ def write_pins(out, layout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the dalea_ifs floorplan from the synthesized netlist.")
+    parser = argparse.ArgumentParser(description="Write the dalea_ifs floorplan for the synthesized netlist.")
     parser.add_argument("--stat", required=True, help="Yosys statistics of the synthesized design")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
     parser.add_argument("--out", required=True, help="folder for outline.mk, macros.tcl and pins.tcl")

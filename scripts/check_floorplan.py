@@ -5,6 +5,9 @@ import sys
 
 import odb
 
+DIE = (203.04, 144.72)      # outline fixed at RTL freeze, um
+DIE_AREA_LIMIT = 29384      # um2
+CORE_MARGIN = 2.16          # um
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.03     # taps, tie cells and floorplan sizing come after the outline
 TOP_SIGNAL_LAYER = "M7"
@@ -126,6 +129,23 @@ def pin_side(block, bterm):
     if box.yMax() >= die.yMax():
         return "north"
     return "inside"
+
+
+def check_outline(block):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    die_box = [microns(block, value) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax())]
+    core_box = [microns(block, value) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax())]
+    die_area = (die_box[2] - die_box[0]) * (die_box[3] - die_box[1])
+    print(f"die {die_box[2] - die_box[0]:.2f} x {die_box[3] - die_box[1]:.2f} um ({die_area:.0f} um2), "
+          f"core from ({core_box[0]:.2f}, {core_box[1]:.2f}) to ({core_box[2]:.2f}, {core_box[3]:.2f}) um")
+    expected_die = [0.0, 0.0, DIE[0], DIE[1]]
+    expected_core = [CORE_MARGIN, CORE_MARGIN, DIE[0] - CORE_MARGIN, DIE[1] - CORE_MARGIN]
+    check(all(abs(a - b) < 0.001 for a, b in zip(die_box, expected_die)),
+          f"die {die_box} is not the fixed outline {expected_die}")
+    check(all(abs(a - b) < 0.001 for a, b in zip(core_box, expected_core)),
+          f"core {core_box} is not the fixed core {expected_core}")
+    check(die_area <= DIE_AREA_LIMIT, f"die area {die_area:.0f} um2 is over {DIE_AREA_LIMIT} um2")
 
 
 def check_utilization(block):
@@ -357,6 +377,7 @@ def main():
     settings = read_settings(args.settings)
     check_layers(settings)
     floorplan = load(args.floorplan)
+    check_outline(floorplan)
     check_utilization(floorplan)
     placed = load(args.placed)
     macros = check_macros(placed, settings)

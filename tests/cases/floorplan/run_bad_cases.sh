@@ -32,3 +32,13 @@ expect_failure turned_ref_bank "u_ref_bank0: orientation R0" \
 expect_failure layers_above_m7 "MAX_ROUTING_LAYER is M8" \
   openroad -python -no_splash scripts/check_floorplan.py --floorplan "$results/2_floorplan.odb" \
   --placed "$results/3_place.odb" --settings tests/cases/floorplan/layers_above_m7.mk
+
+if ! openroad -python -no_splash tests/cases/floorplan/grown_outline.py \
+  "$results/2_floorplan.odb" "$scratch/grown_outline.odb" > "$scratch/grown_outline_build.log" 2>&1; then
+  echo "grown_outline: the bad database could not be written"
+  exit 1
+fi
+
+expect_failure grown_outline "die \[0.0, 0.0, 205.2" \
+  openroad -python -no_splash scripts/check_floorplan.py --floorplan "$scratch/grown_outline.odb" \
+  --placed "$results/3_place.odb" --settings flow/config.mk
