@@ -160,3 +160,27 @@ design and the test or run that covers it. Bench runs are named by their
        before.
      - sign-off ``crossings`` on the next whole run; ``resets`` and the
        four-state run
+   * - R17
+     - Every register-file entry's clock-gate enable was decoded from the
+       registered write ports, and the gate's clock arrives about 144 ps
+       before the launching register's. Sign-off read -71.8 ps at SS on 58
+       of these enables in run R13 (``u_forward/w1_slot[0]`` through an AND3
+       of fanout 27, a BUFx24 and an OR3x1 into 9.7 fF).
+     - high
+     - The enable of each entry is decoded a cycle ahead from the values the
+       write-port registers take at the next edge, and registered beside its
+       gate (128 flops with a synchronous reset). The write data still
+       selects with the registered port hits. An assertion checks every
+       registered enable against its port hit in every cycle.
+     - every bench run (assertion in ``dalea_regfile``), ``make
+       assert-fault``, the ``regfile_write`` check and sign-off ``slack`` on
+       the next whole run
+   * - R18
+     - The assertions were guarded by the control reset, which a simulation
+       started from random values can read low in the edges before the
+       synchronizer has filled, so they could fire before reset had acted.
+     - low
+     - The assertions are guarded by ``in_reset`` from the reset
+       synchronizer, high while ``rst_n`` is low or the control reset is
+       high. Only assertions read it, so synthesis removes it.
+     - ``make assert-random-start``

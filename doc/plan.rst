@@ -86,6 +86,12 @@ from the rows as they arrive. An assertion in ``dalea_regfile`` checks that no
 tile is written by two ports in one cycle and that R1 never reads a row that
 W2 has already written in the same tile life.
 
+Every 16-bit entry has its own clock gate, whose clock arrives well before
+that of the write-port registers. Its enable is therefore decoded a cycle ahead
+from the values that the port registers take at the next edge, and registered
+beside the gate. An assertion checks each registered enable against the port
+hit it stands for.
+
 Each read port takes a registered one-hot select of 32 bits, one for each
 tile and row (column for R3), which its producer decodes a cycle ahead. The
 read is then an AND-OR tree from the select flops to the data flops, with no
@@ -215,8 +221,8 @@ are placed within about 10 um of the pins.
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist by ``flow/floorplan.py``.
-For commit ``6a40dbb`` the netlist has 88,521 standard cells. Their area with
+Until RTL freeze the outline was derived from the synthesized netlist by
+``flow/floorplan.py``. For commit ``6a40dbb`` the netlist has 88,521 standard cells. Their area with
 every flop counted as its SDFH scan twin is 12,920 um2, and the seven macros add
 2,147 um2 (4 x 16.72 x 21.60 and 3 x 8.36 x 28.00). At 54% utilization the core
 needs 27,900 um2, which at 1.4:1 gives 198.72 x 140.40 um on the placement grid,
@@ -225,9 +231,10 @@ so it follows the netlist until then.
 
 At RTL freeze (commit ``7520371``) synthesis gives 89,667 cells, and the
 generator gives the same outline: core 198.72 x 140.40 um (2.16 um margins)
-in a die of 203.04 x 144.72 um. That is the block's outline from then on. The
-generator still derives it from the netlist, so it is not yet pinned against a
-later netlist change.
+in a die of 203.04 x 144.72 um (29,384 um2). That is the block's outline from
+then on. The generator now takes the core size as a constant, so a later
+netlist change cannot move it, and ``scripts/check_floorplan.py`` fails on any
+other die or core.
 
 Data flows from west to east through a middle band that holds no macro. The
 macros sit flush with the core edges, with their pin edge facing the logic

@@ -2,6 +2,7 @@
 module dalea_forward (
   input  logic        clk,
   input  logic        rst,
+  input  logic        in_reset, // assertions only
   input  logic        scan_en,
 
   // TILE COLUMN STREAM
@@ -21,6 +22,9 @@ module dalea_forward (
   output logic [2:0]  w0_slot,
   output logic [1:0]  w0_column,
   output logic [63:0] w0_data,
+  output logic        w0_enable_next,
+  output logic [2:0]  w0_slot_next,
+  output logic [1:0]  w0_column_next,
   output logic        r0_enable,
   output logic [2:0]  r0_slot,
   output logic [1:0]  r0_row,
@@ -30,7 +34,10 @@ module dalea_forward (
   output logic [2:0]  w1_slot,
   output logic [1:0]  w1_row,
   output logic [3:0]  w1_pair,
-  output logic [63:0] w1_data
+  output logic [63:0] w1_data,
+  output logic        w1_enable_next,
+  output logic [2:0]  w1_slot_next,
+  output logic [1:0]  w1_row_next
 );
 
   // TILE SLOT
@@ -144,6 +151,10 @@ module dalea_forward (
     .scan_en (scan_en),
     .gclk    (w0_clk)
   );
+
+  assign w0_enable_next = column_valid;
+  assign w0_slot_next = column_slot;
+  assign w0_column_next = column_position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -504,6 +515,10 @@ module dalea_forward (
     .gclk    (w1_clk)
   );
 
+  assign w1_enable_next = magnitude_valid;
+  assign w1_slot_next = magnitude_slot;
+  assign w1_row_next = magnitude_row;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       w1_enable <= 1'b0;
@@ -523,7 +538,7 @@ module dalea_forward (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (!rst && row_start) begin
+    if (!in_reset && row_start) begin
       assert (!r0_enable || r0_row == 2'd3) else $error("tile rows requested while a row sequence runs");
     end
   end

@@ -14,7 +14,9 @@ module dalea_idct4 #(
 
   output logic        out_valid,
   output logic [63:0] out_data,
-  output logic [TAG_WIDTH-1:0] out_tag
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic        out_valid_next,     // out_valid and out_tag after the next edge
+  output logic [TAG_WIDTH-1:0] out_tag_next
 );
 
   // EVEN INPUT BUTTERFLY
@@ -202,6 +204,9 @@ module dalea_idct4 #(
     .scan_en (scan_en),
     .gclk    (output_clk)
   );
+
+  assign out_valid_next = rotation_valid;
+  assign out_tag_next = rotation_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin

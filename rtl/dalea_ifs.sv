@@ -28,6 +28,7 @@ module dalea_ifs #(
 
   // RESET
   logic rst;
+  logic in_reset;
   logic ports_open;
   logic ports_open_next;
   logic ports_test_open;
@@ -39,7 +40,8 @@ module dalea_ifs #(
     .ports_open      (ports_open),
     .ports_open_next (ports_open_next),
     .ports_test_open (ports_test_open),
-    .rst             (rst)
+    .rst             (rst),
+    .in_reset        (in_reset)
   );
 
   // SCAN OUTPUTS
@@ -101,6 +103,7 @@ module dalea_ifs #(
   dalea_intake u_intake (
     .clk                 (clk),
     .rst                 (rst),
+    .in_reset            (in_reset),
     .ports_open_next     (ports_open_next),
     .ports_test_open     (ports_test_open),
     .scan_en             (scan_en),
@@ -155,6 +158,7 @@ module dalea_ifs #(
   ) u_interp (
     .clk                 (clk),
     .rst                 (rst),
+    .in_reset            (in_reset),
     .scan_en             (scan_en),
     .ref_write           (ref_write),
     .ref_write_bank      (ref_write_bank),
@@ -206,6 +210,15 @@ module dalea_ifs #(
   logic [2:0]  w2_slot;
   logic [1:0]  w2_row;
   logic [63:0] w2_data;
+  logic        w0_enable_next;
+  logic [2:0]  w0_slot_next;
+  logic [1:0]  w0_column_next;
+  logic        w1_enable_next;
+  logic [2:0]  w1_slot_next;
+  logic [1:0]  w1_row_next;
+  logic        w2_enable_next;
+  logic [2:0]  w2_slot_next;
+  logic [1:0]  w2_row_next;
   logic        r0_enable;
   logic [2:0]  r0_slot;
   logic [1:0]  r0_row;
@@ -236,6 +249,7 @@ module dalea_ifs #(
   dalea_forward u_forward (
     .clk              (clk),
     .rst              (rst),
+    .in_reset         (in_reset),
     .scan_en          (scan_en),
     .col_valid        (col_valid),
     .col_pred         (col_pred),
@@ -249,6 +263,9 @@ module dalea_ifs #(
     .w0_slot          (w0_slot),
     .w0_column        (w0_column),
     .w0_data          (w0_data),
+    .w0_enable_next   (w0_enable_next),
+    .w0_slot_next     (w0_slot_next),
+    .w0_column_next   (w0_column_next),
     .r0_enable        (r0_enable),
     .r0_slot          (r0_slot),
     .r0_row           (r0_row),
@@ -258,79 +275,96 @@ module dalea_ifs #(
     .w1_slot          (w1_slot),
     .w1_row           (w1_row),
     .w1_pair          (w1_pair),
-    .w1_data          (w1_data)
+    .w1_data          (w1_data),
+    .w1_enable_next   (w1_enable_next),
+    .w1_slot_next     (w1_slot_next),
+    .w1_row_next      (w1_row_next)
   );
 
   dalea_regfile u_regfile (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .w0_enable (w0_enable),
-    .w0_slot   (w0_slot),
-    .w0_column (w0_column),
-    .w0_data   (w0_data),
-    .w1_enable (w1_enable),
-    .w1_slot   (w1_slot),
-    .w1_row    (w1_row),
-    .w1_data   (w1_data),
-    .w2_enable (w2_enable),
-    .w2_slot   (w2_slot),
-    .w2_row    (w2_row),
-    .w2_data   (w2_data),
-    .r0_enable (r0_enable),
-    .r0_slot   (r0_slot),
-    .r0_row    (r0_row),
-    .r0_select (r0_select),
-    .r0_data   (r0_data),
-    .r1_enable (r1_enable),
-    .r1_slot   (r1_slot),
-    .r1_row    (r1_row),
-    .r1_select (r1_select),
-    .r1_data   (r1_data),
-    .r2_enable (r2_enable),
-    .r2_slot   (r2_slot),
-    .r2_row    (r2_row),
-    .r2_select (r2_select),
-    .r2_data   (r2_data),
-    .r3_enable (r3_enable),
-    .r3_slot   (r3_slot),
-    .r3_column (r3_column),
-    .r3_select (r3_select),
-    .r3_data   (r3_data)
+    .clk            (clk),
+    .rst            (rst),
+    .in_reset       (in_reset),
+    .scan_en        (scan_en),
+    .w0_enable      (w0_enable),
+    .w0_slot        (w0_slot),
+    .w0_column      (w0_column),
+    .w0_data        (w0_data),
+    .w1_enable      (w1_enable),
+    .w1_slot        (w1_slot),
+    .w1_row         (w1_row),
+    .w1_data        (w1_data),
+    .w2_enable      (w2_enable),
+    .w2_slot        (w2_slot),
+    .w2_row         (w2_row),
+    .w2_data        (w2_data),
+    .w0_enable_next (w0_enable_next),
+    .w0_slot_next   (w0_slot_next),
+    .w0_column_next (w0_column_next),
+    .w1_enable_next (w1_enable_next),
+    .w1_slot_next   (w1_slot_next),
+    .w1_row_next    (w1_row_next),
+    .w2_enable_next (w2_enable_next),
+    .w2_slot_next   (w2_slot_next),
+    .w2_row_next    (w2_row_next),
+    .r0_enable      (r0_enable),
+    .r0_slot        (r0_slot),
+    .r0_row         (r0_row),
+    .r0_select      (r0_select),
+    .r0_data        (r0_data),
+    .r1_enable      (r1_enable),
+    .r1_slot        (r1_slot),
+    .r1_row         (r1_row),
+    .r1_select      (r1_select),
+    .r1_data        (r1_data),
+    .r2_enable      (r2_enable),
+    .r2_slot        (r2_slot),
+    .r2_row         (r2_row),
+    .r2_select      (r2_select),
+    .r2_data        (r2_data),
+    .r3_enable      (r3_enable),
+    .r3_slot        (r3_slot),
+    .r3_column      (r3_column),
+    .r3_select      (r3_select),
+    .r3_data        (r3_data)
   );
 
   dalea_inverse u_inverse (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .col_valid    (col_valid),
-    .col_pred     (col_pred),
-    .col_src      (col_src),
-    .cfg_q_dc     (cfg_q_dc),
-    .cfg_q_ac     (cfg_q_ac),
-    .w1_enable    (w1_enable),
-    .w1_slot      (w1_slot),
-    .w1_row       (w1_row),
-    .r2_enable    (r2_enable),
-    .r2_slot      (r2_slot),
-    .r2_row       (r2_row),
-    .r2_select    (r2_select),
-    .r2_data      (r2_data),
-    .w2_enable    (w2_enable),
-    .w2_slot      (w2_slot),
-    .w2_row       (w2_row),
-    .w2_data      (w2_data),
-    .r3_enable    (r3_enable),
-    .r3_slot      (r3_slot),
-    .r3_column    (r3_column),
-    .r3_select    (r3_select),
-    .r3_data      (r3_data),
-    .recon_valid  (recon_valid),
-    .recon_tile   (recon_tile),
-    .recon_column (recon_column),
-    .recon_data   (recon_data),
-    .dist_valid   (dist_valid),
-    .dist_value   (dist_value)
+    .clk            (clk),
+    .rst            (rst),
+    .in_reset       (in_reset),
+    .scan_en        (scan_en),
+    .col_valid      (col_valid),
+    .col_pred       (col_pred),
+    .col_src        (col_src),
+    .cfg_q_dc       (cfg_q_dc),
+    .cfg_q_ac       (cfg_q_ac),
+    .w1_enable      (w1_enable),
+    .w1_slot        (w1_slot),
+    .w1_row         (w1_row),
+    .r2_enable      (r2_enable),
+    .r2_slot        (r2_slot),
+    .r2_row         (r2_row),
+    .r2_select      (r2_select),
+    .r2_data        (r2_data),
+    .w2_enable      (w2_enable),
+    .w2_slot        (w2_slot),
+    .w2_row         (w2_row),
+    .w2_data        (w2_data),
+    .w2_enable_next (w2_enable_next),
+    .w2_slot_next   (w2_slot_next),
+    .w2_row_next    (w2_row_next),
+    .r3_enable      (r3_enable),
+    .r3_slot        (r3_slot),
+    .r3_column      (r3_column),
+    .r3_select      (r3_select),
+    .r3_data        (r3_data),
+    .recon_valid    (recon_valid),
+    .recon_tile     (recon_tile),
+    .recon_column   (recon_column),
+    .recon_data     (recon_data),
+    .dist_valid     (dist_valid),
+    .dist_value     (dist_value)
   );
 
   dalea_rate_select #(
@@ -338,6 +372,7 @@ module dalea_ifs #(
   ) u_rate_select (
     .clk             (clk),
     .rst             (rst),
+    .in_reset        (in_reset),
     .ports_open      (ports_open),
     .scan_en         (scan_en),
     .col_valid       (col_valid),

@@ -2,6 +2,7 @@
 module dalea_intake (
   input  logic          clk,
   input  logic          rst,
+  input  logic          in_reset, // assertions only
   input  logic          ports_open_next,
   input  logic          ports_test_open,
   input  logic          scan_en,
@@ -677,11 +678,11 @@ module dalea_intake (
   // CHECKS
 
   always_ff @(posedge clk) begin
-    if (!rst && ref_write) begin
+    if (!in_reset && ref_write) begin
       assert (!ref_full[ref_write_pointer])
         else $error("window word written into a full reference bank");
     end
-    if (!rst && block_retire) begin
+    if (!in_reset && block_retire) begin
       assert (queue_count != 2'd0 && pair_offset != 2'd0)
         else $error("retire of an unsettled header queue entry");
     end

@@ -4,6 +4,7 @@ module dalea_interp #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         in_reset, // assertions only
   input  logic         scan_en,
 
   // REFERENCE BANK WRITES
@@ -886,15 +887,15 @@ module dalea_interp #(
   // CHECKS
 
   always_ff @(posedge clk) begin
-    if (!rst && hpass_start) begin
+    if (!in_reset && hpass_start) begin
       assert (hpass_free)
         else $error("horizontal pass started while busy");
     end
-    if (!rst && hp_write_q) begin
+    if (!in_reset && hp_write_q) begin
       assert (bank_busy[hp_bank] && !bank_written[hp_bank])
         else $error("h-pass bank written outside its horizontal pass");
     end
-    if (!rst && ld_begin) begin
+    if (!in_reset && ld_begin) begin
       assert (!(hp_busy && ld_match[hp_bank]))
         else $error("window load from a bank still being written");
     end

@@ -2,6 +2,7 @@
 module dalea_inverse (
   input  logic        clk,
   input  logic        rst,
+  input  logic        in_reset, // assertions only
   input  logic        scan_en,
 
   // TILE COLUMN STREAM
@@ -28,6 +29,9 @@ module dalea_inverse (
   output logic [2:0]  w2_slot,
   output logic [1:0]  w2_row,
   output logic [63:0] w2_data,
+  output logic        w2_enable_next,
+  output logic [2:0]  w2_slot_next,
+  output logic [1:0]  w2_row_next,
   output logic        r3_enable,
   output logic [2:0]  r3_slot,
   output logic [1:0]  r3_column,
@@ -260,9 +264,11 @@ module dalea_inverse (
     .in_valid  (coefficient_valid),
     .in_data   ({coefficient[3], coefficient[2], coefficient[1], coefficient[0]}),
     .in_tag    ({coefficient_slot, coefficient_row}),
-    .out_valid (row_valid),
-    .out_data  (w2_data),
-    .out_tag   ({w2_slot, w2_row})
+    .out_valid      (row_valid),
+    .out_data       (w2_data),
+    .out_tag        ({w2_slot, w2_row}),
+    .out_valid_next (w2_enable_next),
+    .out_tag_next   ({w2_slot_next, w2_row_next})
   );
 
   assign w2_enable = row_valid;
@@ -340,9 +346,11 @@ module dalea_inverse (
     .in_valid  (residual_read_valid),
     .in_data   (r3_data),
     .in_tag    ({residual_read_tile, residual_read_column}),
-    .out_valid (residual_valid),
-    .out_data  (residual_data),
-    .out_tag   ({residual_tile, residual_column})
+    .out_valid      (residual_valid),
+    .out_data       (residual_data),
+    .out_tag        ({residual_tile, residual_column}),
+    .out_valid_next (),
+    .out_tag_next   ()
   );
 
   assign residual_first = residual_tile == 2'd0 && residual_column == 2'd0;
@@ -544,7 +552,7 @@ module dalea_inverse (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (!rst && column_start) begin
+    if (!in_reset && column_start) begin
       assert (!r3_enable || r3_column == 2'd3) else $error("tile columns requested while a column sequence runs");
     end
   end

@@ -4,6 +4,7 @@ module dalea_rate_select #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         in_reset, // assertions only
   input  logic         ports_open,
   input  logic         scan_en,
 
@@ -763,6 +764,7 @@ module dalea_rate_select #(
   dalea_result u_result (
     .clk                 (clk),
     .rst                 (rst),
+    .in_reset            (in_reset),
     .ports_open          (ports_open),
     .scan_en             (scan_en),
     .level_write         (w1_enable),
@@ -840,7 +842,7 @@ module dalea_rate_select #(
   end
 
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!in_reset) begin
       if (header_sent && latency_armed && latency_clean && res_data[15:0] == latency_tag) begin
         assert (latency_count <= 8'd40) $display("FIGURE latency_cycles %0d", latency_count);
         else $error("block %0d took %0d cycles from its last residual to its header", latency_tag, latency_count);

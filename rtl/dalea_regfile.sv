@@ -3,8 +3,10 @@ module dalea_regfile (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        in_reset,       // assertions only
 
   // WRITE PORTS
+  // The *_next inputs are the values that the port registers take at the next edge.
   input  logic        w0_enable,
   input  logic [2:0]  w0_slot,
   input  logic [1:0]  w0_column,
@@ -17,6 +19,15 @@ module dalea_regfile (
   input  logic [2:0]  w2_slot,
   input  logic [1:0]  w2_row,
   input  logic [63:0] w2_data,
+  input  logic        w0_enable_next,
+  input  logic [2:0]  w0_slot_next,
+  input  logic [1:0]  w0_column_next,
+  input  logic        w1_enable_next,
+  input  logic [2:0]  w1_slot_next,
+  input  logic [1:0]  w1_row_next,
+  input  logic        w2_enable_next,
+  input  logic [2:0]  w2_slot_next,
+  input  logic [1:0]  w2_row_next,
 
   // READ PORTS
   // Each select bit 4t + k picks row (R3 column) k of tile t. The binary address is kept for
@@ -47,26 +58,52 @@ module dalea_regfile (
   logic [2047:0] storage;
 
   // ENTRIES
-  // Every 16-bit entry has its own clock gate, so the entries need no hold mux.
+  // Every 16-bit entry has its own clock gate, so the entries need no hold mux. The gate's enable
+  // is decoded a cycle ahead from the port registers' next values and registered beside the gate,
+  // because the gate's clock arrives early and leaves no time for a decode after the ports.
+  logic [127:0] write_hit;
+
   for (genvar t = 0; t < 8; t++) begin : g_tile
     for (genvar r = 0; r < 4; r++) begin : g_row
       for (genvar c = 0; c < 4; c++) begin : g_column
         logic column_hit;
         logic row_hit_first;
         logic row_hit_second;
+        logic write_next;
+        logic write_enable;
         logic entry_clk;
         logic [15:0] value;
 
         assign column_hit = w0_enable && w0_slot == 3'(t) && w0_column == 2'(c);
         assign row_hit_first = w1_enable && w1_slot == 3'(t) && w1_row == 2'(r);
         assign row_hit_second = w2_enable && w2_slot == 3'(t) && w2_row == 2'(r);
+        assign write_hit[16*t + 4*r + c] = column_hit || row_hit_first || row_hit_second;
+
+        assign write_next = (w0_enable_next && w0_slot_next == 3'(t) && w0_column_next == 2'(c))
+                         || (w1_enable_next && w1_slot_next == 3'(t) && w1_row_next == 2'(r))
+                         || (w2_enable_next && w2_slot_next == 3'(t) && w2_row_next == 2'(r));
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            write_enable <= 1'b0;
+          end else begin
+            write_enable <= write_next;
+          end
+        end
 
         dalea_clock_gate u_gate (
           .clk     (clk),
-          .enable  (column_hit || row_hit_first || row_hit_second),
+          .enable  (write_enable),
           .scan_en (scan_en),
           .gclk    (entry_clk)
         );
+
+        always @(posedge clk) begin
+          if (!in_reset) begin
+            assert (write_enable == write_hit[16*t + 4*r + c])
+            else $error("entry enable of tile %0d row %0d column %0d is not its port hit", t, r, c);
+          end
+        end
 
         // The three hits never meet, which the assertions below check, so the write data is
         // an AND-OR of the ports rather than a priority mux.
@@ -180,7 +217,7 @@ module dalea_regfile (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!in_reset) begin
       if (w0_enable && w1_enable) begin
         assert (w0_slot != w1_slot) else $error("W0 and W1 write tile %0d in one cycle", w0_slot);
       end

@@ -6,7 +6,8 @@ module dalea_reset_sync (
   output logic ports_open,
   output logic ports_open_next,   // ports_open after the next edge, held high in test mode
   output logic ports_test_open,   // low only while rst_n is low in test mode
-  output logic rst
+  output logic rst,
+  output logic in_reset           // assertions only
 );
 
   logic sync_first;
@@ -37,6 +38,11 @@ module dalea_reset_sync (
   // TEST MODE BYPASS
   assign ports_open = test_mode ? rst_n : ports_open_q;
   assign rst = test_mode ? !rst_n : rst_q;
+
+  // ASSERTION GATE
+  // The pin covers the edges before the synchronizer has filled, in which a simulation started
+  // from random values may read the control reset low.
+  assign in_reset = !rst_n || rst;
 
   // READY FLOP TERMS
   // The port readies are registered in intake from ports_open_next, so that a ready pin sees

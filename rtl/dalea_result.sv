@@ -2,6 +2,7 @@
 module dalea_result (
   input  logic        clk,
   input  logic        rst,
+  input  logic        in_reset, // assertions only
   input  logic        ports_open,
   input  logic        scan_en,
 
@@ -249,7 +250,7 @@ module dalea_result (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!in_reset) begin
       if (push) begin
         assert (fifo_count != 2'(FIFO_DEPTH)) else $error("result FIFO overflow");
       end
