@@ -40,6 +40,11 @@ port-launched (``ref_valid``, ``ref_last``, ``scan_in``), and differ by
 clock arrival. Cells are the same on both sides (93,482 instances, no master
 changed), so every difference below comes from parasitics.
 
+The flow's own ``6_final.spef`` on ``6_final.odb`` gives the same figures
+(-71.8 ps and -1,060.3 ps setup, -7.0 ps and -19.5 ps hold), and the same
+slack to 0.05 ps on all 400 endpoints. Only the estimate before detailed
+routing is off.
+
 Slack
 -----
 
