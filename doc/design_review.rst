@@ -181,6 +181,11 @@ design and the test or run that covers it. Bench runs are named by their
        synchronizer has filled, so they could fire before reset had acted.
      - low
      - The assertions are guarded by ``in_reset`` from the reset
-       synchronizer, high while ``rst_n`` is low or the control reset is
-       high. Only assertions read it, so synthesis removes it.
-     - ``make assert-random-start``
+       synchronizer, high while the control reset is high and until the
+       first control reset has been seen. The edges between ``rst_n``
+       falling and the control reset rising are still checked, because the
+       block runs on them. Only assertions read the flag, so synthesis
+       removes it.
+     - ``make assert-random-start`` and its bad case with the old guard;
+       ``make assert-fault`` shows the entry-enable assertion firing on a
+       planted fault

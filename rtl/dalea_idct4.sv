@@ -15,7 +15,7 @@ module dalea_idct4 #(
   output logic        out_valid,
   output logic [63:0] out_data,
   output logic [TAG_WIDTH-1:0] out_tag,
-  output logic        out_valid_next,     // out_valid and out_tag after the next edge
+  output logic        out_valid_next,     // out_valid after the next edge, and out_tag if set
   output logic [TAG_WIDTH-1:0] out_tag_next
 );
 

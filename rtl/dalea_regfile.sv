@@ -6,7 +6,8 @@ module dalea_regfile (
   input  logic        in_reset,       // assertions only
 
   // WRITE PORTS
-  // The *_next inputs are the values that the port registers take at the next edge.
+  // The *_next inputs are the port enables after the next edge, and the slot, row and column
+  // that the port registers take with them.
   input  logic        w0_enable,
   input  logic [2:0]  w0_slot,
   input  logic [1:0]  w0_column,

@@ -40,9 +40,18 @@ module dalea_reset_sync (
   assign rst = test_mode ? !rst_n : rst_q;
 
   // ASSERTION GATE
-  // The pin covers the edges before the synchronizer has filled, in which a simulation started
-  // from random values may read the control reset low.
-  assign in_reset = !rst_n || rst;
+  // The assertions wait for the first control reset, because a simulation started from random
+  // values can read the control reset low in the edges before the synchronizer has filled. Only
+  // assertions read this flag, so synthesis removes it and its initial value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign in_reset = rst || !reset_seen;
 
   // READY FLOP TERMS
   // The port readies are registered in intake from ports_open_next, so that a ready pin sees
