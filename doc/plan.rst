@@ -80,11 +80,62 @@ R3    inverse column pass     column
 ====  ======================  ===========
 
 One tile slot follows a residual tile through all three phases. W2 overwrites
-the level rows in place 7 cycles after W1 wrote them, so R1 reads each level
+the level rows in place 9 cycles after W1 wrote them, so R1 reads each level
 row inside that window, and the rate estimator builds the tile's skip context
 from the rows as they arrive. An assertion in ``dalea_regfile`` checks that no
 tile is written by two ports in one cycle and that R1 never reads a row that
 W2 has already written in the same tile life.
+
+A tile's slot is ``{slot_parity, t}`` for tile ``t`` of the pair. The parity
+flop in ``dalea_forward`` toggles at column 15 of every pair, so that
+consecutive pairs use opposite halves of the register file. Only the
+register-file addresses and selects carry the top bit, and every other user
+takes the tile number from the low two bits. At two lanes the halves are not
+needed, and the parity then changes no output. The table gives a tile's
+register-file accesses at two lanes, in edges from the edge that writes its
+column 0. They are counted through the RTL stages, and a trace of the
+register-file ports in the ``workload`` run shows the same offsets for every
+tile.
+
+==================  ====================
+access              edges after column 0
+==================  ====================
+W0 column c         2c
+R0 rows 0 to 3      7 to 10
+W1 rows 0 to 3      13 to 16
+R1, R2 rows 0 to 3  14 to 17
+W2 rows 0 to 3      22 to 25
+R3 column c         26 + c
+==================  ====================
+
+The argument runs as follows:
+
+* Every stage from the column stream to R3 is a fixed delay. Each valid flop
+  copies the one before it, the R0 sequence starts from W0 column 3 and the
+  R3 sequence from W2 row 3. Nothing can hold them, so the offsets hold for
+  every tile under any input timing. A reset clears all of these valid flops
+  and the parity flop at the same edge.
+* A pair's 16 columns leave the vertical pass on every second cycle without a
+  break (``vs_active`` stays high from column 0 to ``pair_end``). The next
+  pair's column 0 comes no earlier than 32 cycles after this pair's, and later
+  if the pair is held or a block boundary falls between them. Tile ``t`` of
+  the next pair therefore writes column c at edge 32 + 2c or later, at least
+  6 edges after this tile's last read of that column (R3) and 7 after its
+  last write (W2 row 3).
+* Every read comes after the tile's own write of the entries it reads (W0
+  before R0, W1 before R1 and R2, W2 before R3). A read therefore returns a
+  value of the same tile, whichever half the previous pair used.
+
+The mutant of the sign-off check that inverts the parity flop's condition
+toggles the flop in every cycle except column 15 of a pair. In every cycle
+exactly one of the two versions toggles, so the mutant's parity is the correct
+one XOR the parity of the cycle count since reset. A tile's four columns lie
+on cycles of one parity, so the tile still keeps a single slot, and two
+consecutive pairs share a half when the gap between them is odd. By the
+argument above that changes no output at two lanes with ``scan_en`` low, and
+the mutant survives every bench run. At four lanes a pair takes 16 cycles, and
+the next pair would write a tile's column 0 before that tile's W2 and R3
+accesses, which is why the parity flop exists.
 
 Every 16-bit entry has its own clock gate, whose clock arrives well before
 that of the write-port registers. Its enable is therefore decoded a cycle ahead

@@ -163,8 +163,10 @@ one place (the clock leaf split below), not yet run to sign-off.
 - The abstract LEF obstructs M9 over the whole outline, so a chip grid cannot
   yet run over the block (`doc/integration.rst`).
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
-  is equivalent at `LANES` = 2, since pairs start at least 32 cycles apart and
-  a tile's life lasts 29, so consecutive pairs never meet in a slot; it
-  matters only at four lanes, which the bench cannot select.
+  is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
+  register-file access comes 29 cycles after its first write, and the next
+  tile of its number writes 32 or more cycles after, so two pairs that share
+  a half of the register file never overlap in it (`doc/plan.rst`, costing
+  chain). It matters only at four lanes, which the bench cannot select.
 - RTL assertions can fire at time 0 in a random-start RTL simulation, before
   the reset synchronizer has acted.
