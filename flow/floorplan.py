@@ -27,7 +27,7 @@ SRC_PINS_SPAN = 36.0
 REF_PINS_SPAN = 30.0
 RES_PINS_SPAN = 24.0        # between the winner memories
 SOUTH_PINS_SPAN = 24.0
-CLUSTER_DENSITY = 0.45      # placement density inside the centre cluster's fence
+CLUSTER_DENSITY = 0.50      # placement density inside the centre cluster's fence
 
 MACRO_KINDS = ("fakeram7_128x64", "fakeregfile_64x64")
 CLUSTER_UNITS = ("u_forward", "u_regfile")
