@@ -5,6 +5,12 @@ create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# The global-route estimate read R13's register-file gate enables up to 82 ps optimistic and the
+# u_interp v1 to v2 copies up to 24 ps optimistic for hold (runs/r13_correlation.rst). These
+# pins carry the difference in the flow only.
+set_clock_uncertainty -setup 85 [get_pins -hierarchical u_regfile/*u_gate/u_cell/CLK]
+set_clock_uncertainty -hold 25 [get_pins -hierarchical u_interp/v2_*/CLK]
+
 # MODE
 # The flow times all three modes in one pass, so test_mode and scan_en are not held here. With
 # both free, repair sees the functional paths at 833 ps and the shift paths for hold.

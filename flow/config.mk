@@ -67,7 +67,11 @@ export PRE_CTS_TCL            = $(DALEA_ROOT)/flow/pre_cts.tcl
 # Port delays follow the built tree, so timing repair waits for the SDC to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# Margins from R13's comparison of the global-route estimate with sign-off's extraction
+# (runs/r13_correlation.rst): setup off by up to 32.7 ps outside the register-file gate enables,
+# hold by 6.1 ps on average at FF.
+export SETUP_SLACK_MARGIN     = 25
+export HOLD_SLACK_MARGIN      = 15
 # Clock leaves over this slew at SS, placement parasitics, or whose sinks span more than this
 # half-perimeter (0: not by span), are split in two after the tree, in this many rounds. Two
 # rounds left hold at -15 ps after repair at global route; one round met it
@@ -77,9 +81,9 @@ export CLOCK_SPLIT_SPAN_UM    = 35
 export CLOCK_SPLIT_ROUNDS     = 1
 
 # REPAIR
-# Design repair aims 15% under the Liberty slew limit of 320 ps: R10 routed eight pins up to 6.6 ps
-# over it with no margin (runs/r10_first_signoff.rst).
-export SLEW_MARGIN            = 15
+# Design repair aims 36% under the Liberty slew limit of 320 ps. R13's routed slew on the long
+# register-file nets was up to 1.56 times the global-route estimate (runs/r13_data_slew.rst).
+export SLEW_MARGIN            = 36
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL   = $(DALEA_ROOT)/flow/route_rules.tcl
