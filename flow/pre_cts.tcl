@@ -3,6 +3,8 @@
 # wires are estimated on M5.
 set_wire_rc -clock -layer M5
 
+source [file join [file dirname [info script]] gate_place.tcl]
+
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs and register files a macro tree of their own, clocked well
 # ahead of the registers. Their clock pins leave the clock net here and are hung on the register

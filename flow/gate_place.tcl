@@ -1,0 +1,151 @@
+# ENTRY CLOCK GATES
+# The placer leaves the register-file entry gates in the middle of the register file, up to 55 um
+# from their own flops. Before the tree is built, every gate in u_regfile that clocks registers is
+# moved to the centroid of its registers, and an enable register that drives nothing but the gate
+# is placed beside it. The tree builder moves each gate to the middle of its sinks as well, but it
+# leaves the enable register where the placer put it (runs/r13_gate_place_trial.rst).
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [sta::sta_to_db_inst $cell] 1
+}
+
+# Nearest row position
+# The location is snapped to the site grid of the nearest row, with its orientation, so that
+# detailed placement only has to clear overlaps.
+proc place_on_row {inst x y step} {
+  set best ""
+  set best_distance -1
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set dx [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
+    set distance [expr {$dx + abs($y - [$box yMin])}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  set box [$best getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {[$box xMin] + round(double($x - [$box xMin]) / $step) * $step}]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Loads of a register output, leaving out scan inputs: scan stitching hangs the next register of
+# the chain on every register output, so an enable register always has that one extra load.
+proc functional_loads {net registers} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI" && [dict exists $registers [$iterm getInst]]} {
+      continue
+    }
+    incr loads
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+# GATES TO THEIR REGISTERS
+set moved_gates 0
+set moved_enables 0
+set shifts {}
+set spans {}
+foreach inst [$block getInsts] {
+  if {![string match ICGx1* [[$inst getMaster] getName]] || ![string match u_regfile/* [$inst getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm GCLK] getNet]
+  if {$clock_net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $registers [$iterm getInst]]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [centre $inst] old_x old_y
+  lappend shifts [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+  lappend spans [list [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]
+  set master [$inst getMaster]
+  place_on_row $inst [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}] $site_width
+  incr moved_gates
+
+  # Enable register beside its gate
+  set enable_net [[$inst findITerm ENA] getNet]
+  if {$enable_net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![dict exists $registers $driver] || [$driver isFixed]} {
+    continue
+  }
+  set other_loads 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      incr other_loads [functional_loads [$iterm getNet] $registers]
+    }
+  }
+  if {$other_loads != 1} {
+    continue
+  }
+  set gate_box [$inst getBBox]
+  place_on_row $driver [$gate_box xMax] [$gate_box yMin] $site_width
+  incr moved_enables
+}
+
+# Spread of the registers behind each gate
+proc percentile {values fraction} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+set widths {}
+set heights {}
+set perimeters {}
+foreach span $spans {
+  lassign $span width height
+  lappend widths $width
+  lappend heights $height
+  lappend perimeters [expr {$width + $height}]
+}
+if {$moved_gates} {
+  puts [format "Entry gates moved: %d, by %.1f um median and %.1f um at most; enable registers moved: %d" \
+    $moved_gates [percentile $shifts 0.5] [percentile $shifts 1.0] $moved_enables]
+  puts [format "Registers behind a gate span %.1f x %.1f um median, %.1f x %.1f um at most, half-perimeter\
+    %.1f um median and %.1f um at most" [percentile $widths 0.5] [percentile $heights 0.5] \
+    [percentile $widths 1.0] [percentile $heights 1.0] [percentile $perimeters 0.5] [percentile $perimeters 1.0]]
+} else {
+  puts "Entry gates moved: 0"
+}
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
