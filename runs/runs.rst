@@ -22,7 +22,10 @@ macros (the flow's design area), the sign-off area cells only. R13b and
 R13c take R13's placement through the tree and global route with the clock
 leaf split by span, in two rounds and in one, and their figures are the
 repair's own; R13b's detail-route row is ``make stage-review`` on its final
-database (extracted parasitics, cell area).
+database (extracted parasitics, cell area). R13g takes the same placement
+through the tree and global route with the entry clock gates placed before
+the tree and one round of the split, at four threads; its figures are the
+repair's own.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -55,6 +58,8 @@ R13b   1773228  global route  -19.5      -0.02       -15.2      0         n/a   
 R13b   1773228  detail route  -60.4      -1.14       -37.0      n/a       0       13,824       ``r13_first_frozen_signoff``
 R13c   7a86c78  clock tree    +0.3       0           +9.5       n/a       n/a     n/a          ``r13_first_frozen_signoff``
 R13c   7a86c78  global route  -0.0       -0.00       +10.0      0         n/a     n/a          ``r13_first_frozen_signoff``
+R13g   e59f370  clock tree    +0.1       0           +9.9       n/a       n/a     15,588       ``r13_gate_place_trial``
+R13g   e59f370  global route  +0.0       0           +10.0      0         n/a     16,016       ``r13_gate_place_trial``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros
