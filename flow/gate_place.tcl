@@ -1,9 +1,9 @@
 # ENTRY CLOCK GATES
-# The placer leaves the register-file entry gates in the middle of the register file, up to 55 um
-# from their own flops. Before the tree is built, every gate in u_regfile that clocks registers is
-# moved to the centroid of its registers, and an enable register that drives nothing but the gate
-# is placed beside it. The tree builder moves each gate to the middle of its sinks as well, but it
-# leaves the enable register where the placer put it (runs/r13_gate_place_trial.rst).
+# The placer leaves the register-file entry gates up to 55 um from their own flops. Before the tree
+# is built, every gate in u_regfile that clocks registers is moved to the centroid of its registers,
+# and an enable register that drives nothing but the gate is placed beside it. The tree builder
+# moves each gate to the middle of its sinks as well, but it leaves the enable register where the
+# placer put it (runs/r13_gate_place_trial.rst).
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
