@@ -57,6 +57,26 @@ proc functional_loads {net registers} {
   return [expr {$loads + [llength [$net getBTerms]]}]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Input net of a one-input cell (inverter or buffer), else empty
+proc single_input_net {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return [expr {[llength $nets] == 1 ? [lindex $nets 0] : ""}]
+}
+
 # GATES TO THEIR REGISTERS
 set moved_gates 0
 set moved_enables 0
@@ -97,11 +117,13 @@ foreach inst [$block getInsts] {
   if {$enable_net eq "NULL"} {
     continue
   }
-  set driver ""
-  foreach iterm [$enable_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  set driver [net_driver $enable_net]
+  # The scan flops have only QN, so an enable register reaches its gate through an inverter.
+  set inverter ""
+  if {$driver ne "" && ![dict exists $registers $driver] && [single_input_net $driver] ne ""
+      && [functional_loads $enable_net $registers] == 1} {
+    set inverter $driver
+    set driver [net_driver [single_input_net $inverter]]
   }
   if {$driver eq "" || ![dict exists $registers $driver] || [$driver isFixed]} {
     continue
@@ -116,6 +138,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set gate_box [$inst getBBox]
+  if {$inverter ne ""} {
+    place_on_row $inverter [$gate_box xMax] [$gate_box yMin] $site_width
+    set gate_box [$inverter getBBox]
+  }
   place_on_row $driver [$gate_box xMax] [$gate_box yMin] $site_width
   incr moved_enables
 }
