@@ -87,9 +87,16 @@ export SLEW_MARGIN            = 36
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL   = $(DALEA_ROOT)/flow/route_rules.tcl
-# Timing is repaired at global route, with global-route parasitics at both corners. A last repair
-# of the routed database (flow/eco.tcl, make eco) does not work yet (runs/r10_first_signoff.rst).
+# Timing is repaired at global route, with global-route parasitics at both corners.
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# ECO
+# A last repair on the extracted routed database (flow/eco.tcl, make eco). Slack under these
+# margins at any corner is repaired, and with none the database is left as it is. The edits come
+# from repair_timing, or with ECO_EDITS = explicit from the worst paths (flow/eco_edits.tcl).
+export ECO_SETUP_MARGIN       = 5
+export ECO_HOLD_MARGIN        = 5
+export ECO_EDITS              = repair
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL   = $(DALEA_ROOT)/flow/final_layers.tcl

@@ -2,29 +2,87 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
 
-# PARASITICS
-# The routed wires are extracted at each corner and read back. The global router is not run
-# again over the whole design: guides that it makes afresh send the detailed router over every
-# net (in one trial, 1.15 million violations in its first pass), and guides read from a file make
-# repair estimate changed nets from routes that no longer reach their pins (RSZ-0074). Nets that
-# repair changes are estimated from their placement until they are routed.
+# ROUTING SETTINGS
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 
-# PIN PLACES
-# A net keeps its wires only if every pin on it is the same cell, master and place as before.
-proc pin_places {block} {
+# PARASITICS
+# The rules hold one process corner, so one extraction serves both timing corners.
+proc extract_and_read {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc ps {time} {
+  return [format %.1f [sta::time_sta_ui $time]]
+}
+
+proc slack_figures {} {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      set scene [sta::find_scene $corner]
+      dict set figures $corner $side [list [ps [sta::worst_slack_scene $scene $side]] \
+        [ps [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  return $figures
+}
+
+proc report_slack {label figures} {
+  dict for {corner sides} $figures {
+    dict for {side values} $sides {
+      puts [format "ECO %-6s %-5s %-3s worst %8s ps  total %10s ps" $label $corner $side {*}$values]
+    }
+  }
+}
+
+extract_and_read $::env(RESULTS_DIR)/5_4_eco_input.spef
+set before [slack_figures]
+report_slack before $before
+
+proc total_slack {side} {
+  set total 0.0
+  foreach corner $::env(CORNERS) {
+    set total [expr {$total + [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]}]
+  }
+  return $total
+}
+
+proc worst_slack {side} {
+  set worst 1.0
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $side])}]
+  }
+  return [sta::time_sta_ui $worst]
+}
+
+# NOTHING TO REPAIR
+# The input files are copied, since a database written here also carries the extracted RC
+# network (about 60 MB).
+if {[worst_slack max] >= $setup_margin && [worst_slack min] >= $hold_margin} {
+  puts "ECO: no setup slack under $setup_margin ps and no hold slack under $hold_margin ps, database unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  exit
+}
+
+# PLACES BEFORE
+# A cell whose master changes only in Vt keeps its footprint and pins, so the Vt is left out of
+# the footprint, and its nets keep their wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
+proc net_places {block} {
   set places {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -33,54 +91,122 @@ proc pin_places {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] \
         [$inst getLocation] [$inst getOrient]]
     }
     dict set places [$net getName] [lsort $pins]
   }
   return $places
 }
-set before [pin_places $block]
 
-# REPAIR
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [footprint $inst]
+}
+set nets_before [net_places $block]
+
+# INCREMENTAL ROUTING
+# The routes come from the guides kept in the database. The router must be started before the
+# first edit: its database callback marks the nets of every changed cell, and with no routing
+# grid it crashes on the first one (signal 11 in grt::GlobalRouter::addDirtyNet).
 remove_fillers
-global_route -start_incremental
+if {![grt::have_routes]} {
+  error "ECO: the routed database holds no global route guides"
+}
+global_route -start_incremental -allow_congestion
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+
+# EDITS
+if {[env_var_equals ECO_EDITS explicit]} {
+  source [file join [file dirname [info script]] eco_edits.tcl]
+} else {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+# PLACEMENT
+# Cells that kept their footprint are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [footprint $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # TOUCHED NETS
-set after [pin_places $block]
+# The incremental router may already have taken the wires off the nets it routed again.
 set touched 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+set removed 0
+dict for {name pins} [net_places $block] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
     continue
   }
+  incr touched
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr touched
+    incr removed
   }
 }
-puts "ECO: wires removed from $touched nets"
-# A few overflowing edges stop an incremental route (GRT-0116) and lose the whole session, while the
-# detailed router clears them.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unrouted
+  }
+}
+puts "ECO: $touched nets changed, wires removed from $removed of them, $unrouted nets to route"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE AND FILL
-# The router gets the arguments that the flow's own detailed route gives it.
+# However few nets changed, the router takes pin access for every cell and a first pass over the
+# whole block. On R13 that was 17 minutes of pin access and 38 GB at a fifth of the pass, with
+# four threads (runs/r13_eco_trials.rst).
 set route_args {-verbose 1}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  {*}$route_args
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log {*}$route_args
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
+  close $report
+}
+if {$violations > 0 || ![design_is_routed]} {
+  error "ECO: $violations router violations after detailed route, see $drc_report"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# SLACK AFTER
+# The stage fails where it left a missed figure worse than it found it.
+extract_and_read $::env(RESULTS_DIR)/5_4_eco.spef
+set after [slack_figures]
+report_slack before $before
+report_slack after $after
+dict for {corner sides} $after {
+  dict for {side values} $sides {
+    set worst [lindex $values 0]
+    set worst_before [lindex [dict get $before $corner $side] 0]
+    if {$worst < 0 && $worst < $worst_before} {
+      error "ECO: $corner $side slack $worst ps, $worst_before ps before the ECO"
+    }
+  }
+}
+
+# The extracted RC network stays out of the database.
+$block destroyParasitics [$block getNets]
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -75,5 +75,5 @@ chains of 1,714 or 1,715. Its placement was not taken further.
 
 Trials on databases of other runs, which decided flow changes without a
 run of their own, are recorded in ``r10_review_trials`` (power grid, clock
-slew, ECO, port registers, on R10 and R12) and in the R13 record (clock
-leaf split, on R13).
+slew, ECO, port registers, on R10 and R12), in the R13 record (clock
+leaf split, on R13) and in ``r13_eco_trials`` (the ECO stage, on R13).

@@ -141,11 +141,13 @@ one place (the clock leaf split below), not yet run to sign-off.
   this report as its reason, not yet made.
 - Hold at FF: -7.0 ps on seven register-file scan inputs (R13), which the
   global-route repair with its 10 ps margin saw as met.
-- The ECO stage after routing does not run: in four trials repair on the
-  routed database stopped on RSZ-0074 or crashed inside the global router's
-  database callback, also with no global-route command in the session
-  (`runs/r10_review_trials.rst`, `runs/r13_first_frozen_signoff.rst`). It is
-  not part of `make signoff`.
+- The ECO stage after routing (`make eco`) is not yet part of `make signoff`.
+  On R13's routed database its edits now run: `repair_timing` took the
+  extracted misses to +6.0 ps setup and +5.0 ps hold by its own estimate.
+  Its detailed route, though, works as a second route of the whole block
+  and was stopped at 38 GB a fifth of the way through its first pass, so no
+  routed ECO result exists yet (`runs/r13_eco_trials.rst`). With nothing to repair the
+  stage leaves the database as it is, in two minutes.
 - Clock slew 111.75 ps at TT against 60 ps on 273 register-file entry clock
   pins (R13). The routed leaves run up to twice their sinks'
   half-perimeter. Since R13 the flow splits leaves that are over 35 ps by
