@@ -91,8 +91,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(DALEA_ROOT)/flow/route_rules.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # ECO
-# A last repair on the extracted routed database (flow/eco.tcl, make eco). Slack under these
-# margins at any corner is repaired, and with none the database is left as it is. The edits come
+# A last repair on the extracted routed database (flow/eco.tcl, make eco), part of every build.
+# A setup or hold miss at any corner is repaired to these margins, and with none the database is
+# left as it is. The edits come
 # from repair_timing, or with ECO_EDITS = explicit from the worst paths (flow/eco_edits.tcl).
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5

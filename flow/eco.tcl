@@ -67,8 +67,10 @@ proc worst_slack {side} {
 # NOTHING TO REPAIR
 # The input files are copied, since a database written here also carries the extracted RC
 # network (about 60 MB).
-if {[worst_slack max] >= $setup_margin && [worst_slack min] >= $hold_margin} {
-  puts "ECO: no setup slack under $setup_margin ps and no hold slack under $hold_margin ps, database unchanged"
+# A miss is judged at zero, as sign-off judges it, and repaired to the margins. A repair only to
+# gain margin would cost a second detailed route of the whole block (runs/r13_eco_trials.rst).
+if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
+  puts "ECO: no setup or hold miss at any corner, database unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   exit
