@@ -1,26 +1,49 @@
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, the scan chain order and the SDC of
-# each mode, from the routed database. Each corner and each mode is read in a session of its own.
-VIEW_DIR = $(FLOW_WORK)/views
-VIEW_ENV = VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	VIEW_DIR=$(VIEW_DIR) DALEA_ROOT=$(CURDIR)
+# From the routed database: GDS, abstract LEF and netlist, then per corner the SPEF and the timing
+# model, then per corner and mode the resolved SDC. Each corner and each mode is read in an
+# OpenROAD session of its own.
+VIEW_DIR     = $(FLOW_WORK)/views
+VIEW_CORNERS = slow fast
+VIEW_MODES   = func shift capture
+VIEW_WORK    = $(FLOW_WORK)/views_work
+VIEW_ENV     = VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
+	DALEA_ROOT=$(CURDIR)
+VIEW_FILES   = dalea_ifs.gds dalea_ifs.lef dalea_ifs.v dalea_ifs_scan_chains.txt \
+	$(foreach corner,$(VIEW_CORNERS),dalea_ifs_$(corner).lib dalea_ifs_$(corner).spef \
+		dalea_ifs_model_$(corner).sdc $(foreach mode,$(VIEW_MODES),dalea_ifs_$(mode)_$(corner).sdc))
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
 
 views: gds
-	rm -rf $(VIEW_DIR)
-	for corner in slow fast; do \
+	rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_layout \
+		$(VIEW_ENV) VIEW_KIND=layout VIEW_CORNER=slow
+	# The functional session extracts the corner's SPEF and takes the port slews that the model
+	# is written with.
+	for corner in $(VIEW_CORNERS); do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_func_$$corner \
+			$(VIEW_ENV) VIEW_KIND=sdc VIEW_CORNER=$$corner VIEW_MODE=func VIEW_EXTRACT=1 || exit 1; \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_model_$$corner \
 			$(VIEW_ENV) VIEW_KIND=model VIEW_CORNER=$$corner VIEW_MODE=func || exit 1; \
-	done
-	for mode in func shift capture; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
-			$(VIEW_ENV) VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$$mode || exit 1; \
+		for mode in $(filter-out func,$(VIEW_MODES)); do \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner \
+				$(VIEW_ENV) VIEW_KIND=sdc VIEW_CORNER=$$corner VIEW_MODE=$$mode || exit 1; \
+		done; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/dalea_ifs.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/dalea_ifs.spef
 	cp $(FLOW_RESULTS)/3_scan_chains.txt $(VIEW_DIR)/dalea_ifs_scan_chains.txt
-	for view in dalea_ifs.gds dalea_ifs.lef dalea_ifs_slow.lib dalea_ifs_fast.lib dalea_ifs.v \
-		dalea_ifs.spef dalea_ifs_scan_chains.txt dalea_ifs_func.sdc dalea_ifs_shift.sdc dalea_ifs_capture.sdc; do \
+	for view in $(VIEW_FILES); do \
 		test -s $(VIEW_DIR)/$$view || { echo "missing view $$view"; exit 1; }; \
 	done
+
+# CHECKS
+# Ports, outline, each model against the routed block at its corner, and each mode SDC against
+# the netlist and the routed block. Each bad case must make its check fail with its own message.
+VIEW_CHECKS_WORK = $(FLOW_WORK)/checks/views
+
+check-views:
+	python3 scripts/check_views.py --views $(VIEW_DIR) --odb $(FLOW_RESULTS)/6_final.odb \
+		--work $(VIEW_CHECKS_WORK) --pending $(CHECKS_PENDING)
+
+check-views-bad:
+	tests/cases/views/run_bad_cases.sh $(VIEW_DIR) $(FLOW_RESULTS)/6_final.odb $(VIEW_CHECKS_WORK)
