@@ -12,7 +12,7 @@ VIEW_FILES   = dalea_ifs.gds dalea_ifs.lef dalea_ifs.v dalea_ifs_scan_chains.txt
 	$(foreach corner,$(VIEW_CORNERS),dalea_ifs_$(corner).lib dalea_ifs_$(corner).spef \
 		dalea_ifs_model_$(corner).sdc $(foreach mode,$(VIEW_MODES),dalea_ifs_$(mode)_$(corner).sdc))
 
-.PHONY: views check-views check-views-bad
+.PHONY: views check-views check-views-bad chip-grid-check chip-grid-check-bad
 
 views: gds
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
@@ -47,3 +47,21 @@ check-views:
 
 check-views-bad:
 	tests/cases/views/run_bad_cases.sh $(VIEW_DIR) $(FLOW_RESULTS)/6_final.odb $(VIEW_CHECKS_WORK)
+
+# CHIP SUPPLY
+# The abstract in an empty chip under the chip's M8 and M9 grid: every block supply pin must sit
+# under a chip strap of its net, with no short to the block. The bad case moves the chip's M9
+# straps by 1.6 um, onto the other net's pins.
+CHIP_GRID_OFFSET ?= 7.56
+
+chip-grid-check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/chip_grid_check.tcl RUN_LOG_NAME_STEM=chip_grid \
+		CHIP_GRID_LEF=$(VIEW_DIR)/dalea_ifs.lef CHIP_GRID_OFFSET=$(CHIP_GRID_OFFSET) DALEA_ROOT=$(CURDIR)
+
+chip-grid-check-bad:
+	if $(MAKE) --no-print-directory chip-grid-check CHIP_GRID_OFFSET=9.16 > $(FLOW_WORK)/chip_grid_bad.log 2>&1; then \
+		echo "chip_grid_check passed straps on the other net's pins"; exit 1; \
+	fi
+	grep -q "^FAIL chip .* shorts the block's" $(FLOW_WORK)/chip_grid_bad.log || \
+		{ echo "chip_grid_check failed, but not on a short"; exit 1; }
+	grep -m1 "^FAIL chip .* shorts the block's" $(FLOW_WORK)/chip_grid_bad.log
