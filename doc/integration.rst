@@ -10,44 +10,92 @@ them in the plan (``doc/plan.rst``).
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database into
-``build/flow/views/``. Each corner and each mode is read in an OpenROAD
-session of its own, because with both corners loaded the fast model takes the
-slow corner's clock-to-output and hides hold misses at the top.
+``make views`` writes the hand-off views from the routed database of the same
+checkout into ``build/flow/views/``. Every corner and every mode is read in an
+OpenROAD session of its own, because with both corners loaded the fast model
+takes the slow corner's clock-to-output and hides hold misses at the top.
 
-==============================  ==============================================
-file                            contents
-==============================  ==============================================
-``dalea_ifs.gds``               layout, macros included
-``dalea_ifs.lef``               abstract: outline, pins, blockages on M1 to M7
-``dalea_ifs_slow.lib``          timing model at SS (0.63 V, 100 C)
-``dalea_ifs_fast.lib``          timing model at FF
-``dalea_ifs.v``                 final netlist
-``dalea_ifs.spef``              extracted parasitics of the routed block
-``dalea_ifs_scan_chains.txt``   the eight chains in shift order
-``dalea_ifs_func.sdc``          functional constraints, port delays resolved
-``dalea_ifs_shift.sdc``         scan shift at 10 ns
-``dalea_ifs_capture.sdc``       scan capture at 10 ns
-==============================  ==============================================
+==================================  ==========================================
+file                                contents
+==================================  ==========================================
+``dalea_ifs.gds``                   layout from the flow's GDS merge
+``dalea_ifs.lef``                   abstract: outline, pins, obstructions
+``dalea_ifs.v``                     final netlist with the scan flops and chains
+``dalea_ifs_scan_chains.txt``       the eight chains in shift order
+``dalea_ifs_slow.spef``             parasitics of the routed block at SS
+``dalea_ifs_fast.spef``             parasitics of the routed block at FF
+``dalea_ifs_slow.lib``              timing model at SS (0.63 V, 100 C)
+``dalea_ifs_fast.lib``              timing model at FF
+``dalea_ifs_model_<corner>.sdc``    the constraints each model was written with
+``dalea_ifs_<mode>_<corner>.sdc``   ``func``, ``shift`` and ``capture`` at SS
+                                    and at FF, port delays as numbers
+==================================  ==========================================
 
-The views were first built in run R10 (``runs/r10_first_signoff.rst``), from
-the RTL before the freeze, and again in R13
-(``runs/r13_first_frozen_signoff.rst``) from the frozen RTL, whose database
-still misses setup by 71.8 ps at SS, hold by 7.0 ps at FF, and the clock and
-data slew limits; they show the form of the hand-off, not its final figures.
+The views are written as follows:
 
-The timing models are written from the routed block with propagated clocks
-and no port driver, so the clock insertion delay is inside each arc and the
-driver's delay is not counted twice. The SDC files keep the driver and loads
-that the block was closed against (``BUFx4_ASAP7_75t_R``, 5 fF, 10 fF on
-``ref_ready``).
+* The abstract comes from ``write_abstract_lef -bloat_occupied_layers``, with
+  the whole-outline obstruction on M9 replaced by rectangles between the
+  block's M9 supply straps (see Supply).
+* The netlist is written without taps, fill and decaps, as the scan check
+  reads it. Every SDFH flop of it is on a chain of the chain list.
+* Each SPEF is extracted afresh in the session of its corner. ASAP7 has one
+  set of extraction rules, so the two files carry the same values.
+* Each timing model is written with ``write_timing_model`` from the functional
+  SDC with propagated clocks, no uncertainty and no port driver, so the clock
+  insertion delay is inside every arc and the driver is not counted twice.
+  Each input port keeps the transition that the SDC's driver
+  (``BUFx4_ASAP7_75t_R``) gives it. ``write_timing_model`` sets the derates
+  aside, so the setup and hold margin of every clocked input is taken again
+  from its derated slack. The supply ports are written as ``pg_pin``.
+* Each mode SDC is the committed one as OpenSTA writes it back, with every
+  port delay turned from a delay after the reference register's clock into a
+  number from the clock edge at ``clk``. It sources no file. It keeps the
+  driver and loads that the block was closed against (``BUFx4_ASAP7_75t_R``,
+  5 fF, 10 fF on ``ref_ready``), the derates and the case analysis of its
+  mode.
+
+The models carry no derate of their own on the clock-to-output arcs, so the
+top derates the model like any cell. Their setup and hold margins already
+hold the block's 5% and must not be derated again (no ``-cell_check`` derate
+on the model).
+
+``make check-views`` checks the set against itself and the routed block:
+
+* The LEF, both models and the netlist name the same ports with the same
+  directions and bus widths, and the LEF and models have ``VDD`` and ``VSS``
+  as supply pins.
+* The LEF outline is the goal's die, 203.04 x 144.72 um and at most
+  29,384 um2.
+* Each model loads in OpenSTA, and its SDC sets no port driver. Timed in a
+  wrapper with the functional SDC of its corner, every port's setup and hold
+  slack must be within 5 ps of the routed block timed with the SPEF of that
+  corner and ``constraints/func.sdc``. ``rst_n`` is left out: it is bounded
+  by ``set_max_delay`` from the pin, which a model arc cannot carry.
+* Each mode SDC stands alone, reads against the netlist with no warning, and
+  gives the netlist with the SPEF of its corner the port slacks of the routed
+  block under the committed SDC within 0.5 ps.
+
+``make check-views-bad`` damages copies of the views
+(``tests/cases/views/damage.py``) and expects each check to fail with its own
+message.
+
+On R13's database (``runs/r13_first_frozen_signoff.rst``) the ports, outline,
+SDC and model-driver checks pass, and the SS model misses. Its inputs are
+6.5 ps optimistic in setup and as much pessimistic in hold, because without
+a driver the clock port's first buffer sees a slower edge and the model's
+tree is 5.6 ps longer than the routed one. Its outputs are worse:
+``write_timing_model`` gives each output one clock-to-output table, from the
+late path, so an early arrival at the top is too late. The worst is
+``res_valid``, whose hold slack reads 156.8 ps more than the routed block's.
+Until this is mended the models must not be used for hold at the top.
 
 Outline, pins and layers
 ------------------------
 
 The die outline follows the synthesized netlist at 54% utilization and
-1.4:1, and is fixed at RTL freeze (README). Pins are on M4 (west and east
-edges) and M5 (north and south edges):
+1.4:1, and is fixed at RTL freeze (README): 203.04 x 144.72 um, 29,383.9 um2,
+with the core inset by 2.16 um. Pins are on M4 on the west and east edges and
+on M5 on the north and south edges:
 
 =====  ===============================================  =====================
 edge   pins                                             neighbour
@@ -62,13 +110,50 @@ south  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,  clock, reset and test
        ``scan_in``, ``scan_out``
 =====  ===============================================  =====================
 
-Signals use M1 to M7 inside the block, and its power grid uses M1, M2 and M5
-to M9. The abstract obstructs every layer from M1 to M9 over the whole outline, so no
-chip wiring crosses the block. The supply pins are the block's vertical M9
-straps (``VDD`` and ``VSS``, 1.6 um wide, each net at a 10.8 um pitch), and
-the chip's supply must land on them. A chip grid that runs over the block on
-M9 would need the obstruction on M9 narrowed to the gaps between the straps,
-which the abstract does not do yet.
+Signals use M1 to M7 inside the block. The abstract obstructs M1 to M8 over
+the whole outline, so no chip wiring may cross the block below M9.
+
+Supply
+------
+
+The block's own grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and
+M7, M8 and M9 straps at 10.8 um (``flow/pdn.tcl``). Its supply pins are its
+vertical M9 straps, 1.6 um wide, each net at a 10.8 um pitch, 18 of each. From
+the block's origin (lower-left corner of the outline):
+
+======  ==========================================  =====================
+net     strap edges in x (k = 0 to 17)              extent in y
+======  ==========================================  =====================
+VSS     6.76 + 10.8k to 8.36 + 10.8k um             2.151 to 142.569 um
+VDD     9.96 + 10.8k to 11.56 + 10.8k um            2.151 to 142.569 um
+======  ==========================================  =====================
+
+The chip's supply joins the block on M9. Its M9 straps run on over the block
+exactly on the block's straps, same net, same width and same x, so the block
+must be placed with its origin on the chip's 10.8 um strap grid. In the
+chip's own grid that is an M9 offset of 7.56 um from the block's origin for
+the first (VSS) strap's centre line. The chip may use M9 over the block only
+for these straps; the abstract obstructs M9 between them over the whole
+height of the outline. M8 and every layer below are the block's over its
+outline, and the chip's M8 straps stop at its edges.
+
+``make chip-grid-check`` places the abstract alone in an empty chip
+(``tests/cases/chip_grid/chip_top.v``, block at 43.2, 43.2 um), builds M8 and
+M9 straps at 1.6 um and 10.8 um with pdngen, and requires every block supply
+pin to lie under a chip strap of its net, no chip strap over a block
+obstruction or a pin of the other net, and ``check_power_grid`` clean on both
+nets. ``make chip-grid-check-bad`` moves the chip's M9 straps by 1.6 um onto
+the other net and expects a short.
+
+With R13's abstract the check fails. The chip's M9 straps land exactly on the
+block's strap columns, but pdngen stops them 1.4 um (VDD) and 4.6 um (VSS)
+before the block's edge, since it keeps a core grid off any layer that a
+block instance uses, and it draws no M9 shapes in a grid over the instance.
+So none of the 36 pins is joined, and the bad case fails for the same reason
+rather than on a short. Two ways are open for the closing run: extend the
+block's M9 straps to the outline edges so that the chip's straps meet them
+there, or keep M9 wholly for the chip with the block's pins on M8 and a
+pdngen grid over the instance that drops M8 to M9 vias onto them.
 
 Clock and reset
 ---------------

@@ -97,8 +97,8 @@ placed database, and the floorplan and scan check. `.ci/run` calls it on a
 clean checkout.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, writes the
-hand-off views (`make views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF,
-scan chains and the SDC of each mode), runs `signoff run
+hand-off views (`make views`: GDS, LEF, Liberty and SPEF at SS and FF,
+netlist, scan chains and the SDC of each mode at each corner), runs `signoff run
 signoff/dalea_ifs.toml` and the project's own checks in `scripts/` (SLVT share,
 hold buffers, utilization, macro clock balance, register-file reads from the
 routed timing, a scan shift simulation through every chain) with their bad
@@ -162,8 +162,13 @@ one place (the clock leaf split below), not yet run to sign-off.
 - The outline of the freeze is derived again from the netlist by
   `flow/floorplan.py` on every run; it is not pinned against a later netlist
   change.
-- The abstract LEF obstructs M9 over the whole outline, so a chip grid cannot
-  yet run over the block (`doc/integration.rst`).
+- The abstract leaves M9 open over the block's supply straps, but pdngen stops
+  a chip's M9 straps short of the block, so `make chip-grid-check` fails on
+  R13 (`doc/integration.rst`, Supply).
+- The timing models miss the routed block at their ports: inputs by about
+  6.5 ps, and outputs by up to 156.8 ps of hold at SS (R13), since
+  `write_timing_model` gives each output one clock-to-output table from the
+  late path. `make check-views` fails on them.
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
   is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
   register-file access comes 29 cycles after its first write, and the next
