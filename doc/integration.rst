@@ -165,6 +165,25 @@ block's SDC count from the mean arrival of the clock at the block's
 registers, and the registers on port paths are held within 30 ps of that
 mean, so the top sees one arrival for every port.
 
+The models carry the tree's insertion delay from the ``clk`` pin to the
+block's clock sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``
+(rising edge, at the driver's transition and without its delay). Every arc
+already contains it, so the top balances its tree to the block's ``clk`` pin
+and adds nothing for the block. From R13's models:
+
+==========  ===============  ===============
+corner      earliest sink    latest sink
+==========  ===============  ===============
+SS (R13)    303.8 ps         414.6 ps
+FF (R13)    181.3 ps         259.3 ps
+==========  ===============  ===============
+
+In the functional mode the port budgets count from a reference register
+whose clock arrives, counted from the edge at the driver of ``clk``, 399.0 ps
+late and 351.0 ps early at SS, and 238.2 ps and 207.4 ps at FF (R13). At SS
+the driver takes 27.0 ps of the late figure. The mode SDC files carry these as
+plain port delays.
+
 ``rst_n`` may be asserted and released at any time, asynchronously to
 ``clk``. It is synchronized inside, must stay low for at least four clock
 cycles, and ``clk`` must run while it is low. After every reset each sender
