@@ -64,6 +64,8 @@ on the model).
 * The LEF, both models and the netlist name the same ports with the same
   directions and bus widths, and the LEF and models have ``VDD`` and ``VSS``
   as supply pins.
+* Every SDFH flop of the netlist is on the chain list, and every listed flop
+  is in the netlist (13,715 in R13).
 * The LEF outline is the goal's die, 203.04 x 144.72 um and at most
   29,384 um2.
 * Each model loads in OpenSTA, and its SDC sets no port driver. Timed in a
@@ -79,8 +81,8 @@ on the model).
 (``tests/cases/views/damage.py``) and expects each check to fail with its own
 message.
 
-On R13's database (``runs/r13_first_frozen_signoff.rst``) the ports, outline,
-SDC and model-driver checks pass, and the SS model misses. Its inputs are
+On R13's database (``runs/r13_first_frozen_signoff.rst``) the ports, scan,
+outline, SDC and model-driver checks pass, and the SS model misses. Its inputs are
 6.5 ps optimistic in setup and as much pessimistic in hold, because without
 a driver the clock port's first buffer sees a slower edge and the model's
 tree is 5.6 ps longer than the routed one. Its outputs are worse:

@@ -9,7 +9,7 @@ SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(SCRIPTS)
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift", "capture")
-CHECKS = ("ports", "outline", "liberty", "sdc")
+CHECKS = ("ports", "scan", "outline", "liberty", "sdc")
 DIE_UM = (203.04, 144.72)
 DIE_AREA_UM2 = 29384
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -127,6 +127,20 @@ def check_ports(views, checks):
             expected = {net: use.lower() for net, use in SUPPLIES.items()}
             checks.figure(f"views_supply_pins_{corner}_lib", found == expected,
                           f"dalea_ifs_{corner}.lib supply pins {sorted(found.items())}")
+
+
+# SCAN
+# Every SDFH flop of the netlist is on the chain list, as make check-scan-shift reads it.
+def check_scan(views, checks):
+    netlist = read(os.path.join(views, "dalea_ifs.v"), checks)
+    chains = read(os.path.join(views, "dalea_ifs_scan_chains.txt"), checks)
+    if netlist is None or chains is None:
+        return
+    flops = {name for name in re.findall(r"^ SDFH\w+ \\(\S+) *\(", netlist, re.M)}
+    listed = {line.strip().replace("\\", "") for line in chains.splitlines() if line.startswith("  ")}
+    checks.figure("views_scan", flops and flops == listed,
+                  f"{len(flops)} scan flops in the netlist, {len(listed)} on the chain list, "
+                  f"{len(flops - listed)} unlisted, {len(listed - flops)} not in the netlist")
 
 
 # OUTLINE
@@ -326,6 +340,8 @@ def main():
 
     if "ports" in selected:
         check_ports(args.views, checks)
+    if "scan" in selected:
+        check_scan(args.views, checks)
     if "outline" in selected:
         check_outline(args.views, checks)
     if "liberty" in selected:

@@ -7,6 +7,7 @@ import sys
 DAMAGES = {
     "turned_pin": ("dalea_ifs.lef", r"(PIN scan_in\[7\]\n\s*DIRECTION )INPUT", r"\1OUTPUT"),
     "narrow_bus": ("dalea_ifs.v", r"output \[7:0\] scan_out;", "output [6:0] scan_out;"),
+    "dropped_flop": ("dalea_ifs_scan_chains.txt", r"\n  [^\n]+", ""),
     "tall_outline": ("dalea_ifs.lef", r"SIZE 203.04 BY 144.72 ;", "SIZE 203.04 BY 145.8 ;"),
     "broken_liberty": ("dalea_ifs_slow.lib", r'(pin\("ref_valid"\) \{\n\s*direction : input;)', r"\1\n      capacitance 0.79 ;"),
     "late_setup": ("dalea_ifs_slow.lib",

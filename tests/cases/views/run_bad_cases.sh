@@ -30,6 +30,7 @@ expect_failure() {
 mkdir -p "$work"
 expect_failure turned_pin "views_ports_lef .*another direction" --only ports
 expect_failure narrow_bus "views_ports_lef .*another width" --only ports
+expect_failure dropped_flop "views_scan .* 1 unlisted" --only scan
 expect_failure tall_outline "views_outline " --only outline
 expect_failure broken_liberty "views_liberty_loads_slow" --only liberty
 # The model is held to 200 ps here, above its miss on the routed block, so that only the damage fails.
