@@ -88,7 +88,8 @@ a driver the clock port's first buffer sees a slower edge and the model's
 tree is 5.6 ps longer than the routed one. Its outputs are worse:
 ``write_timing_model`` gives each output one clock-to-output table, from the
 late path, so an early arrival at the top is too late. The worst is
-``res_valid``, whose hold slack reads 156.8 ps more than the routed block's.
+``res_valid``, whose hold slack reads 156.8 ps more than the routed block's
+at SS and 102.8 ps more at FF.
 Until this is mended the models must not be used for hold at the top.
 
 Outline, pins and layers
