@@ -27,4 +27,18 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench-signoff coverage mutants verify flow-check early check-floorplan check-floorplan-bad
+# The tests run one after another beside the flow, and the checks of the placed design run side by
+# side once placement is done. Output is grouped by target, so a long step prints when it ends.
+CI_TESTS  = model-test bench-signoff coverage mutants verify
+CI_CHECKS = flow-check early check-floorplan check-floorplan-bad
+CI_JOBS  ?= 8
+
+.PHONY: ci-tests ci-checks
+.NOTPARALLEL: ci-tests verify
+
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-tests ci-checks
+
+ci-tests: $(CI_TESTS)
+
+ci-checks: $(CI_CHECKS)
