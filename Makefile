@@ -29,6 +29,9 @@ mutants:
 # CONTINUOUS INTEGRATION
 # The tests run one after another beside the flow, and the checks of the placed design run side by
 # side once placement is done. Output is grouped by target, so a long step prints when it ends.
+# The flow skips its metric reports in CI: they change no database (the stage logs give the same
+# checksums with and without them) and take most of the time of the resize and detailed placement
+# steps.
 CI_TESTS  = model-test bench-signoff coverage mutants verify
 CI_CHECKS = flow-check early check-floorplan check-floorplan-bad
 CI_JOBS  ?= 8
@@ -37,7 +40,7 @@ CI_JOBS  ?= 8
 .NOTPARALLEL: ci-tests verify
 
 ci:
-	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-tests ci-checks
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target SKIP_REPORT_METRICS=1 ci-tests ci-checks
 
 ci-tests: $(CI_TESTS)
 
