@@ -73,6 +73,38 @@ the flow of R12) passed in 69 minutes: 89,667 cells at synthesis, 54.2%
 utilization at the floorplan over 198.72 x 140.40 um, 13,715 flops in eight
 chains of 1,714 or 1,715. Its placement was not taken further.
 
+CI time
+-------
+
+The clean-checkout CI run of ``ad206db`` passed in 18.3 minutes at four
+threads. Its tests ran beside the flow, and the checks of the placed design
+side by side after it, with the ORFS metric reports skipped. The run before
+it is the serial ``make ci`` of R13's flow at eight threads, 45.6 minutes,
+whose figure for the checks is what remains of its total. The register-file
+change of ``6f8981a`` lies between the two. Every database from synthesis to
+``3_place.odb`` had the same checksum in the serial run and in a run of these
+CI changes on ``5358e5c`` (R13's RTL and placement settings, no metric
+reports, four threads).
+
+=================================  ======  =======
+step (minutes)                     serial  ad206db
+=================================  ======  =======
+tests, beside the flow in CI       5.5     4.7
+synthesis                          4.1     3.3
+floorplan                          2.4     0.8
+global placement                   15.9    10.7
+resize and detailed placement      8.2     1.8
+checks of the placed design        9.5     1.7
+total                              45.6    18.3
+=================================  ======  =======
+
+Global placement is now most of the run, and the placer itself took 568 s of
+it. Its log shows eight routability passes, each reverted to its snapshot
+because congestion stayed above the target, and two timing-driven passes
+with a full repair_design, but not the time each took. The step took 867 s
+at eight threads (231% CPU) in the serial run and 596 s at four, on other
+loads of the machine, so more threads are not expected to shorten it.
+
 Trials on databases of other runs, which decided flow changes without a
 run of their own, are recorded in ``r10_review_trials`` (power grid, clock
 slew, ECO, port registers, on R10 and R12), in the R13 record (clock

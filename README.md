@@ -96,6 +96,12 @@ the flow through placement with its own checks, `signoff run --early` on the
 placed database, and the floorplan and scan check. `.ci/run` calls it on a
 clean checkout.
 
+The tests run one after another beside the flow. Once placement is done, the
+four SDC checks, the early sign-off run and the floorplan checks run side by
+side (`make -j8`, output grouped by target, so a long step prints only when it
+ends). In CI the flow skips the ORFS metric reports, which changes none of its
+databases. A failing test ends CI only after the flow step running beside it.
+
 `make signoff` rebuilds the block from a clean checkout to GDS, writes the
 hand-off views (`make views`: GDS, LEF, Liberty and SPEF at SS and FF,
 netlist, scan chains and the SDC of each mode at each corner), runs `signoff run
