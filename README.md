@@ -71,18 +71,30 @@ routed density map is `runs/r13_routed_density.png`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `7520371`. Its one change after R10 is the reset
-synchronizer, whose first stage fed the port-enable logic (sign-off
-`crossings` in R10, review R16). At freeze `LANES` is 2, synthesis gives
-89,667 cells (the clean-checkout CI run of `365bed1`, 54.2% at the
-floorplan and 13,715 flops in eight chains), and the outline is the
-one derived in `doc/plan.rst` from the synthesis area at 54% utilization and
-an aspect ratio of 1.4:1: a core of 198.72 x 140.40 um in a die of
-203.04 x 144.72 um. A later RTL change needs a reason from a report, a review
-or a failing test, and names it in its commit. Coverage of lines and branches
-runs in CI (`make coverage`). R13 is the first whole run of the frozen RTL:
-the same 89,667 cells at synthesis, the same outline, and sign-off
-`crossings` passes with the synchronizer fix.
+The RTL was frozen at commit `7520371`, with `LANES` = 2, 89,667 cells at
+synthesis and an outline derived in `doc/plan.rst` from that netlist at 54%
+utilization and 1.4:1: a core of 198.72 x 140.40 um in a die of
+203.04 x 144.72 um (29,384 um2). The outline is now a constant of
+`flow/floorplan.py`, and `make check-floorplan` fails on any other die or
+core, so a netlist change cannot move it. Coverage of lines and branches runs
+in CI (`make coverage`).
+
+One RTL change has been made since, each part with its reason:
+
+- The register-file entry clock-gate enables are decoded a cycle ahead and
+  registered beside each gate (commit `6f8981a`, review R17). R13's sign-off
+  read -71.8 ps at SS on 58 of these enables, which were a decode after the
+  write-port registers while the gate's clock arrives about 144 ps early. It
+  adds 128 flops: 90,354 cells at synthesis.
+- The RTL assertions wait for the first control reset (`6f8981a`, `b45ed76`,
+  review R18), because a simulation started from random values fired them
+  at time 0 before the synchronizer had acted. `make assert-random-start`
+  shows none firing now and its bad case shows the old guard firing, and
+  `make assert-fault` shows the new entry-enable assertion firing on a
+  planted decode fault.
+
+The bench still passes bit-exact with the same latency (36 cycles) and
+throughput (289 cycles a block), and coverage and mutants pass.
 
 ## Test command
 
@@ -101,8 +113,11 @@ four SDC checks, the early sign-off run and the floorplan checks run side by
 side (`make -j8`, output grouped by target, so a long step prints only when it
 ends). In CI the flow skips the ORFS metric reports, which changes none of its
 databases. A failing test ends CI only after the flow step running beside it.
+A clean-clone run with an empty HOME took 19.2 minutes (`runs/runs.rst`, CI
+time).
 
-`make signoff` rebuilds the block from a clean checkout to GDS, writes the
+`make signoff` rebuilds the block from a clean checkout to GDS, with the ECO
+stage (`make eco`) between detailed routing and the final report, writes the
 hand-off views (`make views`: GDS, LEF, Liberty and SPEF at SS and FF,
 netlist, scan chains and the SDC of each mode at each corner), runs `signoff run
 signoff/dalea_ifs.toml` and the project's own checks in `scripts/` (SLVT share,
