@@ -33,9 +33,10 @@ file                                contents
 
 The views are written as follows:
 
-* The abstract comes from ``write_abstract_lef -bloat_occupied_layers``, with
-  the whole-outline obstruction on M9 replaced by rectangles between the
-  block's M9 supply straps (see Supply).
+* The abstract comes from ``write_abstract_lef -bloat_occupied_layers``. Its
+  supply pins are narrowed to the middle of the block's M9 straps, and its
+  whole-outline obstruction on M9 is replaced by rectangles clear of those
+  straps (see Supply).
 * The netlist is written without taps, fill and decaps, as the scan check
   reads it. Every SDFH flop of it is on a chain of the chain list.
 * Each SPEF is extracted afresh in the session of its corner. ASAP7 has one
@@ -120,43 +121,79 @@ Supply
 ------
 
 The block's own grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and
-M7, M8 and M9 straps at 10.8 um (``flow/pdn.tcl``). Its supply pins are its
-vertical M9 straps, 1.6 um wide, each net at a 10.8 um pitch, 18 of each. From
-the block's origin (lower-left corner of the outline):
+M7, M8 and M9 straps at 10.8 um (``flow/pdn.tcl``). Its M9 straps are
+vertical, 1.6 um wide, with each net at a 10.8 um pitch, 18 of each, and
+carry no vias upward. No signal is routed on M8 or M9 (R13's detailed route
+has 0 um of wire on both). The chip's supply joins the block on M9 by metal
+overlap. The chip runs its own M9 straps across the block exactly on the
+block's straps, same net, same 1.6 um width and same centre line, from its M8
+straps below the block to those above it.
 
-======  ==========================================  =====================
-net     strap edges in x (k = 0 to 17)              extent in y
-======  ==========================================  =====================
-VSS     6.76 + 10.8k to 8.36 + 10.8k um             2.151 to 142.569 um
-VDD     9.96 + 10.8k to 11.56 + 10.8k um            2.151 to 142.569 um
-======  ==========================================  =====================
+From the block's origin (lower-left corner of the outline), with k = 0 to 17:
 
-The chip's supply joins the block on M9. Its M9 straps run on over the block
-exactly on the block's straps, same net, same width and same x, so the block
-must be placed with its origin on the chip's 10.8 um strap grid. In the
-chip's own grid that is an M9 offset of 7.56 um from the block's origin for
-the first (VSS) strap's centre line. The chip may use M9 over the block only
-for these straps; the abstract obstructs M9 between them over the whole
-height of the outline. M8 and every layer below are the block's over its
-outline, and the chip's M8 straps stop at its edges.
+======  ===================  ==================  =====================
+net     block strap in x     LEF pin in x        extent in y
+======  ===================  ==================  =====================
+VSS     6.76 + 10.8k to      7.26 + 10.8k to     2.151 to 142.569 um
+        8.36 + 10.8k um      7.86 + 10.8k um
+VDD     9.96 + 10.8k to      10.46 + 10.8k to    2.151 to 142.569 um
+        11.56 + 10.8k um     11.06 + 10.8k um
+======  ===================  ==================  =====================
+
+The chip's M9 grid over the block is therefore fixed:
+
+* width 1.6 um, spacing 1.6 um, each net at a pitch of 10.8 um
+* the first (VSS) strap centred 7.56 um from the block's origin, so the block
+  is placed with its origin on the chip's 10.8 um strap grid, and in pdngen
+  the chip's M9 offset is 7.56 um plus the block's x origin
+* VSS first, then VDD 3.2 um to the east (pdngen's default order, ground
+  first)
+
+The chip must not use M9 over the block anywhere else, nor M8 or any layer
+below it. The chip's M8 straps stop at the block's edges, and no chip via
+lands on the block.
+
+In the abstract each supply pin is the middle 0.6 um of a block strap, not
+the whole strap, and M9 is obstructed everywhere except within 1.2 um of each
+strap. The 1.6 um between a VSS and a VDD strap is left open, since no M9
+wire fits there. This is what lets pdngen build the joint. It cuts a strap at
+a macro pin unless the pin with its own spacing lies inside the strap, which
+holds for a 0.6 um pin (0.5 um spacing) and never for a 1.6 um one (1.0 um),
+and it keeps a 1.6 um strap more than 1.04 um from any macro obstruction. So
+the outer 0.5 um of each strap and the 1.2 um beside it are not in the
+abstract. A tool that checks M9 spacing against the abstract alone will not
+see them, and the full straps are only in the GDS. This is why the chip's M9
+over the block is limited to the straps above.
 
 ``make chip-grid-check`` places the abstract alone in an empty chip
-(``tests/cases/chip_grid/chip_top.v``, block at 43.2, 43.2 um), builds M8 and
-M9 straps at 1.6 um and 10.8 um with pdngen, and requires every block supply
-pin to lie under a chip strap of its net, no chip strap over a block
-obstruction or a pin of the other net, and ``check_power_grid`` clean on both
-nets. ``make chip-grid-check-bad`` moves the chip's M9 straps by 1.6 um onto
-the other net and expects a short.
+(``tests/cases/chip_grid/chip_top.v``, block at 43.2, 43.2 um, chip
+302.4 x 237.6 um) and builds one pdngen grid: M8 across at 1.6 um width and
+10.8 um pitch from 5.4 um, M9 up at the pitch and offset above. It requires
+every block supply pin to lie under a chip strap of its net centred on the
+pin, no chip strap over a block obstruction or a pin of the other net, and
+``check_power_grid`` clean on both nets. On the abstract written from R13's
+database it passes::
 
-With R13's abstract the check fails. The chip's M9 straps land exactly on the
-block's strap columns, but pdngen stops them 1.4 um (VDD) and 4.6 um (VSS)
-before the block's edge, since it keeps a core grid off any layer that a
-block instance uses, and it draws no M9 shapes in a grid over the instance.
-So none of the 36 pins is joined, and the bad case fails for the same reason
-rather than on a short. Two ways are open for the closing run: extend the
-block's M9 straps to the outline edges so that the chip's straps meet them
-there, or keep M9 wholly for the chip with the block's pins on M8 and a
-pdngen grid over the instance that drops M8 to M9 vias onto them.
+  chip grid: 92 strap segments, 36 block supply pin shapes, 31 block obstructions
+  chip grid: 36 of 36 block supply pin shapes under a chip strap of their net
+  [INFO PSM-0040] All shapes on net VDD are connected.
+  [INFO PSM-0040] All shapes on net VSS are connected.
+  chip_grid_check: PASS
+
+``make chip-grid-check-bad`` runs it three times and expects each to fail on
+its own message. With the M9 straps moved 3.2 um, each net falls on the
+other's straps, pdngen stops them at the other net's pins, and 0 of 36 pins
+are joined. With the same straps drawn over the whole height, the check finds
+a VSS strap over a VDD pin. With the straps 0.4 um off and drawn over the
+whole height, they still cover the 0.6 um pins, and the check reports them
+off centre.
+
+With R13's abstract as first written, whose pins were the whole 1.6 um
+straps, the same check joined 0 of 36 pins. pdngen stopped the chip's M9
+straps 1.4 um (VDD) and 4.6 um (VSS) before the block's edge, at the last M8
+strap below it, and drew no M9 in a grid defined over the instance, since a
+strap that meets the pin only on its own layer gets no via and is trimmed as
+floating. The joint needs no change to the block's layout.
 
 Clock and reset
 ---------------

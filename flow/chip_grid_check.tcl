@@ -31,6 +31,24 @@ add_pdn_stripe -grid chip -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_connect -grid chip -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
+# The short case runs each M9 strap over the whole height, as a grid drawn without the abstract.
+if {[info exists ::env(CHIP_GRID_BLIND)] && $::env(CHIP_GRID_BLIND)} {
+  set top [[$block getDieArea] yMax]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      set columns {}
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          dict set columns [$box xMin] [$box xMax]
+        }
+      }
+      dict for {x_min x_max} $columns {
+        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M9] $x_min 0 $x_max $top STRIPE
+      }
+    }
+  }
+}
+
 # SHAPES
 # Each as {net layer xMin yMin xMax yMax} in database units
 # The block stands unturned, so its shapes only move by its origin.
@@ -85,22 +103,26 @@ proc um {value} {
 set failures {}
 
 # CONNECTION
-# Every supply pin of the block lies wholly under a chip strap of its own net and layer.
+# Every supply pin of the block lies wholly under a chip strap of its own net and layer. Each pin
+# is the middle of a block strap, so the chip strap must also be centred on it.
 set joined 0
 foreach pin $pins {
   lassign $pin net layer x0 y0 x1 y1
-  set covered 0
+  set covered ""
   foreach strap $straps {
     lassign $strap other_net other_layer u0 v0 u1 v1
     if {$other_net eq $net && $other_layer eq $layer && $u0 <= $x0 && $v0 <= $y0 && $u1 >= $x1 && $v1 >= $y1} {
-      set covered 1
+      set covered $strap
       break
     }
   }
-  if {$covered} {
-    incr joined
-  } else {
+  if {$covered eq ""} {
     lappend failures "block $net pin on $layer at x [um $x0] to [um $x1] um has no chip $net strap over it"
+  } elseif {[lindex $covered 2] + [lindex $covered 4] != $x0 + $x1} {
+    lappend failures "chip $net strap on $layer at x [um [lindex $covered 2]] to [um [lindex $covered 4]] um\
+      is not centred on the block's pin at x [um $x0] to [um $x1] um"
+  } else {
+    incr joined
   }
 }
 puts "chip grid: $joined of [llength $pins] block supply pin shapes under a chip strap of their net"
@@ -130,8 +152,14 @@ foreach net {VDD VSS} {
   }
 }
 
-foreach failure [lrange $failures 0 9] {
-  puts "FAIL $failure"
+# The first few of each kind
+set shown {}
+foreach failure $failures {
+  regsub -all {[0-9.]+} $failure {} kind
+  dict incr shown $kind
+  if {[dict get $shown $kind] <= 5} {
+    puts "FAIL $failure"
+  }
 }
 puts "chip_grid_check: [expr {[llength $failures] ? "FAIL ([llength $failures] failures)" : "PASS"}]"
 exit [expr {[llength $failures] ? 1 : 0}]

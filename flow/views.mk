@@ -50,18 +50,39 @@ check-views-bad:
 
 # CHIP SUPPLY
 # The abstract in an empty chip under the chip's M8 and M9 grid: every block supply pin must sit
-# under a chip strap of its net, with no short to the block. The bad case moves the chip's M9
-# straps by 1.6 um, onto the other net's pins.
+# under a chip strap of its net and centred on it, with no short to the block. The bad cases move
+# the chip's M9 straps by 3.2 um, which puts each net on the other's columns: built with pdngen,
+# the straps stop at the other net's pins and leave every pin unjoined; drawn over the whole
+# height, they short the block. Moved by 0.4 um and drawn over the whole height, they still cover
+# the pins but miss the block's straps.
 CHIP_GRID_OFFSET ?= 7.56
+CHIP_GRID_BLIND  ?= 0
+CHIP_GRID_BAD     = $(FLOW_WORK)/chip_grid_bad
 
 chip-grid-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/chip_grid_check.tcl RUN_LOG_NAME_STEM=chip_grid \
-		CHIP_GRID_LEF=$(VIEW_DIR)/dalea_ifs.lef CHIP_GRID_OFFSET=$(CHIP_GRID_OFFSET) DALEA_ROOT=$(CURDIR)
+		CHIP_GRID_LEF=$(VIEW_DIR)/dalea_ifs.lef CHIP_GRID_OFFSET=$(CHIP_GRID_OFFSET) \
+		CHIP_GRID_BLIND=$(CHIP_GRID_BLIND) DALEA_ROOT=$(CURDIR)
 
 chip-grid-check-bad:
-	if $(MAKE) --no-print-directory chip-grid-check CHIP_GRID_OFFSET=9.16 > $(FLOW_WORK)/chip_grid_bad.log 2>&1; then \
+	mkdir -p $(CHIP_GRID_BAD)
+	if $(MAKE) --no-print-directory chip-grid-check CHIP_GRID_OFFSET=10.76 > $(CHIP_GRID_BAD)/swapped.log 2>&1; then \
+		echo "chip_grid_check passed with the nets swapped on the block's straps"; exit 1; \
+	fi
+	grep -q "^chip grid: 0 of 36 block supply pin shapes" $(CHIP_GRID_BAD)/swapped.log || \
+		{ echo "chip_grid_check failed on swapped nets, but not with every pin unjoined"; exit 1; }
+	grep -m1 "^FAIL block .* has no chip .* strap over it" $(CHIP_GRID_BAD)/swapped.log
+	if $(MAKE) --no-print-directory chip-grid-check CHIP_GRID_OFFSET=10.76 CHIP_GRID_BLIND=1 \
+		> $(CHIP_GRID_BAD)/short.log 2>&1; then \
 		echo "chip_grid_check passed straps on the other net's pins"; exit 1; \
 	fi
-	grep -q "^FAIL chip .* shorts the block's" $(FLOW_WORK)/chip_grid_bad.log || \
-		{ echo "chip_grid_check failed, but not on a short"; exit 1; }
-	grep -m1 "^FAIL chip .* shorts the block's" $(FLOW_WORK)/chip_grid_bad.log
+	grep -q "^FAIL chip .* shorts the block's" $(CHIP_GRID_BAD)/short.log || \
+		{ echo "chip_grid_check failed on straps over the other net's pins, but not on a short"; exit 1; }
+	grep -m1 "^FAIL chip .* shorts the block's" $(CHIP_GRID_BAD)/short.log
+	if $(MAKE) --no-print-directory chip-grid-check CHIP_GRID_OFFSET=7.96 CHIP_GRID_BLIND=1 \
+		> $(CHIP_GRID_BAD)/shifted.log 2>&1; then \
+		echo "chip_grid_check passed straps 0.4 um off the block's straps"; exit 1; \
+	fi
+	grep -q "^FAIL chip .* is not centred on the block's pin" $(CHIP_GRID_BAD)/shifted.log || \
+		{ echo "chip_grid_check failed on shifted straps, but not on their position"; exit 1; }
+	grep -m1 "^FAIL chip .* is not centred on the block's pin" $(CHIP_GRID_BAD)/shifted.log

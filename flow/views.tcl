@@ -41,50 +41,78 @@ file mkdir $view_dir
 # ABSTRACT AND NETLIST
 if {$kind eq "layout"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/dalea_ifs_full.lef
+  set stream [open $view_dir/dalea_ifs_full.lef]
+  set text [read $stream]
+  close $stream
+  set die [$block getDieArea]
+  set units [$block getDbUnitsPerMicron]
+  proc um {value} {
+    set text [format %.3f [expr {double($value) / $::units}]]
+    return [regsub {\.?0+$} $text ""]
+  }
 
-  # The chip's M9 straps run on over the block's own M9 straps, so M9 is obstructed only between
-  # them. A strap column stays open over the whole height, the ends beyond the block's straps too.
+  # SUPPLY PINS
+  # The chip's M9 straps run on over the block's own M9 straps, same net and width. Each pin is
+  # the middle 0.6 um of a 1.6 um strap, so that the pin with its 0.5 um spacing fills the strap
+  # exactly: pdngen then carries a chip strap of the same net across it, where it cuts a strap at
+  # a full-width pin and leaves the pin unjoined. The straps carry no via to the chip, so the
+  # narrower pin loses no connection.
+  set pin_width [expr {round(0.6 * $units)}]
   set columns {}
   foreach net {VDD VSS} {
+    set port "      LAYER M9 ;\n"
+    set listed {}
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-          lappend columns [list [$box xMin] [$box xMax]]
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+          continue
         }
+        lappend columns [list [$box xMin] [$box xMax]]
+        lappend listed [format "        RECT  %s %s %s %s ;\n" [um [$box xMin]] [um [$box yMin]] \
+          [um [$box xMax]] [um [$box yMax]]]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        append port [format "        RECT  %s %s %s %s ;\n" [um [expr {$middle - $pin_width / 2}]] \
+          [um [$box yMin]] [um [expr {$middle + $pin_width / 2}]] [um [$box yMax]]]
       }
     }
+    # The written pin must be exactly the block's M9 straps of the net, in some order.
+    if {![regexp "\n  PIN $net\n.*?    PORT\n(.*?)    END\n  END $net\n" $text -> written]} {
+      error "the abstract has no supply pin $net"
+    }
+    set found [lsort [regexp -all -inline {RECT[^;]*;} $written]]
+    set expected [lsort [regexp -all -inline {RECT[^;]*;} [join $listed ""]]]
+    if {![regexp {^      LAYER M9 ;\n(        RECT [^\n]*\n)+$} $written] || $found ne $expected} {
+      error "the abstract's $net pin is not the block's M9 straps"
+    }
+    set text [string map [list $written $port] $text]
   }
   if {![llength $columns]} {
     error "no M9 supply strap in the block"
   }
-  set die [$block getDieArea]
-  set units [$block getDbUnitsPerMicron]
+
+  # M9 OBSTRUCTION
+  # M9 is obstructed except within 1.2 um of each strap, since pdngen keeps a 1.6 um strap 1.0 um
+  # from any obstruction and adds 0.04 um around it. The 1.6 um between a VSS and a VDD strap
+  # stays open, where no M9 wire fits.
+  set clearance [expr {round(1.2 * $units)}]
   set gaps {}
   set left [$die xMin]
   foreach column [lsort -integer -index 0 $columns] {
     lassign $column x_min x_max
-    if {$x_min > $left} {
-      lappend gaps [list $left $x_min]
+    if {$x_min - $clearance > $left} {
+      lappend gaps [list $left [expr {$x_min - $clearance}]]
     }
-    set left [expr {max($left, $x_max)}]
+    set left [expr {max($left, $x_max + $clearance)}]
   }
   if {$left < [$die xMax]} {
     lappend gaps [list $left [$die xMax]]
   }
   set obstruction "    LAYER M9 ;\n"
   foreach gap $gaps {
-    append obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;\n" \
-      [expr {double([lindex $gap 0]) / $units}] [expr {double([$die yMin]) / $units}] \
-      [expr {double([lindex $gap 1]) / $units}] [expr {double([$die yMax]) / $units}]]
+    append obstruction [format "     RECT  %s %s %s %s ;\n" [um [lindex $gap 0]] [um [$die yMin]] \
+      [um [lindex $gap 1]] [um [$die yMax]]]
   }
-
-  set stream [open $view_dir/dalea_ifs_full.lef]
-  set text [read $stream]
-  close $stream
-  set whole [format "    LAYER M9 ;\n     RECT  0 0 %s %s ;\n" \
-    [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
-  regsub -all {\.0 } $whole " " whole
-  regsub {\.0 ;} $whole " ;" whole
+  set whole [format "    LAYER M9 ;\n     RECT  0 0 %s %s ;\n" [um [$die xMax]] [um [$die yMax]]]
   if {[string first $whole $text] < 0} {
     error "the abstract has no whole-outline M9 obstruction to replace"
   }
@@ -92,7 +120,7 @@ if {$kind eq "layout"} {
   puts -nonewline $stream [string map [list $whole $obstruction] $text]
   close $stream
   file delete $view_dir/dalea_ifs_full.lef
-  puts "abstract: M9 open over [llength $columns] supply straps, [llength $gaps] obstructions"
+  puts "abstract: [llength $columns] M9 supply pins, M9 obstructed in [llength $gaps] rectangles"
 
   # Taps, fill and decaps have no model, so they are left out, as in the scan check's netlist.
   set physical {}

@@ -183,9 +183,10 @@ one place (the clock leaf split below), not yet run to sign-off.
 - The outline of the freeze is derived again from the netlist by
   `flow/floorplan.py` on every run; it is not pinned against a later netlist
   change.
-- The abstract leaves M9 open over the block's supply straps, but pdngen stops
-  a chip's M9 straps short of the block, so `make chip-grid-check` fails on
-  R13 (`doc/integration.rst`, Supply).
+- The abstract's M9 supply pins are the middle 0.6 um of the block's 1.6 um
+  straps, and M9 is obstructed only beyond 1.2 um of them, so that pdngen
+  runs a chip's M9 straps across the block. The rest of each strap is only in
+  the GDS (`doc/integration.rst`, Supply).
 - The timing models miss the routed block at their ports: inputs by about
   6.5 ps, and outputs by up to 156.8 ps of hold at SS (R13), since
   `write_timing_model` gives each output one clock-to-output table from the
