@@ -24,8 +24,10 @@ file                                contents
 ``dalea_ifs_scan_chains.txt``       the eight chains in shift order
 ``dalea_ifs_slow.spef``             parasitics of the routed block at SS
 ``dalea_ifs_fast.spef``             parasitics of the routed block at FF
-``dalea_ifs_slow.lib``              timing model at SS (0.63 V, 100 C)
-``dalea_ifs_fast.lib``              timing model at FF
+``dalea_ifs_slow.lib``              timing model at SS (0.63 V, 100 C), late
+``dalea_ifs_slow_early.lib``        timing model at SS, early (hold)
+``dalea_ifs_fast.lib``              timing model at FF, late
+``dalea_ifs_fast_early.lib``        timing model at FF, early (hold)
 ``dalea_ifs_model_<corner>.sdc``    the constraints each model was written with
 ``dalea_ifs_<mode>_<corner>.sdc``   ``func``, ``shift`` and ``capture`` at SS
                                     and at FF, port delays as numbers
@@ -55,10 +57,19 @@ The views are written as follows:
   5 fF, 10 fF on ``ref_ready``), the derates and the case analysis of its
   mode.
 
-The models carry no derate of their own on the clock-to-output arcs, so the
-top derates the model like any cell. Their setup and hold margins already
-hold the block's 5% and must not be derated again (no ``-cell_check`` derate
-on the model).
+* ``write_timing_model`` gives each output one clock-to-output table, from
+  the late path. The early model is the late one with each output's
+  ``cell_rise`` and ``cell_fall`` tables replaced by the output's early
+  arrival, timed again in the same session at every load of the table. Its
+  output transitions are still those of the late path. The top reads the
+  late model for max analysis and the early one for min analysis (in OpenSTA
+  ``read_liberty -max`` and ``read_liberty -min``).
+
+The clock-to-output arcs are path arrivals in a derated session, so they
+already carry the block's 5% (late in the late model, early in the early
+one), as do the setup and hold margins. The top must leave the model cell
+underated (``set_timing_derate -cell_delay 1.0`` on ``dalea_ifs``, early and
+late, and no ``-cell_check`` derate).
 
 ``make check-views`` checks the set against itself and the routed block:
 
@@ -69,8 +80,10 @@ on the model).
   is in the netlist (13,715 in R13).
 * The LEF outline is the goal's die, 203.04 x 144.72 um and at most
   29,384 um2.
-* Each model loads in OpenSTA, and its SDC sets no port driver. Timed in a
-  wrapper with the functional SDC of its corner, every port's setup and hold
+* Each model pair loads in OpenSTA, and its SDC sets no port driver. Timed
+  in a wrapper with the functional SDC of its corner, the late model for max
+  and the early one for min, and the model cell underated, every port's setup
+  and hold
   slack must be within 5 ps of the routed block timed with the SPEF of that
   corner and ``constraints/func.sdc``. ``rst_n`` is left out: it is bounded
   by ``set_max_delay`` from the pin, which a model arc cannot carry.
@@ -83,15 +96,38 @@ on the model).
 message.
 
 On R13's database (``runs/r13_first_frozen_signoff.rst``) the ports, scan,
-outline, SDC and model-driver checks pass, and the SS model misses. Its inputs are
-6.5 ps optimistic in setup and as much pessimistic in hold, because without
-a driver the clock port's first buffer sees a slower edge and the model's
-tree is 5.6 ps longer than the routed one. Its outputs are worse:
-``write_timing_model`` gives each output one clock-to-output table, from the
-late path, so an early arrival at the top is too late. The worst is
-``res_valid``, whose hold slack reads 156.8 ps more than the routed block's
-at SS and 102.8 ps more at FF.
-Until this is mended the models must not be used for hold at the top.
+outline, SDC and model-driver checks pass, and the model check fails at both
+corners. The largest differences from the routed block's port slacks were:
+
+===============================  =====================  =====================
+models (R13)                     SS                     FF
+===============================  =====================  =====================
+late only, derated at the top    156.8 ps (res_valid    102.8 ps (res_valid
+                                 hold)                  hold)
+late and early, underated        13.2 ps (res_valid     7.7 ps (res_valid
+                                 setup)                 setup)
+===============================  =====================  =====================
+
+With the early model every output's hold slack is within 5.9 to 9.5 ps of
+the routed block at SS and 4.0 to 5.9 ps at FF, where ``res_valid`` read
+156.8 ps too much. The top's 5% on the late model had made every output's
+setup slack 17.7 to 33.8 ps too small at SS, which the underated model
+brings to within 13.2 ps. What is left is common to nearly every port. The
+inputs are 6.5 ps optimistic in setup and as much pessimistic in hold at SS
+(4.9 and 5.1 ps at FF), and the outputs read 4 to 6 ps more slack than the
+routed block in setup and about 7 ps more in hold at SS. The models are
+written without a port driver, so the clock port's first buffer sees an
+ideal ramp instead of the driver's edge, and the model's insertion delay
+differs from the routed tree by a few picoseconds. A driver on ``clk`` during
+writing was tried and moved the outputs by 20 ps, more than the driver's
+own delay can account for, so it is not used. Until this is mended the
+models are good to about 13 ps at SS and 8 ps at FF, and the check fails.
+
+The early tables have one weakness. Some hold the same arrival at their
+smallest loads where the late arrival grows (``ref_ready`` at SS reads
+503.64 ps from 1.44 to 11.52 fF, and at FF every early table repeats its
+first value at 2.88 fF). The cause was not found, and the check times the
+outputs only at the 5 fF and 10 fF that the block was closed against.
 
 Outline, pins and layers
 ------------------------

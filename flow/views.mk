@@ -9,7 +9,7 @@ VIEW_WORK    = $(FLOW_WORK)/views_work
 VIEW_ENV     = VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
 	DALEA_ROOT=$(CURDIR)
 VIEW_FILES   = dalea_ifs.gds dalea_ifs.lef dalea_ifs.v dalea_ifs_scan_chains.txt \
-	$(foreach corner,$(VIEW_CORNERS),dalea_ifs_$(corner).lib dalea_ifs_$(corner).spef \
+	$(foreach corner,$(VIEW_CORNERS),dalea_ifs_$(corner).lib dalea_ifs_$(corner)_early.lib dalea_ifs_$(corner).spef \
 		dalea_ifs_model_$(corner).sdc $(foreach mode,$(VIEW_MODES),dalea_ifs_$(mode)_$(corner).sdc))
 
 .PHONY: views check-views check-views-bad chip-grid-check chip-grid-check-bad

@@ -234,6 +234,69 @@ if {$kind eq "model"} {
   puts -nonewline $stream $text
   close $stream
   puts "model at $corner: $corrected input margins taken from derated slack"
+
+  # HOLD MODEL
+  # write_timing_model gives each output one clock-to-output table, from the late path, which is
+  # up to 157 ps too late for hold at the top (R13). The hold model is the same text with each
+  # output's delay tables taken from its early arrival, at every load of the table. Its output
+  # transitions are still those of the late path.
+  if {![regexp {index_1\("([^"]+)"\)} $text -> loads]} {
+    error "model: no load index"
+  }
+  set loads [split [string map {" " ""} $loads] ,]
+  # Delays are found afresh at every load, since an incremental update keeps a change below its
+  # tolerance and leaves the small loads with one value.
+  foreach load $loads {
+    set_load -pin_load $load [all_outputs]
+    sta::delays_invalid
+    sta::worst_slack_cmd min
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      set vertex [lindex [[sta::find_pin $name] vertices] 0]
+      foreach edge {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+        if {$path eq "NULL" || ![regexp { clk \^ } [$path tag]]} {
+          continue
+        }
+        lappend early($name,$edge) [format %.5f [sta::time_sta_ui [$path arrival]]]
+      }
+    }
+  }
+  regsub {^library \(dalea_ifs_[a-z]+\)} $text "library (dalea_ifs_${corner}_early)" early_text
+  set replaced 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set start [string first "pin(\"$name\")" $early_text]
+    set end [string first "pin(" $early_text [expr {$start + 1}]]
+    if {$end < 0} {
+      set end [string length $early_text]
+    }
+    set at [string first "timing_type : rising_edge;" $early_text $start]
+    if {$start < 0 || $at < 0 || $at > $end} {
+      continue
+    }
+    foreach edge {rise fall} {
+      if {![info exists early($name,$edge)] || [llength $early($name,$edge)] != [llength $loads]} {
+        error "model: no early clocked arrival at $name $edge"
+      }
+      set table [string first "cell_$edge\(" $early_text $at]
+      set open [string first "values(\"" $early_text $table]
+      set close [string first "\"" $early_text [expr {$open + 8}]]
+      if {$table < 0 || $close > $end} {
+        error "model: no cell_$edge table at $name"
+      }
+      set early_text [string replace $early_text [expr {$open + 8}] [expr {$close - 1}] \
+        [join $early($name,$edge) ,]]
+      incr replaced
+    }
+  }
+  if {!$replaced} {
+    error "model: no clock-to-output table for the hold model"
+  }
+  set stream [open $view_dir/dalea_ifs_${corner}_early.lib w]
+  puts -nonewline $stream $early_text
+  close $stream
+  puts "hold model at $corner: $replaced clock-to-output tables from the early path"
   exit
 }
 

@@ -265,12 +265,17 @@ def check_liberty(views, work, args, checks):
             continue
         wrapper = os.path.join(work, f"model_{corner}.v")
         model_wrapper(liberty, wrapper)
-        model, log = slack_session("model", corner, sdc, work, args, checks, view_lib=lib, view_wrapper=wrapper)
+        early = os.path.join(views, f"dalea_ifs_{corner}_early.lib")
+        if read(early, checks) is None:
+            continue
+        model, log = slack_session("model", corner, sdc, work, args, checks, view_lib=lib, view_lib_early=early,
+                                   view_wrapper=wrapper)
         loaded = open(log).read() if os.path.exists(log) else ""
         errors = re.findall(r"^(?:Error|\[ERROR).*$", loaded, re.M)
-        problems = [line for line in re.findall(r"^Warning.*$", loaded, re.M) if os.path.basename(lib) in line]
+        problems = [line for line in re.findall(r"^Warning.*$", loaded, re.M)
+                    if os.path.basename(lib) in line or os.path.basename(early) in line]
         checks.figure(f"views_liberty_loads_{corner}", model is not None and not errors and not problems,
-                      f"dalea_ifs_{corner}.lib loads in OpenSTA"
+                      f"dalea_ifs_{corner}.lib and dalea_ifs_{corner}_early.lib load in OpenSTA"
                       + (f" ({(errors + problems)[0]})" if errors or problems else ""))
         if model is None:
             continue

@@ -9,7 +9,8 @@ set kind $::env(VIEW_SLACKS_KIND)
 # model in a wrapper, with the mode SDC of the views. netlist: the netlist view with the corner's
 # SPEF and the mode SDC of the views.
 if {$kind eq "model"} {
-  read_liberty $::env(VIEW_LIB)
+  read_liberty -max $::env(VIEW_LIB)
+  read_liberty -min $::env(VIEW_LIB_EARLY)
   read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*]
   read_verilog $::env(VIEW_WRAPPER)
   link_design dalea_ifs_model
@@ -31,6 +32,13 @@ read_sdc $::env(VIEW_SDC)
 puts "READ_SDC_DONE"
 set_propagated_clock [all_clocks]
 set_cmd_units -time ps
+
+# The model's arcs already carry the block's derates, so the top leaves the model underated.
+if {$kind eq "model"} {
+  set model [get_lib_cells */dalea_ifs]
+  set_timing_derate -cell_delay -early 1.0 $model
+  set_timing_derate -cell_delay -late 1.0 $model
+}
 
 # PORT SLACKS
 set stream [open $::env(VIEW_SLACKS) w]

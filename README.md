@@ -187,10 +187,11 @@ one place (the clock leaf split below), not yet run to sign-off.
   straps, and M9 is obstructed only beyond 1.2 um of them, so that pdngen
   runs a chip's M9 straps across the block. The rest of each strap is only in
   the GDS (`doc/integration.rst`, Supply).
-- The timing models miss the routed block at their ports: inputs by about
-  6.5 ps, and outputs by up to 156.8 ps of hold at SS (R13), since
-  `write_timing_model` gives each output one clock-to-output table from the
-  late path. `make check-views` fails on them.
+- The timing models miss the routed block at their ports by up to 13.2 ps at
+  SS and 7.7 ps at FF (R13), with a late and an early model per corner and
+  the model underated at the top. A clock insertion error of about 6.5 ps at
+  SS is common to nearly every port, so `make check-views` still fails on
+  them (`doc/integration.rst`, Views).
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
   is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
   register-file access comes 29 cycles after its first write, and the next
