@@ -125,8 +125,8 @@ models are good to about 13 ps at SS and 8 ps at FF, and the check fails.
 
 The early tables have one weakness. Some hold the same arrival at their
 smallest loads where the late arrival grows (``ref_ready`` at SS reads
-503.64 ps from 1.44 to 11.52 fF, and at FF every early table repeats its
-first value at 2.88 fF). The cause was not found, and the check times the
+503.64 ps from 1.44 to 11.52 fF, and at both corners every early table
+repeats its first value at 2.88 fF). The cause was not found, and the check times the
 outputs only at the 5 fF and 10 fF that the block was closed against.
 
 Outline, pins and layers
