@@ -119,12 +119,14 @@ global_route -start_incremental -allow_congestion
 set_dont_use $::env(DONT_USE_CELLS)
 
 # EDITS
-if {[env_var_equals ECO_EDITS explicit]} {
-  source [file join [file dirname [info script]] eco_edits.tcl]
-} else {
+# With ECO_EDITS = repair, repair_timing makes the edits and the explicit hold chains take what
+# it leaves.
+set eco_setup_edits [env_var_equals ECO_EDITS explicit]
+if {!$eco_setup_edits} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
+source [file join [file dirname [info script]] eco_edits.tcl]
 
 # PLACEMENT
 # Cells that kept their footprint are locked, so that only new and resized cells move.

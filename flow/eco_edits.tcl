@@ -97,48 +97,54 @@ proc try_master {inst master endpoint} {
 }
 
 set setup_edits 0
-set setup_rounds 4
-for {set round 1} {$round <= $setup_rounds} {incr round} {
-  set paths [late_paths $setup_margin 1000]
-  if {[llength $paths] == 0} {
-    break
-  }
-  set kept 0
-  set rejected {}
-  foreach path $paths {
-    lassign $path endpoint stages
-    set changed 1
-    while {$changed && [pin_slack $endpoint max] < $setup_margin} {
-      set changed 0
-      foreach stage $stages {
-        set inst [lindex $stage 0]
-        set master [faster_master $inst]
-        if {$master eq "" || [dict exists $rejected [$inst getName] $master]} {
-          continue
+# With ECO_EDITS = repair, repair_timing has made the setup edits already.
+if {$eco_setup_edits} {
+  set setup_rounds 4
+  for {set round 1} {$round <= $setup_rounds} {incr round} {
+    set paths [late_paths $setup_margin 1000]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set kept 0
+    set rejected {}
+    foreach path $paths {
+      lassign $path endpoint stages
+      set changed 1
+      while {$changed && [pin_slack $endpoint max] < $setup_margin} {
+        set changed 0
+        foreach stage $stages {
+          set inst [lindex $stage 0]
+          set master [faster_master $inst]
+          if {$master eq "" || [dict exists $rejected [$inst getName] $master]} {
+            continue
+          }
+          if {[try_master $inst $master $endpoint]} {
+            puts $edits "replace_cell [list [$inst getName]] $master"
+            incr kept
+            set changed 1
+            break
+          }
+          dict set rejected [$inst getName] $master 1
         }
-        if {[try_master $inst $master $endpoint]} {
-          puts $edits "replace_cell [list [$inst getName]] $master"
-          incr kept
-          set changed 1
-          break
-        }
-        dict set rejected [$inst getName] $master 1
       }
     }
-  }
-  puts "ECO setup round $round: [llength $paths] endpoints under $setup_margin ps, $kept cells changed,\
-    worst [format %.1f [worst_slack max]] ps"
-  incr setup_edits $kept
-  if {$kept == 0} {
-    break
+    puts "ECO setup round $round: [llength $paths] endpoints under $setup_margin ps, $kept cells changed,\
+      worst [format %.1f [worst_slack max]] ps"
+    incr setup_edits $kept
+    if {$kept == 0} {
+      break
+    }
   }
 }
 
 # HOLD EDITS
-# A delay cell goes in front of each early endpoint, the smallest that meets the hold margin
-# while the endpoint keeps its setup margin.
+# Delay cells go in front of each early endpoint, one after another and each the smallest that
+# meets the hold margin while the endpoint keeps its setup margin. A chain serves endpoints that
+# miss by more than one cell's delay, such as scan inputs behind a late gated clock, where
+# repair_timing stops (RSZ-0064) because a buffer at the driver would cost its other loads setup.
 set hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
   HB4xp67_ASAP7_75t_L}
+set chain_limit 10
 set hold_edits 0
 set early {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
@@ -146,33 +152,32 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
   lappend early [$path_end pin]
 }
 foreach endpoint $early {
-  if {[pin_slack $endpoint min] >= $hold_margin} {
-    continue
-  }
-  if {[pin_slack $endpoint max] < $setup_margin + 25} {
-    puts "ECO hold: [get_full_name $endpoint] left, [format %.1f [pin_slack $endpoint max]] ps of setup slack"
-    continue
-  }
   set iterm [sta::sta_to_db_pin $endpoint]
   set location [[$iterm getInst] getLocation]
-  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $endpoint -buffer_name eco_hold_ \
-    -net_name eco_hold_net_ -location [list [ord::dbu_to_microns [lindex $location 0]] \
-    [ord::dbu_to_microns [lindex $location 1]]]
-  set buffer [[[$iterm getNet] getFirstOutput] getInst]
-  set chosen 0
-  for {set index 1} {$index < [llength $hold_cells] && [pin_slack $endpoint min] < $hold_margin} {incr index} {
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $hold_cells $index]]
-    if {[pin_slack $endpoint max] < $setup_margin} {
-      $buffer swapMaster [[ord::get_db] findMaster [lindex $hold_cells $chosen]]
+  for {set link 0} {$link < $chain_limit && [pin_slack $endpoint min] < $hold_margin} {incr link} {
+    if {[pin_slack $endpoint max] < $setup_margin + 25} {
+      puts "ECO hold: [get_full_name $endpoint] left, [format %.1f [pin_slack $endpoint max]] ps of setup slack"
       break
     }
-    set chosen $index
+    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $endpoint -buffer_name eco_hold_ \
+      -net_name eco_hold_net_ -location [list [ord::dbu_to_microns [lindex $location 0]] \
+      [ord::dbu_to_microns [lindex $location 1]]]
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set chosen 0
+    for {set index 1} {$index < [llength $hold_cells] && [pin_slack $endpoint min] < $hold_margin} {incr index} {
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $hold_cells $index]]
+      if {[pin_slack $endpoint max] < $setup_margin} {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $hold_cells $chosen]]
+        break
+      }
+      set chosen $index
+    }
+    puts "ECO hold: [$buffer getName] [[$buffer getMaster] getName] on [get_full_name $endpoint],\
+      hold [format %.1f [pin_slack $endpoint min]] ps, setup [format %.1f [pin_slack $endpoint max]] ps"
+    puts $edits "insert_buffer -buffer_cell [[$buffer getMaster] getName] -load_pins [list [get_full_name $endpoint]]\
+      -buffer_name eco_hold_ -net_name eco_hold_net_"
+    incr hold_edits
   }
-  puts "ECO hold: [$buffer getName] [[$buffer getMaster] getName] on [get_full_name $endpoint],\
-    hold [format %.1f [pin_slack $endpoint min]] ps, setup [format %.1f [pin_slack $endpoint max]] ps"
-  puts $edits "insert_buffer -buffer_cell [[$buffer getMaster] getName] -load_pins [list [get_full_name $endpoint]]\
-    -buffer_name eco_hold_ -net_name eco_hold_net_"
-  incr hold_edits
 }
 close $edits
 puts "ECO: $setup_edits cells changed for setup, $hold_edits delay cells for hold"
