@@ -25,7 +25,12 @@ repair's own; R13b's detail-route row is ``make stage-review`` on its final
 database (extracted parasitics, cell area). R13g takes the same placement
 through the tree and global route with the entry clock gates placed before
 the tree and one round of the split, at four threads; its figures are the
-repair's own.
+repair's own. R14 is ``make place`` in a clean clone of ``d1a5171`` and
+``make signoff`` from there after a fast-forward to ``fd9b93b``, which
+changed nothing that synthesis and placement read; its tree figures are
+the repair's own against margins of 25 ps (setup) and 15 ps (hold), and
+its global-route setup is the stage's last report after the final
+incremental route. It was stopped in detailed routing.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -58,6 +63,8 @@ R13b   1773228  global route  -19.5      -0.02       -15.2      0         n/a   
 R13b   1773228  detail route  -60.4      -1.14       -37.0      n/a       0       13,824       ``r13_first_frozen_signoff``
 R13c   7a86c78  clock tree    +0.3       0           +9.5       n/a       n/a     n/a          ``r13_first_frozen_signoff``
 R13c   7a86c78  global route  -0.0       -0.00       +10.0      0         n/a     n/a          ``r13_first_frozen_signoff``
+R14    fd9b93b  clock tree    -0.3       0           +14.7      n/a       n/a     n/a          ``r14_split_at_global_route``
+R14    fd9b93b  global route  -314.5     n/a         -150.6     0         n/a     n/a          ``r14_split_at_global_route``
 R13g   e59f370  clock tree    +0.1       0           +9.9       n/a       n/a     15,588       ``r13_gate_place_trial``
 R13g   e59f370  global route  +0.0       0           +10.0      0         n/a     16,016       ``r13_gate_place_trial``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
