@@ -68,14 +68,20 @@ the entry leaves, which the split was for, stays open. A split that gives
 each copy its own buffer under the gate, rather than a branch of the root
 net, has not been tried.
 
-=================================  =========  =========
-global route, before repair        R13g       R14
-=================================  =========  =========
-setup at SS (ps)                   -70.8      -103.4
-hold at FF (ps)                    -44.5      -147.0
-=================================  =========  =========
+=================================  =========  =========  =========
+global route, before repair        R13g       R14        R14b
+=================================  =========  =========  =========
+clock leaf split                   one round  one round  none
+setup at SS (ps)                   -70.8      -103.4     -68.5
+hold at FF (ps)                    -44.5      -147.0     -43.9
+=================================  =========  =========  =========
 
 R13g is R13's placement with the gates placed and one round of the split
-(``runs/r13_gate_place_trial.rst``), routed again the same way. Not
+(``runs/r13_gate_place_trial.rst``), routed again the same way. R14b is
+R14's placement through the tree without the split (``8afb27e``), routed
+globally once without repair in the same way. Its worst hold path still ends
+behind an entry leaf of nine flops whose wire brings a 175 ps slew at FF to
+the flop's clock pin, which is the clock slew miss the split was meant to
+remove. Not
 checked: whether the centre fence at 50% crowded the register file more
 than R13's 45% did, since no run has the two fences on one netlist.
