@@ -8,13 +8,15 @@ would, prices it by 256·D + λ·R, and sends the winner's levels and
 reconstruction to mode decision. It is implemented as one flat ASAP7 hard
 macro, `dalea_ifs`, with seven SRAM macros, at 833 ps (1.2 GHz) at SS.
 
-![Placed layout: units in colour, macros on the edges](runs/placement.png)
+![Routed layout of R13: units in colour, macros named](runs/r13_routed.png)
 
-The picture is the placed design of commit `03815b8` (run R07, `runs/runs.rst`),
-units in colour: intake (green) and interpolator (yellow) in the west half
-and along the edges, the forward transform (cyan) around the register file
-(magenta) in the centre cluster, the inverse path (red) and rate and select
-(dark green) in the east.
+The picture is the routed design of R13 (`runs/runs.rst`), drawn by
+`flow/route_image.tcl` without wires, straps or fill: intake (green) and
+interpolator (yellow) in the west half and along the edges, the forward
+transform (cyan) around the register file (magenta) in the centre cluster,
+the inverse path (red) and rate and select (dark green) in the east. The
+black area inside the cluster's outline is the empty region that the centre
+fence left at 45% density; since R14 the fence is at 50%.
 
 ## Targets
 
@@ -63,11 +65,8 @@ estimate of 50,000 was taken. One unit then serves 4K30, so a 4K60 stream
 needs two units or the four-lane build, which measured 152 cycles a block in
 the bench before the lane count was set.
 
-![Routed layout of R13](runs/r13_routed.png)
-
-The routed layout of R13: the M8 and M9 supply straps over the signal
-routing, and the seven macros on the west, south and east edges. Its
-routed density map is `runs/r13_routed_density.png`.
+R13's routed density map is `runs/r13_routed_density.png`, and R14's
+placement density `runs/r14_placement_density.png`.
 
 ## RTL freeze
 
