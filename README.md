@@ -148,54 +148,53 @@ Only SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Every miss of R13 stands in `signoff/pending`, with the own check key
-`regfile_write` beside the sign-off ones. The flow has changed since R13 in
-one place (the clock leaf split below), not yet run to sign-off.
+R13 is the last run that reached sign-off. Since then the RTL registers the
+entry clock-gate enables, the repair margins follow R13's correlation
+(`runs/r13_correlation.rst`), the slew margin follows its routed data slew
+(`runs/r13_data_slew.rst`), the centre fence is at 50%, and the ECO stage
+runs in every build. R14 tried the one-round clock leaf split with these and
+was stopped at global route (`runs/r14_split_at_global_route.rst`). R14b,
+the same placement without the split, is the current whole run. Each open
+class has a row in `signoff/pending` where it is known to miss.
 
-- Setup at SS: -71.8 ps on 58 enables of the register-file entry clock
-  gates (R13). The worst path runs from `u_forward/w1_slot[0]` through the
-  write-address decode (fanout 27, then a BUFx24 of fanout 30) to an OR3x1
-  that takes 217 ps into a long wire; the gate's clock arrives 144 ps before
-  the launching register's. Global route read +0.020 ps on the same paths.
-  The decode wants a register stage nearer the gates, an RTL change with
-  this report as its reason, not yet made.
-- Hold at FF: -7.0 ps on seven register-file scan inputs (R13), which the
-  global-route repair with its 10 ps margin saw as met.
-- The ECO stage after routing (`make eco`) is not yet part of `make signoff`.
-  On R13's routed database its edits now run: `repair_timing` took the
-  extracted misses to +6.0 ps setup and +5.0 ps hold by its own estimate.
-  Its detailed route, though, works as a second route of the whole block
-  and was stopped at 38 GB a fifth of the way through its first pass, so no
-  routed ECO result exists yet (`runs/r13_eco_trials.rst`). With nothing to repair the
-  stage leaves the database as it is, in two minutes.
-- Clock slew 111.75 ps at TT against 60 ps on 273 register-file entry clock
-  pins (R13). The routed leaves run up to twice their sinks'
-  half-perimeter. Since R13 the flow splits leaves that are over 35 ps by
-  the placement estimate or that span more than 35 um, and gives the
-  macros BUFx12 clock buffers. A routed trial with two rounds of the split
-  (R13b) brought every register clock pin under 60 ps even at SS (worst
-  50.2 ps) but missed hold at FF by 37.0 ps on flops behind split leaves,
-  since the copies load the leaves' parent nets unbalanced; the flow keeps
-  one round, which met hold at global route (R13c) and is not yet routed.
-- Data slew up to 384.5 ps at SS against 320 ps on 112 pins, all in the
-  register file (R13): the same long routes.
-- The outline of the freeze is derived again from the netlist by
-  `flow/floorplan.py` on every run; it is not pinned against a later netlist
-  change.
-- The abstract's M9 supply pins are the middle 0.6 um of the block's 1.6 um
-  straps, and M9 is obstructed only beyond 1.2 um of them, so that pdngen
-  runs a chip's M9 straps across the block. The rest of each strap is only in
-  the GDS (`doc/integration.rst`, Supply).
+- Clock slew on the register-file entry leaves: 111.75 ps at TT against
+  60 ps on 273 pins in R13. An entry's 16 flops span about 57 x 35 um,
+  because each bit sits with its read trees, so the tree's two leaves per
+  entry are long. Three attempts have missed: two rounds of a leaf split
+  after the tree (R13b, routed: every pin under 60 ps, but hold -37.0 ps at
+  FF), one round with the gates placed at their flops (R13g, global route:
+  2 pins over 60 ps at TT, hold buffers doubled), and one round on the
+  registered-enable netlist (R14, global route: the split copies' root nets
+  detoured up to 381 um, hold -147 ps before repair). The split is off.
+  Untried: a CTS clustering diameter for the register-file leaves, a split
+  whose copies get their own buffer under the gate, or a gate per half
+  entry in the RTL.
+- Setup on the entry gate enables (R13 -71.8 ps at SS), hold at FF on
+  register-file scan inputs (R13 -7.0 ps), data slew in the register file
+  (R13 384.5 ps at SS on 112 pins) and the `regfile_write` own check: the
+  fixes are in, and no run since them has reached sign-off.
+- The ECO stage is part of `make signoff`. On R13's routed database it
+  copies the database unchanged in two minutes when nothing misses, and its
+  edits run: `repair_timing` took the extracted misses to +6.0 ps setup and
+  +5.0 ps hold by its own estimate, and the explicit delay-cell chains took
+  every hold endpoint to a 60 ps test margin. Its detailed route of the
+  changes has not yet completed on any database: on R13 it worked as a
+  second route of the whole block and was stopped at 38 GB a fifth of the
+  way through its first pass (`runs/r13_eco_trials.rst`).
 - The timing models miss the routed block at their ports by up to 13.2 ps at
   SS and 7.7 ps at FF (R13), with a late and an early model per corner and
   the model underated at the top. A clock insertion error of about 6.5 ps at
-  SS is common to nearly every port, so `make check-views` still fails on
-  them (`doc/integration.rst`, Views).
+  SS is common to nearly every port, so `make check-views` fails on them
+  (`doc/integration.rst`, Views).
+- The abstract's M9 supply pins are the middle 0.6 um of the block's 1.6 um
+  straps, and M9 is obstructed only beyond 1.2 um of them, so that pdngen
+  runs a chip's M9 straps across the block (`make chip-grid-check` passes on
+  R13's abstract). The rest of each strap is only in the GDS
+  (`doc/integration.rst`, Supply).
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
   is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
   register-file access comes 29 cycles after its first write, and the next
   tile of its number writes 32 or more cycles after, so two pairs that share
   a half of the register file never overlap in it (`doc/plan.rst`, costing
   chain). It matters only at four lanes, which the bench cannot select.
-- RTL assertions can fire at time 0 in a random-start RTL simulation, before
-  the reset synchronizer has acted.
+- Release 1.0 is not made: it needs a SIGNOFF PASS from a clean clone.
