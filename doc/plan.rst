@@ -310,8 +310,10 @@ winner memories.
 Intake and the interpolator fill the west half. The forward transform,
 quantizer, register file and dequantizer form one cluster centred on the
 core's centre line, with the register file in its middle and a lower placement
-density there to give its read buses room. The inverse passes, reconstruction
-and rate and select lie east of it.
+density there to give its read buses room. The cluster's fence is sized for 50%
+density, against 62% for the rest of the core. At 45% the forward transform
+did not fill it and left an empty region at its south-west corner (R13). The
+inverse passes, reconstruction and rate and select lie east of it.
 
 Power
 -----
