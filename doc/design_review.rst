@@ -189,3 +189,13 @@ design and the test or run that covers it. Bench runs are named by their
      - ``make assert-random-start`` and its bad case with the old guard;
        ``make assert-fault`` shows the entry-enable assertion firing on a
        planted fault
+   * - R19
+     - The centre cluster's fence, sized for 45% density, held more room
+       than the forward transform and register file fill: R13's routed
+       density map shows an empty region at its south-west corner, while
+       the register file itself is dense and its wires long.
+     - low
+     - The fence is sized for 50% density. It still reads less dense than
+       the rest of the core, as ``make check-floorplan`` requires.
+     - R14's placement density map (``runs/r14_placement_density.png``);
+       ``make check-floorplan``
