@@ -5,10 +5,9 @@ create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# The global-route estimate read R13's register-file gate enables up to 82 ps optimistic and the
-# u_interp v1 to v2 copies up to 24 ps optimistic for hold (runs/r13_correlation.rst). These
-# pins carry the difference in the flow only.
-set_clock_uncertainty -setup 85 [get_pins -hierarchical u_regfile/*u_gate/u_cell/CLK]
+# The global-route estimate read the u_interp v1 to v2 copies up to 24 ps optimistic for hold
+# (runs/r13_correlation.rst). These pins carry the difference in the flow only. An uncertainty on
+# the register-file gates' clock pins reaches every flop behind them, so it is not set there.
 set_clock_uncertainty -hold 25 [get_pins -hierarchical u_interp/v2_*/CLK]
 
 # MODE
