@@ -30,7 +30,11 @@ repair's own. R14 is ``make place`` in a clean clone of ``d1a5171`` and
 changed nothing that synthesis and placement read; its tree figures are
 the repair's own against margins of 25 ps (setup) and 15 ps (hold), and
 its global-route setup is the stage's last report after the final
-incremental route. It was stopped in detailed routing.
+incremental route. It was stopped in detailed routing. R14b takes R14's
+placement on with the flow of ``8afb27e`` (split off) in a clone with R14's
+results up to placement copied in; its tree and global-route figures are
+read the same way, and its global-route hold is the repair's own, before
+the final incremental route.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -65,6 +69,8 @@ R13c   7a86c78  clock tree    +0.3       0           +9.5       n/a       n/a   
 R13c   7a86c78  global route  -0.0       -0.00       +10.0      0         n/a     n/a          ``r13_first_frozen_signoff``
 R14    fd9b93b  clock tree    -0.3       0           +14.7      n/a       n/a     n/a          ``r14_split_at_global_route``
 R14    fd9b93b  global route  -314.5     n/a         -150.6     0         n/a     n/a          ``r14_split_at_global_route``
+R14b   8afb27e  clock tree    +0.8       0           +14.6      n/a       n/a     n/a          ``r14b_no_split``
+R14b   8afb27e  global route  -154.8     n/a         +15.0      0         n/a     n/a          ``r14b_no_split``
 R13g   e59f370  clock tree    +0.1       0           +9.9       n/a       n/a     15,588       ``r13_gate_place_trial``
 R13g   e59f370  global route  +0.0       0           +10.0      0         n/a     16,016       ``r13_gate_place_trial``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================

@@ -1,0 +1,68 @@
+R14b without the clock leaf split
+=================================
+
+R14b takes R14's synthesis and placement (registered entry enables, 90,579
+cells, centre fence at 50%) through the tree, routing and sign-off with the
+flow of ``8afb27e``: the clock leaf split off, the entry gates and their
+enable registers placed at the gates' flops before the tree, the repair
+margins of R13's correlation (setup 25 ps, hold 15 ps, slew 36%) and the
+ECO stage in the build. Its clone is ``8afb27e`` with R14's results up to
+``3_place.odb`` copied in, and ``make signoff SIGNOFF_ARGS=--record`` was
+started there at eight threads.
+
+Tree
+----
+
+The gate placement moved 132 gates and 128 enable registers. Repair after
+the tree read +0.8 ps setup against its 25 ps margin and +14.6 ps hold,
+with 5,623 hold buffers (+2.6% area), where R13 took 2,798. Counted by the
+pin that each hold-buffer chain ends on, most of the increase is on scan
+inputs:
+
+====================  ====  =====
+chains ending on      R13   R14b
+====================  ====  =====
+``u_interp`` SI       127   1,079
+``u_intake`` SI       50    348
+``u_regfile`` SI      315   305
+``u_rate_select`` SI  41    240
+``u_forward`` SI      27    160
+``u_inverse`` SI      16    148
+all D pins            319   513
+====================  ====  =====
+
+A scan hop from one flop's QN to the next flop's SI has only a few
+picoseconds of hold slack, so the 5 ps added to the hold margin puts
+most hops of a gated domain under it.
+
+Global route
+------------
+
+Routed globally once without repair, the tree read -68.5 ps setup and
+-43.9 ps hold (R14 with the split: -103.4 and -147.0 ps). Repair then
+ended at -22.5 ps setup against its 25 ps margin and +15.0 ps hold, with
+847 buffers from repair_design and 1,398 hold buffers, but the stage's last
+report, after the final incremental route, read:
+
+::
+
+  [INFO FLW-0009] Clock clk slack -154.846
+
+That path runs from ``u_forward/w1_enable`` through the W1 row decode to a
+write-data AO222 of entry ``g_tile[7].g_row[1].g_column[3]``. Two things
+stand in it:
+
+* The decode buffer ``u_regfile/place9033`` (BUFx5, fanout 18) drives
+  81.5 fF, and the wire to the AO222 takes about 300 ps. The decode nets
+  that select the write data still run across the register file, as
+  ``runs/r13_data_slew.rst`` found.
+* The capture side carries 85 ps of clock uncertainty. The flow SDC set it
+  on the entry gates' clock pins to cover the estimate's error on the gate
+  enables, and OpenSTA applies a pin's uncertainty to every flop behind it,
+  so repair worked all 2,048 entry flops' write-data paths against 85 ps.
+  The line is gone from the flow SDC since ``8c51829``; the registered
+  enables leave the gate enables short in any case.
+
+Without the extra 60 ps the path reads about -95 ps at global route. The
+hold report after the last route held 121 endpoints under zero at FF, the
+worst -256.3 ps on entry ``g_tile[4].g_row[0].g_column[2]``.
