@@ -64,6 +64,11 @@ CTS_BUFFERS                   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx12_ASAP7_75t_L -buf_list {$(CTS_BUFFERS)}
 export PRE_CTS_TCL            = $(DALEA_ROOT)/flow/pre_cts.tcl
+# Fanout limit on every clock buffer while the tree is built (0: none). With 8, each register-file
+# entry gets four leaves of four flops instead of two of eight, and the register clock pins over
+# 60 ps at TT fell from 293 to 16 at global route, but hold before repair fell from -43.9 to
+# -80.4 ps and setup from -68.5 to -127.8 ps (runs/r14b_cts_cluster_trial.rst), so it is off.
+export CTS_LEAF_FANOUT        = 0
 # Port delays follow the built tree, so timing repair waits for the SDC to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl

@@ -1,5 +1,11 @@
 set_wire_rc -clock -layer M5
 
+# The fanout limit set in pre_cts.tcl cannot be removed, so it is raised out of reach before repair
+# runs and the SDC is written.
+if {$::env(CTS_LEAF_FANOUT) > 0} {
+  set_max_fanout 100000 [current_design]
+}
+
 # MACRO CLOCKS
 # Each macro gets a buffer of its own beside its clock pins. The buffer is driven from the net
 # that feeds the leaf buffer of the nearest ungated register, so the macro is clocked as one more
