@@ -166,9 +166,14 @@ class has a row in `signoff/pending` where it is known to miss.
   2 pins over 60 ps at TT, hold buffers doubled), and one round on the
   registered-enable netlist (R14, global route: the split copies' root nets
   detoured up to 381 um, hold -147 ps before repair). The split is off.
-  Untried: a CTS clustering diameter for the register-file leaves, a split
-  whose copies get their own buffer under the gate, or a gate per half
-  entry in the RTL.
+  Tree settings were then judged at global route on R14b's placement
+  (`runs/r14b_cts_cluster_trial.rst`): TritonCTS's clustering options do
+  not reach the 16-flop entry nets, and a fanout limit of 8 while the tree
+  is built (`CTS_LEAF_FANOUT`, off) cut the pins over 60 ps at TT from 293
+  to 16 but cost 36 ps of hold and 59 ps of setup before repair. Untried: a
+  step after the tree that gives each half entry its own buffer, a
+  global-route rule for the entry clock nets, or a gate per half entry in
+  the RTL.
 - Setup on the entry gate enables (R13 -71.8 ps at SS), hold at FF on
   register-file scan inputs (R13 -7.0 ps), data slew in the register file
   (R13 384.5 ps at SS on 112 pins) and the `regfile_write` own check: the
