@@ -66,3 +66,22 @@ stand in it:
 Without the extra 60 ps the path reads about -95 ps at global route. The
 hold report after the last route held 121 endpoints under zero at FF, the
 worst -256.3 ps on entry ``g_tile[4].g_row[0].g_column[2]``.
+
+Detailed route
+--------------
+
+Detailed routing started at 23:07 and converged slowly: 41,849 violations
+after the first pass, 11,476 after the second, 302 after the eighth and 119
+after the thirteenth, about an hour and a half in. The report of the tenth
+pass puts nearly all of them in a 30 x 40 um box at the register file's
+centre (x 110 to 130 um, y 60 to 90 um), on M2 to M4 (95 end-of-line
+keep-outs, 46 shorts, 20 spacing).
+
+That box holds 129 of the 132 register-file clock gates in both R13 and
+R14b, since every entry's flops spread over the whole register file and so
+every entry's centroid is near its middle, and about 340 clock buffers.
+In R14b ``flow/gate_place.tcl`` also put all 128 enable registers there
+(with their inverters), where R13 had none. The same box is where global
+route detoured the entry clock nets. The next run should leave the enable
+registers where the placer puts them, or spread the gates, before any other
+change to the entry clocks.
