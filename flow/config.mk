@@ -64,6 +64,11 @@ CTS_BUFFERS                   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx12_ASAP7_75t_L -buf_list {$(CTS_BUFFERS)}
 export PRE_CTS_TCL            = $(DALEA_ROOT)/flow/pre_cts.tcl
+# Enable registers placed beside their entry gates before the tree (1) or left where the placer put
+# them (0). Nearly every entry's flops centre on the register file's middle, so in R14b all 128 went
+# into the 30 x 40 um box that already held 129 gates and about 340 clock buffers, where detailed
+# route's violations then gathered (runs/r14b_no_split.rst).
+export GATE_PLACE_ENABLES     = 0
 # Fanout limit on every clock buffer while the tree is built (0: none). With 8, each register-file
 # entry gets four leaves of four flops instead of two of eight, and the register clock pins over
 # 60 ps at TT fell from 293 to 16 at global route, but hold before repair fell from -43.9 to

@@ -1,9 +1,9 @@
 # ENTRY CLOCK GATES
 # The placer leaves the register-file entry gates up to 55 um from their own flops. Before the tree
 # is built, every gate in u_regfile that clocks registers is moved to the centroid of its registers,
-# and an enable register that drives nothing but the gate is placed beside it. The tree builder
-# moves each gate to the middle of its sinks as well, but it leaves the enable register where the
-# placer put it (runs/r13_gate_place_trial.rst).
+# and with GATE_PLACE_ENABLES an enable register that drives nothing but the gate is placed beside
+# it. The tree builder moves each gate to the middle of its sinks as well, but it leaves the enable
+# register where the placer put it (runs/r13_gate_place_trial.rst).
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
@@ -113,6 +113,9 @@ foreach inst [$block getInsts] {
   incr moved_gates
 
   # Enable register beside its gate
+  if {!$::env(GATE_PLACE_ENABLES)} {
+    continue
+  }
   set enable_net [[$inst findITerm ENA] getNet]
   if {$enable_net eq "NULL"} {
     continue
