@@ -72,7 +72,9 @@ Detailed route
 
 Detailed routing started at 23:07 and converged slowly: 41,849 violations
 after the first pass, 11,476 after the second, 302 after the eighth and 119
-after the thirteenth, about an hour and a half in. The report of the tenth
+after the thirteenth and fourteenth. The run was stopped in the fifteenth
+pass, two hours in, since it had stopped converging and could no longer
+reach sign-off in the time left. No R14b figure after global route exists. The report of the tenth
 pass puts nearly all of them in a 30 x 40 um box at the register file's
 centre (x 110 to 130 um, y 60 to 90 um), on M2 to M4 (95 end-of-line
 keep-outs, 46 shorts, 20 spacing).

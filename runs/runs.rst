@@ -34,7 +34,8 @@ incremental route. It was stopped in detailed routing. R14b takes R14's
 placement on with the flow of ``8afb27e`` (split off) in a clone with R14's
 results up to placement copied in; its tree and global-route figures are
 read the same way, and its global-route hold is the repair's own, before
-the final incremental route.
+the final incremental route. Its detail-route row is the router's count
+after the fourteenth pass, where the run was stopped.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -71,6 +72,7 @@ R14    fd9b93b  clock tree    -0.3       0           +14.7      n/a       n/a   
 R14    fd9b93b  global route  -314.5     n/a         -150.6     0         n/a     n/a          ``r14_split_at_global_route``
 R14b   8afb27e  clock tree    +0.8       0           +14.6      n/a       n/a     n/a          ``r14b_no_split``
 R14b   8afb27e  global route  -154.8     n/a         +15.0      0         n/a     n/a          ``r14b_no_split``
+R14b   8afb27e  detail route  n/a        n/a         n/a        n/a       119     n/a          ``r14b_no_split``
 R13g   e59f370  clock tree    +0.1       0           +9.9       n/a       n/a     15,588       ``r13_gate_place_trial``
 R13g   e59f370  global route  +0.0       0           +10.0      0         n/a     16,016       ``r13_gate_place_trial``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================

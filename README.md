@@ -20,7 +20,19 @@ fence left at 45% density; since R14 the fence is at 50%.
 
 ## Targets
 
-Nothing is signed off. The first whole run of the frozen RTL (R13,
+Nothing is signed off, and no run of the current RTL and flow has reached
+sign-off yet. R14b (`runs/r14b_no_split.rst`) is the current one: R14's
+synthesis and placement of the registered-enable RTL, taken on with the flow
+of `8afb27e`. Its global route ended
+at -154.8 ps setup at SS by the stage's own last report (85 ps of that
+path's uncertainty came from a flow SDC line that is now gone), and its
+detailed route stopped converging at 119 violations in the register file's
+centre, where it was stopped. The figures below therefore still describe
+the frozen RTL before the change, and the run records in `runs/` describe
+what R14 and R14b showed.
+
+The figures in the table are those of the last run that reached sign-off,
+which is older than the RTL change. The first whole run of the frozen RTL (R13,
 `runs/r13_first_frozen_signoff.rst`) ran `make signoff` in a clean clone of
 commit `84db198`: synthesis, placement, scan, clock tree, routing, GDS, the
 hand-off views, `signoff run signoff/dalea_ifs.toml --record` in every mode
