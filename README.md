@@ -21,28 +21,24 @@ fence left at 45% density; since R14 the fence is at 50%.
 ## Targets
 
 Nothing is signed off, and no run of the current RTL and flow has reached
-sign-off yet. R14b (`runs/r14b_no_split.rst`) is the current one: R14's
-synthesis and placement of the registered-enable RTL, taken on with the flow
-of `8afb27e`. Its global route ended
-at -154.8 ps setup at SS by the stage's own last report (85 ps of that
-path's uncertainty came from a flow SDC line that is now gone), and its
-detailed route stopped converging at 119 violations in the register file's
-centre, where it was stopped. The figures below therefore still describe
-the frozen RTL before the change, and the run records in `runs/` describe
-what R14 and R14b showed.
+sign-off yet. R14b (`runs/r14b_no_split.rst`) is the latest: R14's synthesis
+and placement of the registered-enable RTL, taken on with the flow of
+`8afb27e`. Its global route ended at -154.8 ps setup at SS by the stage's
+own last report (85 ps of that path's uncertainty came from a flow SDC line
+that is now gone), and its detailed route stopped converging at 119
+violations in the register file's centre, where it was stopped.
 
-The figures in the table are those of the last run that reached sign-off,
-which is older than the RTL change. The first whole run of the frozen RTL (R13,
-`runs/r13_first_frozen_signoff.rst`) ran `make signoff` in a clean clone of
-commit `84db198`: synthesis, placement, scan, clock tree, routing, GDS, the
-hand-off views, `signoff run signoff/dalea_ifs.toml --record` in every mode
-at every corner, and the project's own checks with their bad cases, in 178
-minutes. Its verdict is SIGNOFF FAIL: 22 checks passed, slack, clocks and
-electrical are open, and crossings, ir and record failed only because
-their R10 pending rows had nothing left to hold (those rows are now
-removed, so the same figures read OPEN). Every remaining miss stands in
-`signoff/pending`. The figures below come from R13 unless the row names
-another run; its recorded figures are in `runs/signoff.csv`.
+The table therefore still gives the last run that reached sign-off, R13
+(`runs/r13_first_frozen_signoff.rst`), which is older than the RTL change.
+R13 ran `make signoff` in a clean clone of commit `84db198`: synthesis,
+placement, scan, clock tree, routing, GDS, the hand-off views, `signoff run
+signoff/dalea_ifs.toml --record` in every mode at every corner, and the
+project's own checks with their bad cases, in 178 minutes. Its verdict was
+SIGNOFF FAIL, with 22 checks passed. Its setup, hold, data slew and
+`regfile_write` misses have their fixes in and no longer stand in
+`signoff/pending`, which now holds only the clock slew; a run must still
+show them met. The figures below come from R13 unless the row names another
+run, and its recorded figures are in `runs/signoff.csv`.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -166,8 +162,22 @@ entry clock-gate enables, the repair margins follow R13's correlation
 (`runs/r13_data_slew.rst`), the centre fence is at 50%, and the ECO stage
 runs in every build. R14 tried the one-round clock leaf split with these and
 was stopped at global route (`runs/r14_split_at_global_route.rst`). R14b,
-the same placement without the split, is the current whole run. Each open
-class has a row in `signoff/pending` where it is known to miss.
+the same placement without the split, was stopped in detailed routing
+(`runs/r14b_no_split.rst`). Each open class has a row in `signoff/pending`
+where it is known to miss.
+
+- The register file's centre is crowded. Nearly every entry's flops centre
+  on the register file's middle, so 129 of the 132 gates and about 340
+  clock buffers stand in a 30 x 40 um box there. R14b also put the 128
+  enable registers in it, and global route detoured the entry clock nets
+  and the write-data decode nets (one of 81.5 fF) through it; detailed
+  route's last 119 violations are all there. Since then the enable
+  registers stay where the placer puts them (`GATE_PLACE_ENABLES` = 0), and
+  the flow SDC no longer puts 85 ps of setup uncertainty on every entry
+  flop. The 15 ps hold margin doubled the hold buffers after the tree
+  (5,623 against R13's 2,798), mostly on scan hops outside the register
+  file. A registered port select per entry, which would keep the
+  write-data decode local, is not made.
 
 - Clock slew on the register-file entry leaves: 111.75 ps at TT against
   60 ps on 273 pins in R13. An entry's 16 flops span about 57 x 35 um,
