@@ -64,6 +64,11 @@ CTS_BUFFERS                   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx12_ASAP7_75t_L -buf_list {$(CTS_BUFFERS)}
 export PRE_CTS_TCL            = $(DALEA_ROOT)/flow/pre_cts.tcl
+# Copies of each register-file entry gate, each clocking the registers nearest it (1: no copies).
+# With 4, the entry clock pins over 35 ps at SS fell from 804 to 16 after the tree, but the tree
+# still hung three buffers under every copy, and the last route of the global-route stage lost
+# 93 ps on detours through the register file's centre (runs/r15_gate_split_trial.rst).
+export GATE_SPLIT             = 1
 # Enable registers placed beside their entry gates before the tree (1) or left where the placer put
 # them (0). Nearly every entry's flops centre on the register file's middle, so in R14b all 128 went
 # into the 30 x 40 um box that already held 129 gates and about 340 clock buffers, where detailed

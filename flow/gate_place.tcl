@@ -77,6 +77,76 @@ proc single_input_net {inst} {
   return [expr {[llength $nets] == 1 ? [lindex $nets 0] : ""}]
 }
 
+# GATE SPLIT
+# An entry's 16 registers sit with their read trees, so they spread over most of the register file
+# and every entry's centroid falls near its middle. With GATE_SPLIT above 1, the registers of each
+# entry gate are bisected by location, along the longer side each time, into that many groups, and
+# every group but the first gets a copy of the gate with the same clock, enable and scan enable.
+# Each gate then clocks a few neighbouring registers without a buffer below it, instead of all
+# 128 gates and their leaf buffers standing together in the middle (runs/r14b_no_split.rst).
+proc register_groups {items depth} {
+  if {$depth == 0 || [llength $items] < 2} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -integer -index $axis $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [register_groups [lrange $items 0 [expr {$half - 1}]] [expr {$depth - 1}]] \
+    [register_groups [lrange $items $half end] [expr {$depth - 1}]]]
+}
+
+set split_depth [expr {int(round(log($::env(GATE_SPLIT)) / log(2)))}]
+set split_gates 0
+if {$split_depth > 0} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICGx1* [[$inst getMaster] getName]] && [string match u_regfile/* [$inst getName]]
+        && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  foreach inst $gates {
+    set clock_net [[$inst findITerm GCLK] getNet]
+    set items {}
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $registers [$iterm getInst]]} {
+        lassign [centre [$iterm getInst]] x y
+        lappend items [list $iterm $x $y]
+      }
+    }
+    if {[llength $items] < 2 * $::env(GATE_SPLIT)} {
+      continue
+    }
+    set groups [register_groups $items $split_depth]
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
+      set net [odb::dbNet_create $block "[$clock_net getName]_$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach item [lindex $groups $index] {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [centre $inst] x y
+      place_on_row $copy $x $y $site_width
+      incr split_gates
+    }
+  }
+  global_connect
+}
+puts "Entry gate copies: $split_gates"
+
 # GATES TO THEIR REGISTERS
 set moved_gates 0
 set moved_enables 0

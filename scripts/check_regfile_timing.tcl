@@ -42,7 +42,7 @@ foreach port {r0 r1 r2 r3} {
   dict set groups regfile_read_$port [concat [data_pins u_regfile/${port}_data*] \
     [get_pins -quiet u_regfile/u_gate_$port/u_cell/ENA]]
 }
-dict set groups regfile_write [concat [data_pins u_regfile/g_tile*] [get_pins -quiet u_regfile/g_tile*u_gate/u_cell/ENA]]
+dict set groups regfile_write [concat [data_pins u_regfile/g_tile*] [get_pins -quiet u_regfile/g_tile*u_gate/u_cell*/ENA]]
 
 # SLACK
 dict for {key pins} $groups {
