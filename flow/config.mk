@@ -67,8 +67,9 @@ export PRE_CTS_TCL            = $(DALEA_ROOT)/flow/pre_cts.tcl
 # Copies of each register-file entry gate, each clocking the registers nearest it (1: no copies).
 # With 4, the entry clock pins over 35 ps at SS fell from 804 to 16 after the tree, but the tree
 # still hung three buffers under every copy, and the last route of the global-route stage lost
-# 93 ps on detours through the register file's centre (runs/r15_gate_split_trial.rst).
-export GATE_SPLIT             = 1
+# 93 ps on detours through the register file's centre (runs/r15_gate_split_trial.rst). The two leaf
+# buffers under each copy are now removed after the tree (flow/post_cts.tcl).
+export GATE_SPLIT             = 4
 # Enable registers placed beside their entry gates before the tree (1) or left where the placer put
 # them (0). Nearly every entry's flops centre on the register file's middle, so in R14b all 128 went
 # into the 30 x 40 um box that already held 129 gates and about 340 clock buffers, where detailed

@@ -6,6 +6,67 @@ if {$::env(CTS_LEAF_FANOUT) > 0} {
   set_max_fanout 100000 [current_design]
 }
 
+# ENTRY GATE LEAVES
+# With the entry gates split (GATE_SPLIT), the tree builder still hangs a root buffer and two leaf
+# buffers under every copy, though each clocks only about four registers. The leaf buffers are
+# taken out and the registers hung on the root buffer, so that each group shares one short net and
+# the register file's centre keeps 1,024 fewer clock buffers (runs/r15_gate_split_trial.rst).
+proc flatten_entry_leaves {block} {
+  set gates 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]] || ![string match u_regfile/g_tile* [$inst getName]]} {
+      continue
+    }
+    set root [[$inst findITerm GCLK] getNet]
+    set top ""
+    set sinks {}
+    set buffers {}
+    set pending [list $root]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[string match clkbuf* [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
+          set output [[$load findITerm Y] getNet]
+          if {$net eq $root && $top eq ""} {
+            set top $output
+          } else {
+            lappend buffers $load
+          }
+          lappend pending $output
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {$top eq "" || ![llength $buffers]} {
+      continue
+    }
+    foreach iterm $sinks {
+      if {[$iterm getNet] ne $top} {
+        $iterm disconnect
+        $iterm connect $top
+      }
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    incr gates
+  }
+  puts "Entry gate leaves flattened: $gates gates, $removed leaf buffers removed"
+}
+if {$::env(GATE_SPLIT) > 1} {
+  flatten_entry_leaves [ord::get_db_block]
+}
+
 # MACRO CLOCKS
 # Each macro gets a buffer of its own beside its clock pins. The buffer is driven from the net
 # that feeds the leaf buffer of the nearest ungated register, so the macro is clocked as one more
