@@ -33,6 +33,54 @@ proc replace_margin {text pin type edge value} {
   return [string replace $text [expr {$open + 8}] [expr {$close - 1}] [format %.5f $value]]
 }
 
+# The values of one output's clock-to-output delay table for a clock edge
+proc replace_table {text pin edge loads values} {
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set at [string first "timing_type : rising_edge;" $text $start]
+  if {$start < 0 || $at < 0 || $at > $end} {
+    return ""
+  }
+  set table [string first "cell_$edge\(" $text $at]
+  set open [string first "values(\"" $text $table]
+  set close [string first "\"" $text [expr {$open + 8}]]
+  if {$table < 0 || $close > $end} {
+    error "model: no cell_$edge table at $pin"
+  }
+  if {![regexp {index_1\("([^"]+)"\)} [string range $text $table $open] -> index]
+      || [split [string map {" " ""} $index] ,] ne $loads} {
+    error "model: the cell_$edge table at $pin has other loads"
+  }
+  return [string replace $text [expr {$open + 8}] [expr {$close - 1}] [join $values ,]]
+}
+
+# The delay of the SDC's driver at an input port, as the top adds it at the model's pin: the
+# arrival at the nearest load of the port's net less the arrival at the port
+proc driver_delay {name edge side} {
+  set port [sta::find_pin $name]
+  set start [sta::vertex_worst_arrival_path_rf [lindex [$port vertices] 0] $edge $side]
+  set delays {}
+  set pins [$port connected_pin_iterator]
+  while {[$pins has_next]} {
+    set load [$pins next]
+    if {![$load is_load]} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$load vertices] 0] $edge $side]
+    if {$start ne "NULL" && $path ne "NULL"} {
+      lappend delays [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [$start arrival]]}]
+    }
+  }
+  $pins finish
+  if {![llength $delays]} {
+    error "model: no arrival at the loads of $name"
+  }
+  return [tcl::mathfunc::min {*}$delays]
+}
+
 # DESIGN
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
@@ -178,44 +226,109 @@ if {$kind eq "model"} {
   }
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name dalea_ifs_$corner $view_dir/dalea_ifs_$corner.lib
-
-  # write_timing_model sets the derates aside, so its setup and hold margins miss the 5% on the
-  # data and clock paths inside. Each clocked input's margins are taken again from its derated
-  # slack: with no uncertainty and the clock at the port at 0, a setup margin is the period less
-  # the port's arrival and slack, and a hold margin is the arrival less the slack.
-  set period [get_property [get_clocks clk] period]
-  sta::worst_slack_cmd max
   set stream [open $view_dir/dalea_ifs_$corner.lib]
   set text [read $stream]
   close $stream
-  set corrected 0
-  foreach port [all_inputs -no_clocks] {
+
+  # DRIVEN TIMING
+  # The model's margins and clock-to-output tables are timed again with the SDC's driver on every
+  # input, as the routed block is signed off, and the driver's own delay at each port is taken out,
+  # since the top adds it at the pin. From the ideal ramp that the model is written with, the clk
+  # net took 3.6 to 11.5 ps of wire delay and reached the tree's first buffers with a 74 to 99 ps
+  # edge instead of 64 to 76 ps, which put the model's clock insertion about 6 ps behind the routed
+  # tree at SS (R13).
+  unset ::dalea_no_port_driver
+  read_sdc $::env(DALEA_ROOT)/constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty 0 [all_clocks]
+  set period [get_property [get_clocks clk] period]
+
+  if {![regexp {index_1\("([^"]+)"\)} $text -> loads]} {
+    error "model: no load index"
+  }
+  set loads [split [string map {" " ""} $loads] ,]
+  foreach port [all_outputs] {
     set name [get_full_name $port]
-    set vertex [lindex [[sta::find_pin $name] vertices] 0]
-    foreach edge {rise fall} {
-      foreach side {max min} type {setup_rising hold_rising} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
-        if {$path eq "NULL" || ![regexp { clk [v^] } [$path tag]]} {
-          puts "model: $name $edge $side not clocked ([expr {$path eq "NULL" ? "no path" : [$path tag]}])"
-          continue
+    set start [string first "pin(\"$name\")" $text]
+    set pattern {^pin\("[^"]+"\) \{\s*direction : output;\s*capacitance : ([\d.]+);}
+    if {$start < 0 || ![regexp $pattern [string range $text $start end] -> own($name)]} {
+      error "model: no capacitance at output $name"
+    }
+  }
+
+  # The table's load is the net's total, so an output's own capacitance in the model is taken off
+  # the load set at its port. OpenSTA keeps a net's reduced parasitics from the first delay
+  # calculation after read_spef, so set_load alone did not move an output below the SDC's load
+  # (write_timing_model's own table at res_valid read 14 ps above its arrival at SS, R13). The SPEF
+  # is read again at every load.
+  set corrected 0
+  foreach load $loads {
+    foreach port [all_outputs] {
+      set_load -pin_load [expr {max(0.0, $load - $own([get_full_name $port]))}] $port
+    }
+    read_spef $view_dir/dalea_ifs_$corner.spef
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+
+    # With no uncertainty, a setup margin is the period and the clock's early arrival at the first
+    # load of clk, less the port's arrival at its own first load and its slack. A hold margin is the
+    # port's early arrival less the clock's late arrival and the slack.
+    if {$load eq [lindex $loads 0]} {
+      foreach side {max min} {
+        set clock_drive($side) [driver_delay clk rise $side]
+      }
+      puts [format "model at %s: driver delay at clk %.2f ps late, %.2f ps early" $corner \
+        $clock_drive(max) $clock_drive(min)]
+      foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        set vertex [lindex [[sta::find_pin $name] vertices] 0]
+        foreach edge {rise fall} {
+          foreach side {max min} type {setup_rising hold_rising} {
+            set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+            if {$path eq "NULL" || ![regexp { clk [v^] } [$path tag]]} {
+              puts "model: $name $edge $side not clocked ([expr {$path eq "NULL" ? "no path" : [$path tag]}])"
+              continue
+            }
+            set slack [get_property $port slack_${side}_$edge]
+            if {$slack eq "INF" || abs($slack) > 1e6} {
+              continue
+            }
+            # Ports held by case analysis have no arc.
+            if {[replace_margin $text $name $type $edge 0] eq ""} {
+              puts "model: $name has no $type arc"
+              continue
+            }
+            set arrival [expr {[sta::time_sta_ui [$path arrival]] + \
+              [driver_delay $name $edge $side]}]
+            if {$side eq "max"} {
+              set margin [expr {$period - $arrival + $clock_drive(min) - $slack}]
+            } else {
+              set margin [expr {$arrival - $clock_drive(max) - $slack}]
+            }
+            set text [replace_margin $text $name $type $edge $margin]
+            incr corrected
+          }
         }
-        set slack [get_property $port slack_${side}_$edge]
-        if {$slack eq "INF" || abs($slack) > 1e6} {
-          continue
+      }
+    }
+
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      set vertex [lindex [[sta::find_pin $name] vertices] 0]
+      foreach edge {rise fall} {
+        foreach side {max min} {
+          set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+          if {$path eq "NULL" || ![regexp { clk \^ } [$path tag]]} {
+            continue
+          }
+          lappend arrivals($name,$edge,$side) [expr {$load < $own($name) ? "" :
+            [sta::time_sta_ui [$path arrival]] - $clock_drive($side)}]
         }
-        set arrival [sta::time_sta_ui [$path arrival]]
-        set margin [expr {$side eq "max" ? $period - $arrival - $slack : $arrival - $slack}]
-        set changed [replace_margin $text $name $type $edge $margin]
-        # Ports held by case analysis have no arc.
-        if {$changed eq ""} {
-          puts "model: $name has no $type arc"
-          continue
-        }
-        set text $changed
-        incr corrected
       }
     }
   }
+  puts "model at $corner: $corrected input margins from the driven block"
+
   # The supply ports come out as signal inputs, which the netlist does not have.
   if {![regexp {nom_voltage\s*:\s*([\d.]+);} $text -> voltage]} {
     error "model: no nominal voltage"
@@ -230,73 +343,67 @@ if {$kind eq "model"} {
     regsub {(nom_voltage\s*:\s*[\d.]+;\n)} $text "\\1  voltage_map ($net, $level);\n" text
   }
 
-  set stream [open $view_dir/dalea_ifs_$corner.lib w]
-  puts -nonewline $stream $text
-  close $stream
-  puts "model at $corner: $corrected input margins taken from derated slack"
-
-  # HOLD MODEL
-  # write_timing_model gives each output one clock-to-output table, from the late path, which is
-  # up to 157 ps too late for hold at the top (R13). The hold model is the same text with each
-  # output's delay tables taken from its early arrival, at every load of the table. Its output
-  # transitions are still those of the late path.
-  if {![regexp {index_1\("([^"]+)"\)} $text -> loads]} {
-    error "model: no load index"
-  }
-  set loads [split [string map {" " ""} $loads] ,]
-  # Delays are found afresh at every load, since an incremental update keeps a change below its
-  # tolerance and leaves the small loads with one value.
-  foreach load $loads {
-    set_load -pin_load $load [all_outputs]
-    sta::delays_invalid
-    sta::worst_slack_cmd min
-    foreach port [all_outputs] {
-      set name [get_full_name $port]
-      set vertex [lindex [[sta::find_pin $name] vertices] 0]
-      foreach edge {rise fall} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex $edge min]
-        if {$path eq "NULL" || ![regexp { clk \^ } [$path tag]]} {
-          continue
-        }
-        lappend early($name,$edge) [format %.5f [sta::time_sta_ui [$path arrival]]]
-      }
-    }
-  }
+  # LATE AND EARLY MODELS
+  # The late model takes each output's late arrivals, the early (hold) model its early ones. Loads
+  # below the output's own capacitance cannot occur at the top; they are extended in a line from the
+  # two smallest loads that can. Both keep write_timing_model's output transitions.
   regsub {^library \(dalea_ifs_[a-z]+\)} $text "library (dalea_ifs_${corner}_early)" early_text
   set replaced 0
   foreach port [all_outputs] {
     set name [get_full_name $port]
-    set start [string first "pin(\"$name\")" $early_text]
-    set end [string first "pin(" $early_text [expr {$start + 1}]]
-    if {$end < 0} {
-      set end [string length $early_text]
-    }
-    set at [string first "timing_type : rising_edge;" $early_text $start]
-    if {$start < 0 || $at < 0 || $at > $end} {
-      continue
-    }
     foreach edge {rise fall} {
-      if {![info exists early($name,$edge)] || [llength $early($name,$edge)] != [llength $loads]} {
-        error "model: no early clocked arrival at $name $edge"
+      foreach side {max min} {
+        if {![info exists arrivals($name,$edge,$side)]} {
+          if {[replace_table $text $name $edge $loads {}] ne ""} {
+            error "model: no clocked arrival at $name $edge $side"
+          }
+          continue
+        }
+        set values $arrivals($name,$edge,$side)
+        if {[llength $values] != [llength $loads]} {
+          error "model: no clocked arrival at $name $edge $side at every load"
+        }
+        set first [lsearch -not -exact $values ""]
+        if {$first < 0 || $first + 1 >= [llength $loads]} {
+          error "model: too few loads above the capacitance of $name"
+        }
+        set slope [expr {([lindex $values $first+1] - [lindex $values $first]) /
+          ([lindex $loads $first+1] - [lindex $loads $first])}]
+        set table {}
+        foreach load $loads value $values {
+          if {$value eq ""} {
+            set value [expr {[lindex $values $first] + $slope * ($load - [lindex $loads $first])}]
+          }
+          lappend table [format %.5f $value]
+        }
+        if {$side eq "max"} {
+          set changed [replace_table $text $name $edge $loads $table]
+        } else {
+          set changed [replace_table $early_text $name $edge $loads $table]
+        }
+        if {$changed eq ""} {
+          continue
+        }
+        if {$side eq "max"} {
+          set text $changed
+        } else {
+          set early_text $changed
+        }
+        incr replaced
       }
-      set table [string first "cell_$edge\(" $early_text $at]
-      set open [string first "values(\"" $early_text $table]
-      set close [string first "\"" $early_text [expr {$open + 8}]]
-      if {$table < 0 || $close > $end} {
-        error "model: no cell_$edge table at $name"
-      }
-      set early_text [string replace $early_text [expr {$open + 8}] [expr {$close - 1}] \
-        [join $early($name,$edge) ,]]
-      incr replaced
     }
   }
   if {!$replaced} {
-    error "model: no clock-to-output table for the hold model"
+    error "model: no clock-to-output table replaced"
   }
+
+  set stream [open $view_dir/dalea_ifs_$corner.lib w]
+  puts -nonewline $stream $text
+  close $stream
   set stream [open $view_dir/dalea_ifs_${corner}_early.lib w]
   puts -nonewline $stream $early_text
   close $stream
-  puts "hold model at $corner: $replaced clock-to-output tables from the early path"
+  puts "model at $corner: $replaced late and early clock-to-output tables from the driven block"
   exit
 }
 

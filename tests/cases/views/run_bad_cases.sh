@@ -33,9 +33,9 @@ expect_failure narrow_bus "views_ports_lef .*another width" --only ports
 expect_failure dropped_flop "views_scan .* 1 unlisted" --only scan
 expect_failure tall_outline "views_outline " --only outline
 expect_failure broken_liberty "views_liberty_loads_slow" --only liberty
-# The model is held to 200 ps here, above its miss on the routed block, so that only the damage fails.
-expect_failure late_setup "views_model_slow .*ref_data\[0\] setup" --only liberty --tolerance 200
-expect_failure model_driver "views_model_driver_slow" --only liberty --tolerance 200
+expect_failure late_setup "views_model_slow .*ref_data\[0\] setup" --only liberty
+expect_failure early_hold "views_model_slow .*res_valid hold rise" --only liberty
+expect_failure model_driver "views_model_driver_slow" --only liberty
 expect_failure sourced_sdc "views_sdc_closed_func_slow" --only sdc --modes func
 expect_failure unmatched_sdc "views_sdc_reads_func_slow" --only sdc --modes func
 expect_failure shifted_delay "views_sdc_func_slow .*src_valid setup" --only sdc --modes func
