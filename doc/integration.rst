@@ -44,12 +44,16 @@ The views are written as follows:
 * Each SPEF is extracted afresh in the session of its corner. ASAP7 has one
   set of extraction rules, so the two files carry the same values.
 * Each timing model is written with ``write_timing_model`` from the functional
-  SDC with propagated clocks, no uncertainty and no port driver, so the clock
-  insertion delay is inside every arc and the driver is not counted twice.
-  Each input port keeps the transition that the SDC's driver
-  (``BUFx4_ASAP7_75t_R``) gives it. ``write_timing_model`` sets the derates
-  aside, so the setup and hold margin of every clocked input is taken again
-  from its derated slack. The supply ports are written as ``pg_pin``.
+  SDC with propagated clocks, no uncertainty and no port driver, because the
+  tool would count the clock port's driver into every arc. Each input port
+  keeps the transition that the SDC's driver (``BUFx4_ASAP7_75t_R``) gives it.
+  The model's numbers are then timed again in the same session, derated and
+  with the driver on every input, as the block is signed off: the setup and
+  hold margin of every clocked input and the clock-to-output delay of every
+  output at each load of its table. The driver's own delay at a port, taken as
+  the arrival at the nearest load of the port's net, is left out of the arcs,
+  because the top adds it at the pin. The supply ports are written as
+  ``pg_pin``.
 * Each mode SDC is the committed one as OpenSTA writes it back, with every
   port delay turned from a delay after the reference register's clock into a
   number from the clock edge at ``clk``. It sources no file. It keeps the
@@ -57,12 +61,14 @@ The views are written as follows:
   5 fF, 10 fF on ``ref_ready``), the derates and the case analysis of its
   mode.
 
-* ``write_timing_model`` gives each output one clock-to-output table, from
-  the late path. The early model is the late one with each output's
-  ``cell_rise`` and ``cell_fall`` tables replaced by the output's early
-  arrival, timed again in the same session at every load of the table. Its
-  output transitions are still those of the late path. The top reads the
-  late model for max analysis and the early one for min analysis (in OpenSTA
+* The late model takes each output's late arrivals and the early model its
+  early ones. The SPEF is read again for every load, because OpenSTA keeps a
+  net's reduced parasitics from the first delay calculation after reading it,
+  and ``set_load`` alone does not take an output below the SDC's load. Loads
+  under the output's own capacitance cannot occur at the top and are extended
+  in a line from the two smallest that can. Both models keep the output
+  transitions of ``write_timing_model``. The top reads the late model for max
+  analysis and the early one for min analysis (in OpenSTA
   ``read_liberty -max`` and ``read_liberty -min``).
 
 The clock-to-output arcs are path arrivals in a derated session, so they
@@ -95,39 +101,45 @@ late, and no ``-cell_check`` derate).
 (``tests/cases/views/damage.py``) and expects each check to fail with its own
 message.
 
-On R13's database (``runs/r13_first_frozen_signoff.rst``) the ports, scan,
-outline, SDC and model-driver checks pass, and the model check fails at both
-corners. The largest differences from the routed block's port slacks were:
+On R13's database (``runs/r13_first_frozen_signoff.rst``) every check of
+``make check-views`` passes with the views written by the driven timing, and
+every bad case fails with its own message. The largest differences from the
+routed block's port slacks were:
 
 ===============================  =====================  =====================
 models (R13)                     SS                     FF
 ===============================  =====================  =====================
 late only, derated at the top    156.8 ps (res_valid    102.8 ps (res_valid
                                  hold)                  hold)
-late and early, underated        13.2 ps (res_valid     7.7 ps (res_valid
+late and early, underated,       13.2 ps (res_valid     7.7 ps (res_valid
+ideal ramp at the ports          setup)                 setup)
+driven timing                    3.7 ps (scan_in[5]     2.6 ps (scan_in[5]
                                  setup)                 setup)
 ===============================  =====================  =====================
 
-With the early model every output's hold slack is within 5.9 to 9.5 ps of
-the routed block at SS and 4.0 to 5.9 ps at FF, where ``res_valid`` read
-156.8 ps too much. The top's 5% on the late model had made every output's
-setup slack 17.7 to 33.8 ps too small at SS, which the underated model
-brings to within 13.2 ps. What is left is common to nearly every port. The
-inputs are 6.5 ps optimistic in setup and as much pessimistic in hold at SS
-(4.9 and 5.1 ps at FF), and the outputs read 4 to 6 ps more slack than the
-routed block in setup and about 7 ps more in hold at SS. The models are
-written without a port driver, so the clock port's first buffer sees an
-ideal ramp instead of the driver's edge, and the model's insertion delay
-differs from the routed tree by a few picoseconds. A driver on ``clk`` during
-writing was tried and moved the outputs by 20 ps, more than the driver's
-own delay can account for, so it is not used. Until this is mended the
-models are good to about 13 ps at SS and 8 ps at FF, and the check fails.
+Timed from the ideal ramp, the ``clk`` net took 3.6 to 11.5 ps of wire delay
+and reached the tree's first buffers with a 74 to 99 ps edge, where the
+driver gives 64 to 76 ps. The model's insertion delay was then about 6 ps
+longer than the routed tree's at SS, on top of the driver delay that the top
+adds at the pin, so the inputs read 6.5 ps too much setup slack and as much
+too little hold slack. The late clock-to-output tables of
+``write_timing_model`` are underated and, because its arrivals kept the
+reduced parasitics of the SDC's load, read 14 ps above its own arrival at
+``res_valid``. These errors partly cancelled, and the outputs read from
+5.3 ps too little to 13.2 ps too much setup slack at SS.
 
-The early tables have one weakness. Some hold the same arrival at their
-smallest loads where the late arrival grows (``ref_ready`` at SS reads
-503.64 ps from 1.44 to 11.52 fF, and at both corners every early table
-repeats its first value at 2.88 fF). The cause was not found, and the check times the
-outputs only at the 5 fF and 10 fF that the block was closed against.
+What is left is the top's lumped view of the port nets. The top drives the
+``clk`` pin into its one capacitance of 13.65 fF where the routed block's
+early analysis sees 13.06 fF, which gives the inputs about 1 ps more setup
+slack and the outputs 0.8 ps more hold slack at SS. A long input net, such
+as ``scan_in[5]`` with 5.9 fF, takes 2.9 ps more from the driver to its
+first load in the routed block than the top's driver takes into the pin, and
+the model leaves this out.
+
+The check times the outputs only at the 5 fF and 10 fF that the block was
+closed against. At 23.04 fF the models' arrivals at ``res_valid`` and
+``ref_ready`` agreed with the routed block within 0.04 ps late and 0.82 ps
+early at SS (R13).
 
 Outline, pins and layers
 ------------------------
@@ -245,7 +257,9 @@ The models carry the tree's insertion delay from the ``clk`` pin to the
 block's clock sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``
 (rising edge, at the driver's transition and without its delay). Every arc
 already contains it, so the top balances its tree to the block's ``clk`` pin
-and adds nothing for the block. From R13's models:
+and adds nothing for the block. These two figures are still those of
+``write_timing_model``, timed from an ideal ramp at the pin and without the
+derates, unlike the arcs. From R13's models:
 
 ==========  ===============  ===============
 corner      earliest sink    latest sink
