@@ -110,11 +110,13 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # ECO
 # A last repair on the extracted routed database (flow/eco.tcl, make eco), part of every build.
 # A setup or hold miss at any corner is repaired to these margins, and with none the database is
-# left as it is. The edits come
-# from repair_timing, or with ECO_EDITS = explicit from the worst paths (flow/eco_edits.tcl).
+# left as it is. The edits come from repair_timing (repair), from the worst paths with drive and Vt
+# changes and delay cells (explicit), or from Vt swaps alone, which keep every wire (vt). The
+# detailed route after repair_timing's edits on R15 ended at 3.6 million violations, while Vt swaps
+# alone took R15's setup from -64.6 to -22.2 ps in 85 cells with no routing.
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
-export ECO_EDITS              = repair
+export ECO_EDITS              = vt
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL   = $(DALEA_ROOT)/flow/final_layers.tcl

@@ -107,6 +107,34 @@ foreach inst [$block getInsts] {
 }
 set nets_before [net_places $block]
 
+# VT ONLY
+# With ECO_EDITS = vt, the only edits are LVT cells on late paths swapped for their SLVT twins,
+# which have the same footprint and pins, so every wire stays and no routing follows. Hold misses
+# are reported and left. The detailed route after other edits ended R15's ECO at 3.6 million
+# violations and a connectivity break (runs/r15_registered_enables.rst).
+set ::eco_vt_only [env_var_equals ECO_EDITS vt]
+if {$::eco_vt_only} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set eco_setup_edits 1
+  source [file join [file dirname [info script]] eco_edits.tcl]
+  set after [slack_figures]
+  report_slack before $before
+  report_slack after $after
+  dict for {corner sides} $after {
+    dict for {side values} $sides {
+      set worst [lindex $values 0]
+      set worst_before [lindex [dict get $before $corner $side] 0]
+      if {$worst < 0 && $worst < $worst_before} {
+        error "ECO: $corner $side slack $worst ps, $worst_before ps before the ECO"
+      }
+    }
+  }
+  $block destroyParasitics [$block getNets]
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  exit
+}
+
 # INCREMENTAL ROUTING
 # The routes come from the guides kept in the database. The router must be started before the
 # first edit: its database callback marks the nets of every changed cell, and with no routing

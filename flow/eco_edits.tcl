@@ -37,6 +37,9 @@ proc faster_master {inst} {
       return $swapped
     }
   }
+  if {$::eco_vt_only} {
+    return ""
+  }
   set best ""
   foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
     set candidate [get_name $cell]
@@ -147,12 +150,20 @@ set hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp6
 set chain_limit 10
 set hold_edits 0
 set early {}
+if {$::eco_vt_only} {
+  set chain_limit 0
+  puts "ECO hold: no delay cells with ECO_EDITS = vt"
+}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $hold_margin -sort_by_slack] {
   lappend early [$path_end pin]
 }
 foreach endpoint $early {
   set iterm [sta::sta_to_db_pin $endpoint]
+  if {$chain_limit == 0 || $iterm eq "NULL"} {
+    puts "ECO hold: [get_full_name $endpoint] left, [format %.1f [pin_slack $endpoint min]] ps"
+    continue
+  }
   set location [[$iterm getInst] getLocation]
   for {set link 0} {$link < $chain_limit && [pin_slack $endpoint min] < $hold_margin} {incr link} {
     if {[pin_slack $endpoint max] < $setup_margin + 25} {
