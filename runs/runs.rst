@@ -35,7 +35,13 @@ placement on with the flow of ``8afb27e`` (split off) in a clone with R14's
 results up to placement copied in; its tree and global-route figures are
 read the same way, and its global-route hold is the repair's own, before
 the final incremental route. Its detail-route row is the router's count
-after the fourteenth pass, where the run was stopped.
+after the fourteenth pass, where the run was stopped. R15 is ``make
+signoff`` in a clean clone of ``325a685`` at eight threads up to its ECO,
+which failed, and the final report, views and sign-off from the routed
+database after a fast-forward to ``3e64bc5``; its tree figures are the
+repair's own, its global-route figures the stage's last report. R15s is
+the gate split trial on R15's placement at four threads, with the code of
+``6f15083`` and ``GATE_SPLIT = 4``, read the same way.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -75,6 +81,12 @@ R14b   8afb27e  global route  -154.8     n/a         +15.0      0         n/a   
 R14b   8afb27e  detail route  n/a        n/a         n/a        n/a       119     n/a          ``r14b_no_split``
 R13g   e59f370  clock tree    +0.1       0           +9.9       n/a       n/a     15,588       ``r13_gate_place_trial``
 R13g   e59f370  global route  +0.0       0           +10.0      0         n/a     16,016       ``r13_gate_place_trial``
+R15    325a685  clock tree    -2.9       n/a         +13.8      n/a       n/a     15,765       ``r15_registered_enables``
+R15    325a685  global route  -23.3      -0.11       -19.6      0         n/a     16,437       ``r15_registered_enables``
+R15    325a685  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r15_registered_enables``
+R15    325a685  sign-off      -64.6      -1.24       -15.7      n/a       0       14,194       ``r15_registered_enables``
+R15s   6f15083  clock tree    -0.9       n/a         +13.8      n/a       n/a     16,154       ``r15_gate_split_trial``
+R15s   6f15083  global route  -116.5     -1.29       +10.6      0         n/a     16,956       ``r15_gate_split_trial``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros
