@@ -129,9 +129,10 @@ if {$::eco_vt_only} {
       }
     }
   }
-  $block destroyParasitics [$block getNets]
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  # The swaps are applied to the routed database in a session of its own (flow/eco_apply.tcl),
+  # because extract_parasitics drops the wire patches of the detailed route, and R16's database
+  # written here lost them (35,895 routing and 23,302 DRC markers at sign-off).
+  close $edits
   exit
 }
 
@@ -222,6 +223,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before the extraction, which drops the wire patches.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unchecked.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_unchecked.sdc
+
 # SLACK AFTER
 # The stage fails where it left a missed figure worse than it found it.
 extract_and_read $::env(RESULTS_DIR)/5_4_eco.spef
@@ -238,7 +243,5 @@ dict for {corner sides} $after {
   }
 }
 
-# The extracted RC network stays out of the database.
-$block destroyParasitics [$block getNets]
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+file rename -force $::env(RESULTS_DIR)/5_4_eco_unchecked.odb $::env(RESULTS_DIR)/5_4_eco.odb
+file rename -force $::env(RESULTS_DIR)/5_4_eco_unchecked.sdc $::env(RESULTS_DIR)/5_4_eco.sdc

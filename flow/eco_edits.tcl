@@ -190,5 +190,7 @@ foreach endpoint $early {
     incr hold_edits
   }
 }
-close $edits
+if {!$::eco_vt_only} {
+  close $edits
+}
 puts "ECO: $setup_edits cells changed for setup, $hold_edits delay cells for hold"
