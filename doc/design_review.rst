@@ -199,3 +199,19 @@ design and the test or run that covers it. Bench runs are named by their
        the rest of the core, as ``make check-floorplan`` requires.
      - R14's placement density map (``runs/r14_placement_density.png``);
        ``make check-floorplan``
+   * - R20
+     - One clock gate serves each register-file entry, whose 16 registers
+       sit with their read trees over most of the register file. Every
+       entry's gate and leaf buffers therefore stood in one box at the
+       register file's centre, and one entry's leaves differed by 100 ps
+       (R15: hold -15.7 ps at FF between two registers of one entry, clock
+       slew 243 ps at TT on 495 pins).
+     - high
+     - Before the tree, the flow copies each entry gate three times and
+       hangs on each copy the four registers nearest it, with the copy at
+       their centroid (``GATE_SPLIT`` = 4). After the tree, the two leaf
+       buffers under each copy are removed, so that each group shares one
+       net behind one buffer. The netlist keeps one enable register per
+       entry, which drives its four gates.
+     - R15's placement trial (``runs/r15_gate_split_trial.rst``) and run
+       R16's sign-off ``clocks`` and ``slack``

@@ -259,19 +259,19 @@ block's clock sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``
 already contains it, so the top balances its tree to the block's ``clk`` pin
 and adds nothing for the block. These two figures are still those of
 ``write_timing_model``, timed from an ideal ramp at the pin and without the
-derates, unlike the arcs. From R13's models:
+derates, unlike the arcs. From R16's models (``runs/r16_gate_split.rst``):
 
 ==========  ===============  ===============
 corner      earliest sink    latest sink
 ==========  ===============  ===============
-SS (R13)    303.8 ps         414.6 ps
-FF (R13)    181.3 ps         259.3 ps
+SS (R16)    303.9 ps         450.4 ps
+FF (R16)    187.2 ps         295.4 ps
 ==========  ===============  ===============
 
 In the functional mode the port budgets count from a reference register
-whose clock arrives, counted from the edge at the driver of ``clk``, 399.0 ps
-late and 351.0 ps early at SS, and 238.2 ps and 207.4 ps at FF (R13). At SS
-the driver takes 27.0 ps of the late figure. The mode SDC files carry these as
+whose clock arrives, counted from the edge at the driver of ``clk``, 416.1 ps
+late and 362.4 ps early at SS, and 245.9 ps and 215.7 ps at FF (R16). At SS
+the driver takes 26.7 ps of the late figure. The mode SDC files carry these as
 plain port delays.
 
 ``rst_n`` may be asserted and released at any time, asynchronously to
@@ -298,3 +298,30 @@ the final netlist and checks lag, polarity and order against that list.
 
 In functional operation ``test_mode`` and ``scan_en`` must be tied low, and
 ``scan_in`` may be left at any value.
+
+Power
+-----
+
+On the bench's sustained workload the block takes 79.95 mW at TT in R16
+(macros 47.2 mW, clock 11.6 mW, leakage 1.20 mW), from sign-off's power
+check with activity from an RTL run without cell delays, so glitch power is
+left out. The macros' power is only what their Liberty views state. Power at
+SS was not computed. The static IR drop is 1.69% (11.8 mV) on the worse rail
+at the register file's SRAMs, with ideal supplies on the 18 M9 pin shapes of
+each net, which is the joint described under Supply.
+
+What is not signed off
+----------------------
+
+The block has not passed sign-off. R16 (``runs/r16_gate_split.rst``) is the
+latest run; the README lists each open item with its figure. The items that
+concern the top are these:
+
+* The clock at 28 register pins inside the block rises slower than the 60 ps
+  limit at TT. The pins are internal and change no port timing.
+* One internal setup path misses by 6.2 ps at SS, and the block's data slew
+  limit is broken on internal register-file nets. Neither changes the port
+  budgets or the timing models, which come from the routed block.
+* R16's layout as signed off came from an ECO database that had lost its
+  wire patches. Its views are not for use at the top. The corrected ECO is
+  in the flow (``flow/eco_apply.tcl``).
