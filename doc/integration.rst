@@ -306,9 +306,9 @@ On the bench's sustained workload the block takes 79.95 mW at TT in R16
 (macros 47.2 mW, clock 11.6 mW, leakage 1.20 mW), from sign-off's power
 check with activity from an RTL run without cell delays, so glitch power is
 left out. The macros' power is only what their Liberty views state. Power at
-SS was not computed. The static IR drop is 1.69% (11.8 mV) on the worse rail
-at the register file's SRAMs, with ideal supplies on the 18 M9 pin shapes of
-each net, which is the joint described under Supply.
+SS was not computed. The static IR drop is 1.69% (11.8 mV) on the worse rail,
+with ideal supplies on the 18 M9 pin shapes of each net, which is the joint
+described under Supply.
 
 What is not signed off
 ----------------------
