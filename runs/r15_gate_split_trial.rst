@@ -91,10 +91,13 @@ The probe was not routed.
 Outcome
 -------
 
-The split is kept in ``flow/gate_place.tcl`` and is off (``GATE_SPLIT = 1``).
-It cures the entry clock slew at the tree and halves the hold buffers, but
-the routing demand in the register file's centre rises, and the last route
-of the global-route stage then loses 93 ps on detours. A next attempt needs
-the subtree buffers gone with the gates sized to drive their groups and the
-tree balanced for it, and less demand in the centre (lower cell density in
-the register file).
+The trial's flow left the split off (``GATE_SPLIT = 1`` in ``6f15083``):
+it cures the entry clock slew at the tree and nearly halves the hold
+buffers, but with three buffers under every copy the routing demand in the
+register file's centre rose, and the last route of the global-route stage
+lost 93 ps on detours. Removing only the two leaf buffers under each copy,
+and keeping its root buffer to drive the four registers, left the slews at
+placement unchanged in a probe on the trial database (18 pins over 35 ps at SS, 50.7 ps at worst) and the
+worst setup and hold before repair as they were. That form is in the flow
+since ``3c19012`` (``GATE_SPLIT = 4``, ``flow/post_cts.tcl``) and was run
+through sign-off as R16 (``runs/r16_gate_split.rst``).

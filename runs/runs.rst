@@ -41,7 +41,12 @@ which failed, and the final report, views and sign-off from the routed
 database after a fast-forward to ``3e64bc5``; its tree figures are the
 repair's own, its global-route figures the stage's last report. R15s is
 the gate split trial on R15's placement at four threads, with the code of
-``6f15083`` and ``GATE_SPLIT = 4``, read the same way.
+``6f15083`` and ``GATE_SPLIT = 4``, read the same way. R16 is ``make
+signoff`` in a clean clone of ``3c19012`` with R15's results up to
+placement copied in, at eight threads, continued from global route at
+``b33178a`` after its detailed route was killed for memory; its sign-off DRC
+figure is the judged markers of sign-off's deck, which came from the ECO's
+database (``r16_gate_split``).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -87,6 +92,10 @@ R15    325a685  detail route  n/a        n/a         n/a        n/a       0     
 R15    325a685  sign-off      -64.6      -1.24       -15.7      n/a       0       14,194       ``r15_registered_enables``
 R15s   6f15083  clock tree    -0.9       n/a         +13.8      n/a       n/a     16,154       ``r15_gate_split_trial``
 R15s   6f15083  global route  -116.5     -1.29       +10.6      0         n/a     16,956       ``r15_gate_split_trial``
+R16    3c19012  clock tree    +1.6       n/a         +13.8      n/a       n/a     16,154       ``r16_gate_split``
+R16    3c19012  global route  +22.2      0           +12.0      0         n/a     16,652       ``r16_gate_split``
+R16    b33178a  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r16_gate_split``
+R16    b33178a  sign-off      -6.2       -0.01       +7.0       n/a       23,302  14,409       ``r16_gate_split``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros
