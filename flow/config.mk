@@ -50,7 +50,13 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.62
+# The target density sits just above the densest region's utilization (the centre cluster's fence,
+# 55.1% in R16), so the register file spreads over its fence. At 0.62, raised to 0.647 by the
+# timing-driven mode, it packed to that density in two thirds of the fence and left the rest empty,
+# and global route then took its nets round the packed core: the data-slew nets of R16 ran 176 to
+# 383 um for 24 to 106 um half-perimeter, and 140 to 348 um after detailed route
+# (runs/r17_density.rst).
+export PLACE_DENSITY          = 0.57
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DALEA_ROOT)/flow/scan_stitch.tcl
@@ -70,6 +76,10 @@ export PRE_CTS_TCL            = $(DALEA_ROOT)/flow/pre_cts.tcl
 # 93 ps on detours through the register file's centre (runs/r15_gate_split_trial.rst). The two leaf
 # buffers under each copy are now removed after the tree (flow/post_cts.tcl).
 export GATE_SPLIT             = 4
+# A group of registers spanning more than this half-perimeter after that is bisected again (0: no
+# bound). R16's groups spanned 36.9 um median and 66.7 um at most, and its 28 register clock pins
+# over the slew limit were behind the widest.
+export GATE_SPLIT_SPAN_UM     = 45
 # Enable registers placed beside their entry gates before the tree (1) or left where the placer put
 # them (0). Nearly every entry's flops centre on the register file's middle, so in R14b all 128 went
 # into the 30 x 40 um box that already held 129 gates and about 340 clock buffers, where detailed
@@ -85,8 +95,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl
 # Margins from R13's comparison of the global-route estimate with sign-off's extraction
 # (runs/r13_correlation.rst): setup off by up to 32.7 ps outside the register-file gate enables,
-# hold by 6.1 ps on average at FF.
-export SETUP_SLACK_MARGIN     = 25
+# hold by 6.1 ps on average at FF. With 25 ps, R16's global route ended at +22.2 ps and sign-off
+# read -6.2 ps on a register-file write path, 28.4 ps apart, so the setup margin is 40 ps.
+export SETUP_SLACK_MARGIN     = 40
 export HOLD_SLACK_MARGIN      = 15
 # Clock leaves over this slew at SS, placement parasitics, or whose sinks span more than this
 # half-perimeter (0: not by span), are split in two after the tree, in this many rounds (0: no

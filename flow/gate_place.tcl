@@ -84,8 +84,12 @@ proc single_input_net {inst} {
 # every group but the first gets a copy of the gate with the same clock, enable and scan enable.
 # Each gate then clocks a few neighbouring registers without a buffer below it, instead of all
 # 128 gates and their leaf buffers standing together in the middle (runs/r14b_no_split.rst).
+# A group whose registers still span more than GATE_SPLIT_SPAN_UM (half-perimeter of their centres,
+# 0: no bound) after that is bisected again, down to single registers. In R16 the groups of four
+# spanned 36.9 um median and 66.7 um at most, and the 28 register clock pins over the slew limit
+# were all behind the widest of them.
 proc register_groups {items depth} {
-  if {$depth == 0 || [llength $items] < 2} {
+  if {[llength $items] < 2} {
     return [list $items]
   }
   set xs {}
@@ -93,6 +97,13 @@ proc register_groups {items depth} {
   foreach item $items {
     lappend xs [lindex $item 1]
     lappend ys [lindex $item 2]
+  }
+  if {$depth <= 0} {
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$::env(GATE_SPLIT_SPAN_UM) <= 0 || $span <= $::env(GATE_SPLIT_SPAN_UM)} {
+      return [list $items]
+    }
   }
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
