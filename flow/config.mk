@@ -115,6 +115,10 @@ export SLEW_MARGIN            = 36
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL   = $(DALEA_ROOT)/flow/route_rules.tcl
+# Design repair once more on the last global route's parasitics, with the changed nets routed again
+# (1), or not (0): flow/post_grt.tcl.
+export POST_GLOBAL_ROUTE_TCL  = $(DALEA_ROOT)/flow/post_grt.tcl
+export POST_GRT_REPAIR        = 1
 # Timing is repaired at global route, with global-route parasitics at both corners.
 export SKIP_INCREMENTAL_REPAIR = 0
 
