@@ -50,13 +50,12 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
 # PLACEMENT
-# The target density sits just above the densest region's utilization (the centre cluster's fence,
-# 55.1% in R16), so the register file spreads over its fence. At 0.62, raised to 0.647 by the
-# timing-driven mode, it packed to that density in two thirds of the fence and left the rest empty,
-# and global route then took its nets round the packed core: the data-slew nets of R16 ran 176 to
-# 383 um for 24 to 106 um half-perimeter, and 140 to 348 um after detailed route
-# (runs/r17_density.rst).
-export PLACE_DENSITY          = 0.57
+# At 0.62, raised to 0.647 by the timing-driven mode, the register file packs to that density in
+# two thirds of the centre cluster's fence (55.1% utilization) and leaves the rest empty, and
+# global route takes its long nets round the packed core (runs/r17_density.rst). At 0.57 (R17) the
+# stage's last estimate had 6 pins over the slew limit, against 73 at 0.62 (R17b), but the forward
+# unit spread with it, and setup ended at -31.6 ps against +18.2 ps, so the density stays at 0.62.
+export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DALEA_ROOT)/flow/scan_stitch.tcl
