@@ -212,6 +212,10 @@ design and the test or run that covers it. Bench runs are named by their
        their centroid (``GATE_SPLIT`` = 4). After the tree, the two leaf
        buffers under each copy are removed, so that each group shares one
        net behind one buffer. The netlist keeps one enable register per
-       entry, which drives its four gates.
-     - R15's placement trial (``runs/r15_gate_split_trial.rst``) and run
-       R16's sign-off ``clocks`` and ``slack``
+       entry, which drives its four gates. A group whose registers span
+       more than 45 um of half-perimeter is bisected again with a copy of
+       its own (``GATE_SPLIT_SPAN_UM``), since all 28 of R16's slow clock
+       pins were behind its widest groups (up to 66.7 um).
+     - R15's placement trial (``runs/r15_gate_split_trial.rst``), run
+       R16's sign-off ``clocks`` and ``slack``, and run R18's for the span
+       bound
