@@ -302,8 +302,8 @@ In functional operation ``test_mode`` and ``scan_en`` must be tied low, and
 Power
 -----
 
-On the bench's sustained workload the block takes 79.95 mW at TT in R16
-(macros 47.2 mW, clock 11.6 mW, leakage 1.20 mW), from sign-off's power
+On the bench's sustained workload the block takes 80.96 mW at TT in R18
+(macros 47.2 mW, clock 12.5 mW, leakage 1.23 mW), from sign-off's power
 check with activity from an RTL run without cell delays, so glitch power is
 left out. The macros' power is only what their Liberty views state. Power at
 SS was not computed. The static IR drop is 1.69% (11.8 mV) on the worse rail,
@@ -313,15 +313,16 @@ described under Supply.
 What is not signed off
 ----------------------
 
-The block has not passed sign-off. R16 (``runs/r16_gate_split.rst``) is the
-latest run; the README lists each open item with its figure. The items that
+The block has not passed sign-off. R18 (``runs/r18_closing.rst``) is the
+release run; the README lists each open item with its figure. The items that
 concern the top are these:
 
-* The clock at 28 register pins inside the block rises slower than the 60 ps
-  limit at TT. The pins are internal and change no port timing.
-* One internal setup path misses by 6.2 ps at SS, and the block's data slew
-  limit is broken on internal register-file nets. Neither changes the port
-  budgets or the timing models, which come from the routed block.
-* R16's layout as signed off came from an ECO database that had lost its
-  wire patches. Its views are not for use at the top. The corrected ECO is
-  in the flow (``flow/eco_apply.tcl``).
+* The clock at 7 register pins inside the block rises slower than the 60 ps
+  limit at TT (110.47 ps). The pins are internal and change no port timing.
+* The block's data slew limit is broken on 105 internal register-file pins
+  (654.5 ps at SS). They change neither the port budgets nor the timing
+  models, which come from the routed block. Setup and hold are met at every
+  corner and mode.
+* The clock insertion and reference arrivals above are R16's; R18's models
+  were written and checked by ``make views`` but their figures were not
+  read into this note.

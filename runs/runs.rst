@@ -46,7 +46,11 @@ signoff`` in a clean clone of ``3c19012`` with R15's results up to
 placement copied in, at eight threads, continued from global route at
 ``b33178a`` after its detailed route was killed for memory; its sign-off DRC
 figure is the judged markers of sign-off's deck, which came from the ECO's
-database (``r16_gate_split``).
+database (``r16_gate_split``). R17 and R17b are clean clones of the density
+trials taken to global route, read from the stage's last report
+(``r17_density``). R18 is ``make signoff`` in a clean clone of ``4990ecf``
+at eight threads, every stage; its global-route figures are the stage's
+last report, its sign-off row the sign-off tool's (``r18_closing``).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -96,6 +100,11 @@ R16    3c19012  clock tree    +1.6       n/a         +13.8      n/a       n/a   
 R16    3c19012  global route  +22.2      0           +12.0      0         n/a     16,652       ``r16_gate_split``
 R16    b33178a  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r16_gate_split``
 R16    b33178a  sign-off      -6.2       -0.01       +7.0       n/a       23,302  14,409       ``r16_gate_split``
+R17    6b60de5  global route  -31.6      n/a         +14.7      0         n/a     n/a          ``r17_density``
+R17b   463b70e  global route  +18.2      n/a         +8.4       0         n/a     n/a          ``r17_density``
+R18    4990ecf  global route  +18.2      n/a         +8.4       0         n/a     n/a          ``r18_closing``
+R18    4990ecf  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r18_closing``
+R18    4990ecf  sign-off      +0.5       0           +6.4       n/a       0       14,529       ``r18_closing``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros

@@ -8,9 +8,9 @@ would, prices it by 256·D + λ·R, and sends the winner's levels and
 reconstruction to mode decision. It is implemented as one flat ASAP7 hard
 macro, `dalea_ifs`, with seven SRAM macros, at 833 ps (1.2 GHz) at SS.
 
-![Routed layout of R16: units in colour, macros named](runs/r16_routed.png)
+![Routed layout of R18: units in colour, macros named](runs/r18_routed.png)
 
-The picture is the routed design of R16 (`runs/r16_gate_split.rst`), drawn
+The picture is the routed design of R18 (`runs/r18_closing.rst`), drawn
 by `flow/route_image.tcl` without wires, straps or fill: intake (green) and
 interpolator (yellow) in the west half and along the edges, the forward
 transform (cyan) around the register file (magenta) in the centre cluster,
@@ -18,47 +18,39 @@ the inverse path (red) and rate and select (dark green) in the east.
 
 ## Targets
 
-Nothing is signed off. R16 is the latest run that reached sign-off
-(`runs/r16_gate_split.rst`): the registered-enable RTL with each register-file
-entry gate split in four and the leaf buffers under the copies removed. It
-ran `make signoff SIGNOFF_ARGS=--record` in a clean clone of `3c19012` with
-R15's synthesis and placement copied in (nothing between the two commits is
-read before the tree), and after a detailed route killed for memory it went
-on from global route at `b33178a`. Its verdict was SIGNOFF FAIL with 21
-checks passed: `slack`, `electrical`, `routing`, `drc` and `lvs` failed and
-`clocks` is open on its pending row. The `routing`, `drc` and `lvs` failures
-come from the ECO stage, which wrote its database after an extraction that
-drops the detailed route's wire patches. That is fixed in `f85e0d5`: taken
-through the corrected ECO and the final report, R16's routed database passed
-sign-off's `routing`, `drc` and `lvs` checks (R16e in the run record). The
-figures below are R16's, and `runs/signoff.csv` holds its recorded figures.
+Nothing is signed off. R18 (`runs/r18_closing.rst`) is `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of `4990ecf` at eight threads, every
+stage from synthesis to sign-off and the own checks. Its verdict was SIGNOFF
+FAIL with 25 checks passed: `electrical` failed on data slew, and `clocks` is
+open on its pending row. Setup, hold, routing, DRC and LVS pass. The figures
+below are R18's, and `runs/signoff.csv` holds its recorded figures.
 
-| target | limit | measured (R16) | source |
+| target | limit | measured (R18) | source |
 | --- | --- | --- | --- |
-| setup at SS with OCV, `func` | 0 ps slack | -6.2 ps on 1 of 28,913 endpoints (a W1 row-hit decode net into a write-data AO222); R15 -64.6 ps on 55 | sign-off |
-| setup at TT and FF, `func` | 0 ps slack | +94.2 ps, +131.6 ps | sign-off |
-| setup, `shift` and `capture` | 0 ps slack | +3,495 ps | sign-off |
-| hold at SS, TT and FF, every mode | 0 ps slack | +28.6 ps, +16.2 ps, +7.0 ps | sign-off |
-| port-register skew | 41.65 ps at SS | 19.2 ps (0 of 489 registers over) | sign-off |
-| clock slew | 60 ps at TT | 214.2 ps on 28 of 13,843 register clock pins, all behind entry gate copies (R15: 243.1 ps on 495) | sign-off, pending |
-| data slew | 320 ps | 540.2 ps at SS on 263 pins, register-file write-data inputs and scan hops | sign-off |
-| routing, DRC, LVS | clean | 35,895 router markers, 23,302 judged DRC markers, 13 GDS wires missing, from the ECO database (see above); clean with the corrected ECO on R16's routed database (R16e, `signoff run --only`) | sign-off |
+| setup at SS with OCV, `func` | 0 ps slack | +0.47 ps (a W1 row decode register into a register-file entry); R16 -6.2 ps | sign-off |
+| setup at TT and FF, `func` | 0 ps slack | +103.5 ps, +140.6 ps | sign-off |
+| setup, `shift` and `capture` | 0 ps slack | +3,500 ps or more | sign-off |
+| hold at SS, TT and FF, every mode | 0 ps slack | +32.1 ps, +16.5 ps, +6.4 ps | sign-off |
+| port-register skew | 41.65 ps at SS | 29.4 ps (0 of 489 registers over) | sign-off |
+| clock slew | 60 ps at TT | 110.47 ps on 7 of 13,843 register clock pins, behind entry gate copies (R16: 214.2 ps on 28) | sign-off, pending |
+| data slew | 320 ps | 654.5 ps at SS on 105 pins (TT 83, FF 95), register-file nets (R16: 540.2 ps on 263) | sign-off, pending |
+| routing, DRC, LVS | clean | pass; detailed route ended with 0 violations | sign-off |
 | throughput | 308 cycles a block at `LANES` = 2 | 289 | bench `workload`, sign-off |
 | latency, last residual to first result word | 40 cycles | 36 | bench `workload`, sign-off |
-| register-file read, registered address to data | one cycle | every port met, worst R2 +83.4 ps setup at SS; writes -6.2 ps setup at SS (the path above), +9.1 ps hold at FF | `make check-regfile` |
-| static IR drop | 2% per rail | 1.69% | sign-off |
-| power on the workload | none | 79.95 mW at TT (macros 47.2 mW, clock 11.6 mW) | sign-off |
-| SLVT share | 35% of cells | 13.7% | `make check-slvt` |
-| hold buffers | 8% of cell area | 3.74% | `make check-hold-buffers` |
-| utilization after routing | 62% (own) | 59.7% from 54% at the floorplan | `make check-utilization` |
-| macro clock pins against the flop mean | 30 ps (own) | -27.5 ps worst | `make check-clock-tree` |
-| cells (estimate 50,000) | 150,000 synthesized (lock) | 90,579 synthesized, 100,546 routed | sign-off |
+| register-file read, registered address to data | one cycle | every port met, worst R2 +23.7 ps setup at SS; writes +0.5 ps setup at SS, +16.9 ps hold at FF | `make check-regfile` |
+| static IR drop | 2% per rail | 1.69% (11.8 mV) | sign-off |
+| power on the workload | none | 80.96 mW at TT (macros 47.2 mW, clock 12.5 mW) | sign-off |
+| SLVT share | 35% of cells | 16.2% | `make check-slvt` |
+| hold buffers | 8% of cell area | 3.77% (7,520 buffers) | `make check-hold-buffers` |
+| utilization after routing | 62% (own) | 60.1% from 54% at the floorplan | `make check-utilization` |
+| macro clock pins against the flop mean | 30 ps (own) | -19.0 ps worst | `make check-clock-tree` |
+| cells (estimate 50,000) | 150,000 synthesized (lock) | 90,579 synthesized, 101,181 routed | sign-off, `make check-slvt` |
 | bench | every run bit-exact | 15 of 15 items, also on the synthesized and final netlists (gatesim 24 of 24) | sign-off, CI |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | sign-off, CI |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off, CI |
 | no unknown control output after reset | none | none, from an all-X start in Icarus | `make reset-x` (CI) |
 | scan shift through every chain | every flop in its place | 13,843 flops in 8 chains pass | `make check-scan-shift` |
-| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 2.98 ps of the routed block at SS and 1.58 ps at FF | `make check-views`, `make chip-grid-check` |
+| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 3.14 ps of the routed block at SS and 1.70 ps at FF | `make check-views`, `make chip-grid-check` |
 
 `LANES` is 2. The first synthesis gave 106,500 cells at four lanes and 93,336 at
 two (R01), and the lane count whose count lies nearest the specification's
@@ -66,7 +58,7 @@ estimate of 50,000 was taken. One unit then serves 4K30, so a 4K60 stream
 needs two units or the four-lane build, which measured 152 cycles a block in
 the bench before the lane count was set.
 
-R16's routed density map is `runs/r16_routed_density.png`.
+R18's routed density map is `runs/r18_routed_density.png`.
 
 ## RTL freeze
 
@@ -149,40 +141,45 @@ Only SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Each item below has its figure from R16 unless another run is named.
-`signoff/pending` holds only the clock slew, which has five recorded
-attempts; the other classes fail sign-off outright.
+Each item below has its figure from R18 (`runs/r18_closing.rst`).
+`signoff/pending` holds the clock slew (six recorded attempts) and the data
+slew (three).
 
-- Clock slew on the register-file entry leaves: 214.2 ps at TT against 60 ps
-  on 28 pins. An entry's 16 flops sit with their read trees over most of the
-  register file. The gate split cut the pins over the limit from 495 (R15)
-  to 28, and the hold misses inside an entry are gone, but the split
-  bisects by location, so a group of four can still take flops from far
-  apart. A group wider than a limit needs a leaf buffer or more copies.
-  Earlier attempts are in the pending row and `runs/r15_gate_split_trial.rst`.
-- Setup: one endpoint at -6.2 ps at SS, a W1 row-hit decode net of 54.6 fF
-  that crosses the register file into a write-data AO222. Every cell on the
-  path is SLVT after the ECO. A registered port select per entry would keep
-  that decode local; it is not made.
-- Data slew: 540.2 ps at SS on 263 pins, on register-file write-data inputs
-  and scan hops that global route estimated under the limit. The slew margin
-  of 36% (`runs/r13_data_slew.rst`) did not cover them.
-- Routing, DRC and LVS: R16's ECO database lost the detailed route's wire
-  patches to an extraction. The ECO now applies its Vt swaps in a session of
-  its own, without extraction (`flow/eco_apply.tcl`), and the other ECO
-  modes write their database before extracting. With that, R16's routed
-  database passed all three (R16e); a whole `make signoff` with it has not
-  run.
+- Data slew: 654.5 ps at SS against 320 ps on 105 pins of register-file
+  nets, down from 263 in R16. The nets are wire-dominated: global route takes
+  them round the packed register file at several times their half-perimeter
+  (`runs/r17_density.rst` names R16's). A lower placement density cleared
+  them at global route but cost 31.6 ps of setup (R17); a last design repair
+  after the final global route took R16's 263 to 105. R18's nets have not
+  been named.
+- Clock slew on the register-file entry leaves: 110.47 ps at TT against 60 ps
+  on 7 pins, behind entry gate copies whose registers stand apart. Bisecting
+  groups wider than 45 um took R16's 28 pins to 7.
 - The ECO's modes that route (`repair`, `explicit`) have not completed a
   detailed route: on R15 it ended at 3.6 million violations and a
   connectivity break (`runs/r15_registered_enables.rst`). The flow uses Vt
-  swaps alone (`ECO_EDITS = vt`), which need no routing and leave hold
-  misses as they are.
+  swaps alone (`ECO_EDITS = vt`): in R18 13 swaps took the extracted setup
+  from -28.7 ps to +0.5 ps.
+- Hold buffers after the tree doubled from R16 (3,175) to R18 (6,929), with
+  the repair spending most of its iterations on one macro write-data input;
+  the cause is not found. The share of cell area is 3.77% against 8%.
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
   is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
   register-file access comes 29 cycles after its first write, and the next
   tile of its number writes 32 or more cycles after, so two pairs that share
   a half of the register file never overlap in it (`doc/plan.rst`, costing
   chain). It matters only at four lanes, which the bench cannot select.
-- Release 1.0 is not made: it needs a SIGNOFF PASS from a clean clone, or
-  three recorded attempts on every open class.
+
+## Release 1.0
+
+Release 1.0 is the design and flow of `4990ecf`, taken from the best routed
+database, R18's (`runs/r18_closing.rst`), since data slew and clock slew stay
+open after three and six recorded attempts. **The block is not signed off**:
+data slew (654.5 ps against 320 ps at SS on 105 register-file pins) and clock
+slew (110.47 ps against 60 ps at TT on 7 register clock pins) are open, both
+on internal nets that change no port timing. `make views` builds its
+hand-off views (GDS, LEF, netlist, SPEF at SS and FF, Liberty at SS and FF,
+an SDC per mode and corner) from the same checkout; in R18 every view check
+passed and every bad case failed. The release verdict of
+`signoff run signoff/dalea_ifs.toml --release` on R18 is recorded in
+`runs/r18_release.rst`.
