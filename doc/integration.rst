@@ -259,13 +259,14 @@ block's clock sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``
 already contains it, so the top balances its tree to the block's ``clk`` pin
 and adds nothing for the block. These two figures are still those of
 ``write_timing_model``, timed from an ideal ramp at the pin and without the
-derates, unlike the arcs. From R16's models (``runs/r16_gate_split.rst``):
+derates, unlike the arcs. From R18's models (``runs/r18_closing.rst``), the
+second of the two values of each group, as read for R16:
 
 ==========  ===============  ===============
 corner      earliest sink    latest sink
 ==========  ===============  ===============
-SS (R16)    303.9 ps         450.4 ps
-FF (R16)    187.2 ps         295.4 ps
+SS (R18)    304.4 ps         442.7 ps
+FF (R18)    180.5 ps         263.7 ps
 ==========  ===============  ===============
 
 In the functional mode the port budgets count from a reference register
@@ -323,6 +324,5 @@ concern the top are these:
   (654.5 ps at SS). They change neither the port budgets nor the timing
   models, which come from the routed block. Setup and hold are met at every
   corner and mode.
-* The clock insertion and reference arrivals above are R16's; R18's models
-  were written and checked by ``make views`` but their figures were not
-  read into this note.
+* The reference-register arrivals above are R16's; R18's were not read
+  into this note. The clock insertion delays are R18's.
