@@ -68,3 +68,12 @@ pins stay open with their pending rows, after three and six attempts. The
 data-slew nets were not named for R18 as they were for R16
 (``r17_density``); the worst pin is an input of a register-file cell, and
 the net behind it has not been read.
+
+``make signoff`` exited with an error from the view checks' bad cases:
+every view check passed, and every bad case failed as it should except
+``early_hold``, whose damage script (``tests/cases/views/damage.py``) looked
+for the ``res_valid`` arc under ``template_1`` and R18's early model names it
+``template_2`` ("the damaged copy could not be written"). The script now
+takes any template; run by hand on R18's views, the case then failed as it
+should (``FAIL views_model_slow ... res_valid hold rise 7.81 ps``). Every own
+check and every other bad case passed as it should.

@@ -14,7 +14,7 @@ DAMAGES = {
                    r'(pin\("ref_data\[0\]"\).*?setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)',
                    lambda match: f"{match.group(1)}{float(match.group(2)) + 10:.5f}"),
     "early_hold": ("dalea_ifs_slow_early.lib",
-                   r'(pin\("res_valid"\).*?cell_rise\(template_1\) \{\s*index_1\("[^"]+"\);\s*values\(")([^"]+)',
+                   r'(pin\("res_valid"\).*?cell_rise\(template_\d+\) \{\s*index_1\("[^"]+"\);\s*values\(")([^"]+)',
                    lambda match: match.group(1) + ",".join(f"{float(value) - 10:.5f}" for value in match.group(2).split(","))),
     "model_driver": ("dalea_ifs_model_slow.sdc", r"\Z",
                      "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]\n"),

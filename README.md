@@ -50,7 +50,7 @@ below are R18's, and `runs/signoff.csv` holds its recorded figures.
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off, CI |
 | no unknown control output after reset | none | none, from an all-X start in Icarus | `make reset-x` (CI) |
 | scan shift through every chain | every flop in its place | 13,843 flops in 8 chains pass | `make check-scan-shift` |
-| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 3.14 ps of the routed block at SS and 1.70 ps at FF | `make check-views`, `make chip-grid-check` |
+| hand-off views | each check passes, each bad case fails | every check passes; every bad case fails but `early_hold`, whose damage script found no place in R18's model (a template renamed) and is fixed in the commit after, where the case fails as it should on R18's views; models within 3.14 ps of the routed block at SS and 1.70 ps at FF | `make check-views`, `make chip-grid-check` |
 
 `LANES` is 2. The first synthesis gave 106,500 cells at four lanes and 93,336 at
 two (R01), and the lane count whose count lies nearest the specification's
@@ -180,6 +180,7 @@ slew (110.47 ps against 60 ps at TT on 7 register clock pins) are open, both
 on internal nets that change no port timing. `make views` builds its
 hand-off views (GDS, LEF, netlist, SPEF at SS and FF, Liberty at SS and FF,
 an SDC per mode and corner) from the same checkout; in R18 every view check
-passed and every bad case failed. The release verdict of
+passed and every bad case failed but one whose damage script needed a fix
+(targets table). The release verdict of
 `signoff run signoff/dalea_ifs.toml --release` on R18 is recorded in
 `runs/r18_release.rst`.
