@@ -9,40 +9,7 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# PARASITICS
-# The rules hold one process corner, so one extraction serves both timing corners.
-proc extract_and_read {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc ps {time} {
-  return [format %.1f [sta::time_sta_ui $time]]
-}
-
-proc slack_figures {} {
-  set figures {}
-  foreach corner $::env(CORNERS) {
-    foreach side {max min} {
-      set scene [sta::find_scene $corner]
-      dict set figures $corner $side [list [ps [sta::worst_slack_scene $scene $side]] \
-        [ps [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-  }
-  return $figures
-}
-
-proc report_slack {label figures} {
-  dict for {corner sides} $figures {
-    dict for {side values} $sides {
-      puts [format "ECO %-6s %-5s %-3s worst %8s ps  total %10s ps" $label $corner $side {*}$values]
-    }
-  }
-}
+source [file join [file dirname [info script]] eco_lib.tcl]
 
 extract_and_read $::env(RESULTS_DIR)/5_4_eco_input.spef
 set before [slack_figures]
@@ -76,35 +43,7 @@ if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
   exit
 }
 
-# PLACES BEFORE
-# A cell whose master changes only in Vt keeps its footprint and pins, so the Vt is left out of
-# the footprint, and its nets keep their wires.
-proc footprint {inst} {
-  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} name
-  return $name
-}
-
-proc net_places {block} {
-  set places {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set places [$net getName] [lsort $pins]
-  }
-  return $places
-}
-
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [footprint $inst]
-}
+set cells_before [cell_footprints $block]
 set nets_before [net_places $block]
 
 # VT ONLY
@@ -157,71 +96,9 @@ if {!$eco_setup_edits} {
 }
 source [file join [file dirname [info script]] eco_edits.tcl]
 
-# PLACEMENT
-# Cells that kept their footprint are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [footprint $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# TOUCHED NETS
-# The incremental router may already have taken the wires off the nets it routed again.
-set touched 0
-set removed 0
-dict for {name pins} [net_places $block] {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
-    continue
-  }
-  incr touched
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
-  }
-}
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
-    incr unrouted
-  }
-}
-puts "ECO: $touched nets changed, wires removed from $removed of them, $unrouted nets to route"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# DETAILED ROUTE AND FILL
-# However few nets changed, the router takes pin access for every cell and a first pass over the
-# whole block. On R13 that was 17 minutes of pin access and 38 GB at a fifth of the pass, with
-# four threads (runs/r13_eco_trials.rst).
-set route_args {-verbose 1}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log {*}$route_args
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
-  close $report
-}
-if {$violations > 0 || ![design_is_routed]} {
-  error "ECO: $violations router violations after detailed route, see $drc_report"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+legalize_changed $block $cells_before
+reroute_changed $block $nets_before ECO
+route_and_fill 5_4_eco ECO
 
 # The database is written before the extraction, which drops the wire patches.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unchecked.odb

@@ -1,0 +1,122 @@
+# SLEW ECO
+# The last repair of data and clock slew, on the routed database after the Vt swaps, against the
+# parasitics extracted from that database. Global route estimated the register file's long nets
+# 1.2 to 1.6 times too low (runs/r13_data_slew.rst), so the repairs before detailed route left
+# them over the limit; here they are seen as sign-off sees them.
+#
+# The extraction is read from the SPEF that flow/eco_extract.tcl wrote in a session of its own,
+# because extract_parasitics drops the detailed router's wire patches from the database of the
+# session it runs in. The edits follow the ECO sequence: fillers out, incremental global route
+# started before the first edit, the edits, detailed placement with the unchanged cells locked,
+# wires destroyed on every net whose pins changed or moved, incremental global route ended,
+# detailed route, fill and supply connection. Nothing is extracted here; flow/eco_extract.tcl
+# judges the result in a session of its own.
+#
+# Edits:
+# - clock: a clock-gate or buffer that drives a register clock pin slower than
+#   ECO_CLOCK_SLEW_PS at the slow corner takes the next drive of its family, up to three steps,
+#   until its pins read under the figure on the same wire;
+# - data: repair_design at ECO_SLEW_MARGIN percent under the Liberty limits.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] eco_lib.tcl]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+}
+set before [slack_figures]
+report_slack before $before
+puts "ECO slew: [sta::max_slew_violation_count] pins over the slew limit before the edits"
+
+set cells_before [cell_footprints $block]
+set nets_before [net_places $block]
+
+# INCREMENTAL ROUTING
+# The router is started before the first edit: its database callback marks the nets of every
+# changed cell, and with no routing grid it crashes on the first one.
+remove_fillers
+if {![grt::have_routes]} {
+  error "ECO slew: the routed database holds no global route guides"
+}
+global_route -start_incremental -allow_congestion
+set_dont_use $::env(DONT_USE_CELLS)
+
+# CLOCK EDITS
+# Drives in the order of each family's Liberty names; the DC clock gates are left out.
+set ::drive_ladder {
+  ICG {1 2 3 4 5}
+  BUF {2 3 4 5 6f 8 10 12 12f 16f 24}
+}
+
+proc stronger_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(ICG|BUF)x([0-9]+f?)_ASAP7_75t_(L|SL|R)$} $name -> family drive vt]} {
+    return ""
+  }
+  set ladder [dict get $::drive_ladder $family]
+  set index [lsearch -exact $ladder $drive]
+  foreach next [lrange $ladder [expr {$index + 1}] end] {
+    set master [[ord::get_db] findMaster ${family}x${next}_ASAP7_75t_$vt]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return ""
+}
+
+proc worst_clock_pin_slew {inst} {
+  set worst 0.0
+  set pins [get_pins -of_objects [get_nets -of_objects \
+    [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]] \
+    -filter "direction==input"]
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set clock_limit $::env(ECO_CLOCK_SLEW_PS)
+set clock_drivers {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_limit} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set clock_edits 0
+foreach name [dict keys $clock_drivers] {
+  set inst [$block findInst $name]
+  set start [[$inst getMaster] getName]
+  set slew [worst_clock_pin_slew $inst]
+  for {set step 0} {$step < 3 && $slew > $clock_limit} {incr step} {
+    set master [stronger_master $inst]
+    if {$master eq "NULL" || $master eq ""} {
+      break
+    }
+    $inst swapMaster $master
+    set slew [worst_clock_pin_slew $inst]
+    incr clock_edits
+  }
+  puts [format "ECO slew clock %s %s -> %s, worst clock pin %.1f ps" $name $start \
+    [[$inst getMaster] getName] $slew]
+}
+puts "ECO slew: $clock_edits clock drive steps on [dict size $clock_drivers] drivers"
+
+# DATA EDITS
+# Unchanged nets keep their extracted parasitics; the nets that repair splits are estimated from
+# placement, which reads low, hence the margin.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0 -verbose
+puts "ECO slew: [sta::max_slew_violation_count] pins over the slew limit after the edits, new nets\
+  at the placement estimate"
+
+legalize_changed $block $cells_before
+reroute_changed $block $nets_before "ECO slew"
+route_and_fill 5_5_slew "ECO slew"
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_slew.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_slew.sdc
