@@ -69,11 +69,10 @@ proc stronger_master {inst} {
   return ""
 }
 
-proc worst_clock_pin_slew {inst} {
+proc worst_clock_pin_slew {cell} {
   set worst 0.0
   set pins [get_pins -of_objects [get_nets -of_objects \
-    [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]] \
-    -filter "direction==input"]
+    [get_pins -of_objects $cell -filter "direction==output"]] -filter "direction==input"]
   foreach pin $pins {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
@@ -85,21 +84,25 @@ set clock_drivers {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $clock_limit} {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    dict set clock_drivers [[sta::sta_to_db_inst $cell] getName] $cell
   }
 }
 set clock_edits 0
-foreach name [dict keys $clock_drivers] {
+dict for {name cell} $clock_drivers {
   set inst [$block findInst $name]
   set start [[$inst getMaster] getName]
-  set slew [worst_clock_pin_slew $inst]
+  set slew [worst_clock_pin_slew $cell]
   for {set step 0} {$step < 3 && $slew > $clock_limit} {incr step} {
     set master [stronger_master $inst]
     if {$master eq "NULL" || $master eq ""} {
       break
     }
     $inst swapMaster $master
-    set slew [worst_clock_pin_slew $inst]
+    set slew [worst_clock_pin_slew $cell]
     incr clock_edits
   }
   puts [format "ECO slew clock %s %s -> %s, worst clock pin %.1f ps" $name $start \
