@@ -61,22 +61,28 @@ proc net_places {block} {
   return $places
 }
 
+# A cell's footprint and place, so that a cell that an edit moved counts as changed
+proc cell_place {inst} {
+  return [list [footprint $inst] {*}[$inst getLocation] [$inst getOrient]]
+}
+
 proc cell_footprints {block} {
   set cells {}
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [footprint $inst]
+    dict set cells [$inst getName] [cell_place $inst]
   }
   return $cells
 }
 
 # PLACEMENT
-# Cells that kept their footprint are locked, so that only new and resized cells move.
+# Cells that kept their footprint and place are locked, so that only new, resized and moved cells
+# move.
 proc legalize_changed {block cells_before} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [footprint $inst]} {
+        && [dict get $cells_before $name] eq [cell_place $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -135,7 +141,41 @@ proc route_and_fill {stem label} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
-  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_$stem.log {*}$route_args
+  # The router can stop with DRT-1231 on a pin of an untouched cell that a new or grown neighbour
+  # left without an access point. The wires of those pins' nets are destroyed too, and the route
+  # runs again, at most three times. The pins are read from this session's log.
+  for {set round 1} {1} {incr round} {
+    if {![catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_$stem.log \
+          {*}$route_args} message]} {
+      break
+    }
+    if {[string first DRT-1231 $message] < 0 || $round > 3} {
+      error $message
+    }
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $log]]]
+    close $log
+    set nets {}
+    foreach line $pins {
+      regexp {^Pin (\S+) does not have access point} $line -> name
+      set name [string map {\\ {}} $name]
+      set slash [string last / $name]
+      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "$label: no instance for the pin $name without access point"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
+    }
+    if {![llength $nets]} {
+      error "$label: DRT-1231 with no routed net to free ($message)"
+    }
+    puts "$label: detailed route round $round stopped on pins without access point; wires of\
+      [llength $nets] nets destroyed: [lsort -unique $nets]"
+  }
   set violations 0
   if {[file exists $drc_report]} {
     set report [open $drc_report]

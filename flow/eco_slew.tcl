@@ -13,9 +13,11 @@
 # judges the result in a session of its own.
 #
 # Edits:
-# - clock: a clock-gate or buffer that drives a register clock pin slower than
-#   ECO_CLOCK_SLEW_PS at the slow corner takes the next drive of its family, up to three steps,
-#   until its pins read under the figure on the same wire;
+# - clock: a leaf driven by a buffer whose register clock pins read slower than
+#   ECO_CLOCK_SLEW_PS at the slow corner is split in two by location (flow/clock_split.tcl), since
+#   on R19's routed database the worst leaf read 89.2 ps and a buffer of twice the drive left
+#   81.0 ps on the same wire: the slew is the wire's. Any other driver still over the figure takes
+#   the next drive of its family, up to three steps, until its pins read under it on the same wire;
 # - data: repair_design at ECO_SLEW_MARGIN percent under the Liberty limits.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -80,6 +82,8 @@ proc worst_clock_pin_slew {cell} {
 }
 
 set clock_limit $::env(ECO_CLOCK_SLEW_PS)
+source [file join [file dirname [info script]] clock_split.tcl]
+set clock_splits [split_wide_clock_leaves $clock_limit 2 0]
 set clock_drivers {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $clock_limit} {
@@ -88,6 +92,11 @@ foreach pin [all_registers -clock_pins] {
       continue
     }
     set cell [get_cells -of_objects $driver]
+    # Buffer-driven leaves over the figure were split above; their nets keep the extracted
+    # parasitics of the whole leaf until they are routed again, so they are not judged here.
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      continue
+    }
     dict set clock_drivers [[sta::sta_to_db_inst $cell] getName] $cell
   }
 }
@@ -108,7 +117,8 @@ dict for {name cell} $clock_drivers {
   puts [format "ECO slew clock %s %s -> %s, worst clock pin %.1f ps" $name $start \
     [[$inst getMaster] getName] $slew]
 }
-puts "ECO slew: $clock_edits clock drive steps on [dict size $clock_drivers] drivers"
+puts "ECO slew: $clock_splits clock leaves split, $clock_edits clock drive steps on [dict size $clock_drivers]\
+  other drivers"
 
 # DATA EDITS
 # Unchanged nets keep their extracted parasitics; the nets that repair splits are estimated from
