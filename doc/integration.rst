@@ -141,6 +141,11 @@ closed against. At 23.04 fF the models' arrivals at ``res_valid`` and
 ``ref_ready`` agreed with the routed block within 0.04 ps late and 0.82 ps
 early at SS (R13).
 
+In the release run R19 (``runs/r19_closing.rst``) every check of
+``make check-views`` and ``make chip-grid-check`` passed, every bad case
+failed with its own message, and the models' port slacks agreed with the
+routed block within 3.13 ps at SS and 1.70 ps at FF (``scan_in[1]`` setup).
+
 Outline, pins and layers
 ------------------------
 
@@ -259,20 +264,21 @@ block's clock sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``
 already contains it, so the top balances its tree to the block's ``clk`` pin
 and adds nothing for the block. These two figures are still those of
 ``write_timing_model``, timed from an ideal ramp at the pin and without the
-derates, unlike the arcs. From R18's models (``runs/r18_closing.rst``), the
-second of the two values of each group, as read for R16:
+derates, unlike the arcs. From R19's models (``runs/r19_closing.rst``), the
+second of the two values of each group, as read for R16 and R18:
 
 ==========  ===============  ===============
 corner      earliest sink    latest sink
 ==========  ===============  ===============
-SS (R18)    304.4 ps         442.7 ps
-FF (R18)    180.5 ps         263.7 ps
+SS (R19)    304.4 ps         442.8 ps
+FF (R19)    180.5 ps         263.8 ps
 ==========  ===============  ===============
 
 In the functional mode the port budgets count from a reference register
-whose clock arrives, counted from the edge at the driver of ``clk``, 416.1 ps
-late and 362.4 ps early at SS, and 245.9 ps and 215.7 ps at FF (R16). At SS
-the driver takes 26.7 ps of the late figure. The mode SDC files carry these as
+whose clock arrives, counted from the edge at the driver of ``clk``, 407.3 ps
+late and 353.7 ps early at SS, and 239.0 ps and 210.7 ps at FF (R19, from
+the log of ``make views``). At SS the driver takes 26.9 ps of the late
+figure, at FF 12.2 ps. The mode SDC files carry these as
 plain port delays.
 
 ``rst_n`` may be asserted and released at any time, asynchronously to
@@ -303,26 +309,33 @@ In functional operation ``test_mode`` and ``scan_en`` must be tied low, and
 Power
 -----
 
-On the bench's sustained workload the block takes 80.96 mW at TT in R18
+On the bench's sustained workload the block takes 80.96 mW at TT in R19
 (macros 47.2 mW, clock 12.5 mW, leakage 1.23 mW), from sign-off's power
-check with activity from an RTL run without cell delays, so glitch power is
-left out. The macros' power is only what their Liberty views state. Power at
-SS was not computed. The static IR drop is 1.69% (11.8 mV) on the worse rail,
+check, whose activity comes from the workload run on the final netlist
+without cell delays, so glitch power is left out. The macros' power is what
+their Liberty views state plus the limits' 2.0 mW for each of the seven.
+
+At SS (0.63 V, 100 C) the same workload takes 77.3 mW: 63.3 mW from the
+Liberty views (internal 50.3 mW, switching 9.7 mW, leakage 3.3 mW; clock
+10.3 mW, macros 33.2 mW) and the macros' 14.0 mW. This figure is the
+project's own (``make power-corner POWER_CORNER=SS``, ``flow/power_corner.tcl``),
+with sign-off's pin activity and SS parasitics on R19's final database; the
+same session at TT reproduces sign-off's groups within 0.3%
+(``runs/r19_closing.rst``). The macros' views have one corner, so their part
+does not change with it. The static IR drop is 1.69% (11.8 mV) on the worse rail,
 with ideal supplies on the 18 M9 pin shapes of each net, which is the joint
 described under Supply.
 
 What is not signed off
 ----------------------
 
-The block has not passed sign-off. R18 (``runs/r18_closing.rst``) is the
-release run; the README lists each open item with its figure. The items that
-concern the top are these:
+The block has not passed sign-off. R19 (``runs/r19_closing.rst``) is the
+release run, with the verdict SIGNOFF OPEN; the README lists each open item
+with its figure. The items that concern the top are these:
 
-* The clock at 7 register pins inside the block rises slower than the 60 ps
-  limit at TT (110.47 ps). The pins are internal and change no port timing.
-* The block's data slew limit is broken on 105 internal register-file pins
-  (654.5 ps at SS). They change neither the port budgets nor the timing
+* The clock at 5 register pins inside the block rises slower than the 60 ps
+  limit at TT (81.08 ps). The pins are internal and change no port timing.
+* The block's data slew limit is broken on 106 internal register-file pins
+  (660.6 ps at SS). They change neither the port budgets nor the timing
   models, which come from the routed block. Setup and hold are met at every
   corner and mode.
-* The reference-register arrivals above are R16's; R18's were not read
-  into this note. The clock insertion delays are R18's.

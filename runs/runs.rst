@@ -50,7 +50,9 @@ database (``r16_gate_split``). R17 and R17b are clean clones of the density
 trials taken to global route, read from the stage's last report
 (``r17_density``). R18 is ``make signoff`` in a clean clone of ``4990ecf``
 at eight threads, every stage; its global-route figures are the stage's
-last report, its sign-off row the sign-off tool's (``r18_closing``).
+last report, its sign-off row the sign-off tool's (``r18_closing``). R19 is
+``make signoff`` in a clean clone of ``8075eae`` (R18's flow) at fourteen
+threads, read the same way (``r19_closing``).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -105,6 +107,9 @@ R17b   463b70e  global route  +18.2      n/a         +8.4       0         n/a   
 R18    4990ecf  global route  +18.2      n/a         +8.4       0         n/a     n/a          ``r18_closing``
 R18    4990ecf  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r18_closing``
 R18    4990ecf  sign-off      +0.5       0           +6.4       n/a       0       14,529       ``r18_closing``
+R19    8075eae  global route  +18.2      n/a         +8.4       0         n/a     n/a          ``r19_closing``
+R19    8075eae  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r19_closing``
+R19    8075eae  sign-off      +3.9       0           +9.0       n/a       0       14,529       ``r19_closing``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros

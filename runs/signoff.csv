@@ -8,11 +8,11 @@ dalea_ifs,core_area_um2,27900.3
 dalea_ifs,die_area_um2,29383.9
 dalea_ifs,excepted_endpoints,6
 dalea_ifs,exceptions,8
-dalea_ifs,hold_slack_ns,0.006394
+dalea_ifs,hold_slack_ns,0.008982
 dalea_ifs,max_delays_ns,0.4
 dalea_ifs,period_ns,0.833
-dalea_ifs,power_mw,80.9609
-dalea_ifs,setup_slack_ns,0.000466
+dalea_ifs,power_mw,80.9602
+dalea_ifs,setup_slack_ns,0.003904
 dalea_ifs,synth_cells,90579
 dalea_ifs,timed_endpoints,87332
-dalea_ifs,wire_length_um,693452
+dalea_ifs,wire_length_um,693423
