@@ -158,9 +158,14 @@ proc route_and_fill {stem label} {
     set nets {}
     foreach line $pins {
       regexp {^Pin (\S+) does not have access point} $line -> name
-      set name [string map {\\ {}} $name]
+      # The router prints the database's name, whose brackets may carry escapes of their own
       set slash [string last / $name]
       set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set name [string map {\\ {}} $name]
+        set slash [string last / $name]
+        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+      }
       if {$inst eq "NULL"} {
         error "$label: no instance for the pin $name without access point"
       }

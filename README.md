@@ -8,9 +8,9 @@ would, prices it by 256·D + λ·R, and sends the winner's levels and
 reconstruction to mode decision. It is implemented as one flat ASAP7 hard
 macro, `dalea_ifs`, with seven SRAM macros, at 833 ps (1.2 GHz) at SS.
 
-![Routed layout of R18: units in colour, macros named](runs/r18_routed.png)
+![Routed layout of R19: units in colour, macros named](runs/r19_routed.png)
 
-The picture is the routed design of R18 (`runs/r18_closing.rst`), drawn
+The picture is the routed design of R19 (`runs/r19_closing.rst`), drawn
 by `flow/route_image.tcl` without wires, straps or fill: intake (green) and
 interpolator (yellow) in the west half and along the edges, the forward
 transform (cyan) around the register file (magenta) in the centre cluster,
@@ -18,39 +18,40 @@ the inverse path (red) and rate and select (dark green) in the east.
 
 ## Targets
 
-Nothing is signed off. R18 (`runs/r18_closing.rst`) is `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of `4990ecf` at eight threads, every
-stage from synthesis to sign-off and the own checks. Its verdict was SIGNOFF
-FAIL with 25 checks passed: `electrical` failed on data slew, and `clocks` is
-open on its pending row. Setup, hold, routing, DRC and LVS pass. The figures
-below are R18's, and `runs/signoff.csv` holds its recorded figures.
+Nothing is signed off. R19 (`runs/r19_closing.rst`) is `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `8075eae` at
+fourteen threads, every stage from synthesis to sign-off, the own checks and
+all their bad cases; the target exited 0. Its verdict was SIGNOFF OPEN with
+25 checks passed: `electrical` (data slew) and `clocks` (clock slew) failed,
+both on their pending rows. Setup, hold, routing, DRC and LVS pass. The
+figures below are R19's, and `runs/signoff.csv` holds its recorded figures.
 
-| target | limit | measured (R18) | source |
+| target | limit | measured (R19) | source |
 | --- | --- | --- | --- |
-| setup at SS with OCV, `func` | 0 ps slack | +0.47 ps (a W1 row decode register into a register-file entry); R16 -6.2 ps | sign-off |
-| setup at TT and FF, `func` | 0 ps slack | +103.5 ps, +140.6 ps | sign-off |
+| setup at SS with OCV, `func` | 0 ps slack | +3.9 ps (a W1 row decode register into a register-file entry); R18 +0.47 ps | sign-off |
+| setup at TT and FF, `func` | 0 ps slack | +103.3 ps, +140.8 ps | sign-off |
 | setup, `shift` and `capture` | 0 ps slack | +3,500 ps or more | sign-off |
-| hold at SS, TT and FF, every mode | 0 ps slack | +32.1 ps, +16.5 ps, +6.4 ps | sign-off |
-| port-register skew | 41.65 ps at SS | 29.4 ps (0 of 489 registers over) | sign-off |
-| clock slew | 60 ps at TT | 110.47 ps on 7 of 13,843 register clock pins, behind entry gate copies (R16: 214.2 ps on 28) | sign-off, pending |
-| data slew | 320 ps | 654.5 ps at SS on 105 pins (TT 83, FF 95), register-file nets (R16: 540.2 ps on 263) | sign-off, pending |
+| hold at SS, TT and FF, every mode | 0 ps slack | +31.7 ps, +18.1 ps, +9.0 ps | sign-off |
+| port-register skew | 41.65 ps at SS | 32.3 ps | sign-off |
+| clock slew | 60 ps at TT | 81.08 ps on 5 of 13,843 register clock pins, behind entry gate copies (R18: 110.47 ps on 7) | sign-off, pending |
+| data slew | 320 ps | 660.6 ps at SS on 106 pins (TT 71, FF 82), register-file nets (R18: 654.5 ps on 105) | sign-off, pending |
 | routing, DRC, LVS | clean | pass; detailed route ended with 0 violations | sign-off |
 | throughput | 308 cycles a block at `LANES` = 2 | 289 | bench `workload`, sign-off |
 | latency, last residual to first result word | 40 cycles | 36 | bench `workload`, sign-off |
-| register-file read, registered address to data | one cycle | every port met, worst R2 +23.7 ps setup at SS; writes +0.5 ps setup at SS, +16.9 ps hold at FF | `make check-regfile` |
+| register-file read, registered address to data | one cycle | every port met, worst R2 +16.0 ps setup at SS; writes +3.9 ps setup at SS, +17.2 ps hold at FF | `make check-regfile` |
 | static IR drop | 2% per rail | 1.69% (11.8 mV) | sign-off |
-| power on the workload | none | 80.96 mW at TT (macros 47.2 mW, clock 12.5 mW) | sign-off |
+| power on the workload | none | 80.96 mW at TT (macros 47.2 mW, clock 12.5 mW), sign-off; 77.3 mW at SS, own | sign-off, `make power-corner` |
 | SLVT share | 35% of cells | 16.2% | `make check-slvt` |
 | hold buffers | 8% of cell area | 3.77% (7,520 buffers) | `make check-hold-buffers` |
 | utilization after routing | 62% (own) | 60.1% from 54% at the floorplan | `make check-utilization` |
-| macro clock pins against the flop mean | 30 ps (own) | -19.0 ps worst | `make check-clock-tree` |
+| macro clock pins against the flop mean | 30 ps (own) | -18.8 ps worst | `make check-clock-tree` |
 | cells (estimate 50,000) | 150,000 synthesized (lock) | 90,579 synthesized, 101,181 routed | sign-off, `make check-slvt` |
 | bench | every run bit-exact | 15 of 15 items, also on the synthesized and final netlists (gatesim 24 of 24) | sign-off, CI |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | sign-off, CI |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off, CI |
 | no unknown control output after reset | none | none, from an all-X start in Icarus | `make reset-x` (CI) |
 | scan shift through every chain | every flop in its place | 13,843 flops in 8 chains pass | `make check-scan-shift` |
-| hand-off views | each check passes, each bad case fails | every check passes; every bad case fails but `early_hold`, whose damage script found no place in R18's model (a template renamed) and is fixed in the commit after, where the case fails as it should on R18's views; models within 3.14 ps of the routed block at SS and 1.70 ps at FF | `make check-views`, `make chip-grid-check` |
+| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 3.13 ps of the routed block at SS and 1.70 ps at FF | `make check-views`, `make chip-grid-check` |
 
 `LANES` is 2. The first synthesis gave 106,500 cells at four lanes and 93,336 at
 two (R01), and the lane count whose count lies nearest the specification's
@@ -58,7 +59,7 @@ estimate of 50,000 was taken. One unit then serves 4K30, so a 4K60 stream
 needs two units or the four-lane build, which measured 152 cycles a block in
 the bench before the lane count was set.
 
-R18's routed density map is `runs/r18_routed_density.png`.
+R19's routed density map is `runs/r19_routed_density.png`.
 
 ## RTL freeze
 
@@ -141,28 +142,29 @@ Only SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Each item below has its figure from R18 (`runs/r18_closing.rst`).
+Each item below has its figure from R19 (`runs/r19_closing.rst`).
 `signoff/pending` holds the clock slew (six recorded attempts) and the data
-slew (three).
+slew (three); a slew ECO on the routed database, the next attempt at both,
+is recorded in `runs/r19_slew_eco_trial.rst`.
 
-- Data slew: 654.5 ps at SS against 320 ps on 105 pins of register-file
-  nets, down from 263 in R16. The nets are wire-dominated: global route takes
-  them round the packed register file at several times their half-perimeter
-  (`runs/r17_density.rst` names R16's). A lower placement density cleared
-  them at global route but cost 31.6 ps of setup (R17); a last design repair
-  after the final global route took R16's 263 to 105. R18's nets have not
-  been named.
-- Clock slew on the register-file entry leaves: 110.47 ps at TT against 60 ps
-  on 7 pins, behind entry gate copies whose registers stand apart. Bisecting
-  groups wider than 45 um took R16's 28 pins to 7.
-- The ECO's modes that route (`repair`, `explicit`) have not completed a
-  detailed route: on R15 it ended at 3.6 million violations and a
-  connectivity break (`runs/r15_registered_enables.rst`). The flow uses Vt
-  swaps alone (`ECO_EDITS = vt`): in R18 13 swaps took the extracted setup
-  from -28.7 ps to +0.5 ps.
-- Hold buffers after the tree doubled from R16 (3,175) to R18 (6,929), with
-  the repair spending most of its iterations on one macro write-data input;
-  the cause is not found. The share of cell area is 3.77% against 8%.
+- Data slew: 660.6 ps at SS against 320 ps on 106 pins of 13 register-file
+  nets (R18: 654.5 ps on 105). Eight of the nets are read selects behind
+  placement repair buffers, routed 2 to 5 times their half-perimeter round
+  the packed register file; the slew is the wire's. A lower placement
+  density cleared them at global route but cost 31.6 ps of setup (R17); a
+  last design repair after the final global route took R16's 263 pins to
+  105 (R18), since global route's estimate of these nets reads low.
+- Clock slew on the register-file entry leaves: 81.08 ps at TT against 60 ps
+  on 5 pins, behind entry gate copies whose registers stand apart (R18:
+  110.47 ps on 7 pins, with the same flow and another detailed route).
+- The ECO stage of `make signoff` makes Vt swaps alone (`ECO_EDITS = vt`):
+  in R19 12 swaps took the extracted setup from -29.7 ps to +3.9 ps. Its
+  modes that route (`repair`, `explicit`) have not completed a detailed
+  route on this block (`runs/r15_registered_enables.rst`).
+- Hold buffers after the tree doubled from R16 (3,175) to R18 and R19
+  (6,929), with the repair spending most of its iterations on one macro
+  write-data input; the cause is not found. The share of cell area is 3.77%
+  against 8%.
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
   is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
   register-file access comes 29 cycles after its first write, and the next
@@ -172,15 +174,15 @@ slew (three).
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of `4990ecf`, taken from the best routed
-database, R18's (`runs/r18_closing.rst`), since data slew and clock slew stay
+Release 1.0 is the design and flow of `8075eae`, taken from the best routed
+database, R19's (`runs/r19_closing.rst`), since data slew and clock slew stay
 open after three and six recorded attempts. **The block is not signed off**:
-data slew (654.5 ps against 320 ps at SS on 105 register-file pins) and clock
-slew (110.47 ps against 60 ps at TT on 7 register clock pins) are open, both
+data slew (660.6 ps against 320 ps at SS on 106 register-file pins) and clock
+slew (81.08 ps against 60 ps at TT on 5 register clock pins) are open, both
 on internal nets that change no port timing. `make views` builds its
 hand-off views (GDS, LEF, netlist, SPEF at SS and FF, Liberty at SS and FF,
-an SDC per mode and corner) from the same checkout; in R18 every view check
-passed and every bad case failed but one whose damage script needed a fix
-(targets table). The release verdict of
-`signoff run signoff/dalea_ifs.toml --release` on R18 is recorded in
+an SDC per mode and corner) from the same checkout; in R19 every view check
+passed and every bad case failed. The release verdict of
+`signoff run signoff/dalea_ifs.toml --release` on R19 is recorded in
+`runs/r19_release.rst`; R18's, the release candidate before it, in
 `runs/r18_release.rst`.
