@@ -158,4 +158,5 @@ loads of the machine, so more threads are not expected to shorten it.
 Trials on databases of other runs, which decided flow changes without a
 run of their own, are recorded in ``r10_review_trials`` (power grid, clock
 slew, ECO, port registers, on R10 and R12), in the R13 record (clock
-leaf split, on R13) and in ``r13_eco_trials`` (the ECO stage, on R13).
+leaf split, on R13), in ``r13_eco_trials`` (the ECO stage, on R13) and in
+``r19_slew_eco_trial`` (the slew ECO, on R19).

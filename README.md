@@ -144,8 +144,11 @@ Only SIGNOFF PASS counts as signed off.
 
 Each item below has its figure from R19 (`runs/r19_closing.rst`).
 `signoff/pending` holds the clock slew (six recorded attempts) and the data
-slew (three); a slew ECO on the routed database, the next attempt at both,
-is recorded in `runs/r19_slew_eco_trial.rst`.
+slew (three). The next attempt at both, a slew ECO on the routed database
+against its own extraction (`make eco-slew-trial`: leaf splits for the
+clock, `repair_design` for the data, incremental route), stopped twice in
+its detailed route on a pin without access point (DRT-1231) before any
+figure; its retry is fixed but not yet run (`runs/r19_slew_eco_trial.rst`).
 
 - Data slew: 660.6 ps at SS against 320 ps on 106 pins of 13 register-file
   nets (R18: 654.5 ps on 105). Eight of the nets are read selects behind
@@ -159,8 +162,9 @@ is recorded in `runs/r19_slew_eco_trial.rst`.
   110.47 ps on 7 pins, with the same flow and another detailed route).
 - The ECO stage of `make signoff` makes Vt swaps alone (`ECO_EDITS = vt`):
   in R19 12 swaps took the extracted setup from -29.7 ps to +3.9 ps. Its
-  modes that route (`repair`, `explicit`) have not completed a detailed
-  route on this block (`runs/r15_registered_enables.rst`).
+  modes that route (`repair`, `explicit`) and the slew ECO have not
+  completed a detailed route on this block (`runs/r15_registered_enables.rst`,
+  `runs/r19_slew_eco_trial.rst`).
 - Hold buffers after the tree doubled from R16 (3,175) to R18 and R19
   (6,929), with the repair spending most of its iterations on one macro
   write-data input; the cause is not found. The share of cell area is 3.77%
