@@ -49,8 +49,8 @@ and the third stopped::
 
   [ERROR DRT-1231] Pin u_interp/v3_tag\[14\]$_DFF_P_/SI does not have access point
 
-Trial 2 (``05e97c4``, the tree of ``32c8d5a``)
-----------------------------------------------
+Trial 2 (the files of ``32c8d5a``)
+----------------------------------
 
 Clock figure 60 ps at the slow corner. Buffer-driven leaves over it were
 split in two by location (``flow/clock_split.tcl``): six entry leaves of
@@ -61,7 +61,7 @@ the third stopped on the same pin with DRT-1231. The retry that destroys the
 named pin's net and routes again did not start: it looked the instance up
 under its unescaped name, and the database holds it as
 ``u_interp/v3_tag\[14\]$_DFF_P_`` (checked by ``findInst`` on R19's
-database). ``e280492`` looks up the database's name first.
+database). ``515343b`` looks up the database's name first.
 
 What is known and what is not
 -----------------------------
