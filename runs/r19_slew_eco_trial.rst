@@ -16,7 +16,7 @@ second extraction session judges the result against the figures before.
 
 It ran on copies of R19's routed database after the Vt ECO (``5_route.odb``
 of the clean clone of ``8075eae``), in a clone of this repository at eight
-threads, twice. Neither trial produced a routed ECO database, so nothing
+threads, three times. No trial produced a routed ECO database, so nothing
 here was signed off and the ECO is not part of ``make signoff``.
 
 Before the edits
@@ -63,6 +63,16 @@ under its unescaped name, and the database holds it as
 ``u_interp/v3_tag\[14\]$_DFF_P_`` (checked by ``findInst`` on R19's
 database). ``515343b`` looks up the database's name first.
 
+Trial 3 (the files of ``5a227b0``)
+----------------------------------
+
+The same edits as trial 2 (387 nets changed). The route stopped on the same
+pin at its third pass (13,640 and 1,728 violations before), and the retry
+destroyed the wires of that pin's net, ``u_interp/_00546_``, and routed
+again. That second route left 14,906 violations after its first pass and
+5,657 at 80% of its second, when the trial was stopped with the session; it
+gave no database and no figure.
+
 What is known and what is not
 -----------------------------
 
@@ -72,7 +82,7 @@ What is known and what is not
   106 data pins and the 5 clock pins at sign-off is not known. The count of
   49 pins over after ``repair_design`` mixes extracted nets with nets at the
   placement estimate and was not traced.
-* Each trial took about 50 minutes and 37 GB at its peak, nearly all of it in
+* Each route took about 50 minutes and 37 GB at its peak, nearly all of it in
   the detailed route, whose first pass covers the whole block however few
   nets changed.
 * The judgement after the ECO (``eco_extract.tcl`` with

@@ -148,7 +148,8 @@ slew (three). The next attempt at both, a slew ECO on the routed database
 against its own extraction (`make eco-slew-trial`: leaf splits for the
 clock, `repair_design` for the data, incremental route), stopped twice in
 its detailed route on a pin without access point (DRT-1231) before any
-figure; its retry is fixed but not yet run (`runs/r19_slew_eco_trial.rst`).
+figure; a third trial's retry routed again and was stopped unfinished
+(`runs/r19_slew_eco_trial.rst`).
 
 - Data slew: 660.6 ps at SS against 320 ps on 106 pins of 13 register-file
   nets (R18: 654.5 ps on 105). Eight of the nets are read selects behind
