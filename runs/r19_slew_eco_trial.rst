@@ -70,7 +70,7 @@ The same edits as trial 2 (387 nets changed). The route stopped on the same
 pin at its third pass (13,640 and 1,728 violations before), and the retry
 destroyed the wires of that pin's net, ``u_interp/_00546_``, and routed
 again. That second route left 14,906 violations after its first pass and
-5,657 at 80% of its second, when the trial was stopped with the session; it
+5,657 at 80% of its second, when the trial was stopped unfinished; it
 gave no database and no figure.
 
 What is known and what is not
