@@ -1,16 +1,23 @@
 # ECO EXTRACTION AND CHECK
-# Extracts one routed stage (ECO_EXTRACT_STAGE, for example 5_route or 5_5_slew) in a session that
+# Extracts one routed stage (ECO_EXTRACT_STAGE, for example 5_3_fillcell or 5_5_slew, with its SDC
+# ECO_EXTRACT_SDC, by default the stage's own) in a session that
 # writes no database, since extract_parasitics drops the detailed router's wire patches, and writes
 # its SPEF for the next ECO session. It reports worst and total slack at each corner, the pins over
 # the slew limit and the register clock pins slower than ECO_CLOCK_SLEW_PS at the slow corner, and
 # writes them to REPORTS_DIR/<stage>_eco_figures.txt.
 #
 # With ECO_EXTRACT_BEFORE, the figures file of the stage before the edits, the session fails where
-# a slack that is under zero got worse, or where the pins over the slew limit or the slow clock pins
-# are not fewer than before.
+# the pins over the slew limit or the slow clock pins are not fewer than before, and, unless
+# ECO_EXTRACT_SLACK is 0, where a slack that is under zero got worse. The slew stage in make sets it
+# to 0: the Vt ECO after it repairs setup, and sign-off judges both sides; the slack comparison is
+# then printed only.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(ECO_EXTRACT_STAGE)
-load_design $stage.odb $stage.sdc
+set sdc $stage.sdc
+if {[info exists ::env(ECO_EXTRACT_SDC)] && $::env(ECO_EXTRACT_SDC) ne ""} {
+  set sdc $::env(ECO_EXTRACT_SDC)
+}
+load_design $stage.odb $sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_lib.tcl]
 
@@ -46,12 +53,13 @@ if {[info exists ::env(ECO_EXTRACT_BEFORE)] && $::env(ECO_EXTRACT_BEFORE) ne ""}
   set before [read $stream]
   close $stream
   set faults {}
+  set judge_slack [expr {![info exists ::env(ECO_EXTRACT_SLACK)] || $::env(ECO_EXTRACT_SLACK) ne "0"}]
   dict for {corner sides} [dict get $figures slack] {
     dict for {side values} $sides {
       set worst [lindex $values 0]
       set worst_before [lindex [dict get $before slack $corner $side] 0]
       puts "ECO compare $corner $side worst $worst_before -> $worst ps"
-      if {$worst < 0 && $worst < $worst_before} {
+      if {$judge_slack && $worst < 0 && $worst < $worst_before} {
         lappend faults "$corner $side slack $worst ps, $worst_before ps before"
       }
     }

@@ -1,6 +1,7 @@
 # SLEW ECO
-# The last repair of data and clock slew, on the routed database after the Vt swaps, against the
-# parasitics extracted from that database. Global route estimated the register file's long nets
+# The last repair of data and clock slew, on the routed and filled database (5_3_fillcell.odb)
+# before the Vt ECO (flow/eco.tcl), against the parasitics extracted from that database. The Vt
+# ECO after it takes what the edits cost in setup, without routing. Global route estimated the register file's long nets
 # 1.2 to 1.6 times too low (runs/r13_data_slew.rst), so the repairs before detailed route left
 # them over the limit; here they are seen as sign-off sees them.
 #
@@ -20,7 +21,7 @@
 #   the next drive of its family, up to three steps, until its pins read under it on the same wire;
 # - data: repair_design at ECO_SLEW_MARGIN percent under the Liberty limits.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -29,11 +30,30 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 source [file join [file dirname [info script]] eco_lib.tcl]
 
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell_eco.spef
 }
 set before [slack_figures]
 report_slack before $before
-puts "ECO slew: [sta::max_slew_violation_count] pins over the slew limit before the edits"
+set slew_pins [sta::max_slew_violation_count]
+puts "ECO slew: $slew_pins pins over the slew limit before the edits"
+
+# NOTHING TO REPAIR
+# A miss is judged at the limits, as sign-off judges it, and repaired to the margin. With no pin
+# over the slew limit and no register clock pin over ECO_CLOCK_SLEW_PS, the database is copied
+# unchanged (as a file, since a database written here would carry the parasitics read above).
+set clock_limit $::env(ECO_CLOCK_SLEW_PS)
+set clock_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_limit} {
+    incr clock_pins
+  }
+}
+if {$slew_pins == 0 && $clock_pins == 0} {
+  puts "ECO slew: no pin over the slew limits, database unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_5_slew.odb
+  file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_5_slew.sdc
+  exit
+}
 
 set cells_before [cell_footprints $block]
 set nets_before [net_places $block]
@@ -81,7 +101,6 @@ proc worst_clock_pin_slew {cell} {
   return $worst
 }
 
-set clock_limit $::env(ECO_CLOCK_SLEW_PS)
 source [file join [file dirname [info script]] clock_split.tcl]
 set clock_splits [split_wide_clock_leaves $clock_limit 2 0]
 set clock_drivers {}
@@ -126,6 +145,7 @@ puts "ECO slew: $clock_splits clock leaves split, $clock_edits clock drive steps
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0 -verbose
 puts "ECO slew: [sta::max_slew_violation_count] pins over the slew limit after the edits, new nets\
   at the placement estimate"
+report_slack edits [slack_figures]
 
 legalize_changed $block $cells_before
 reroute_changed $block $nets_before "ECO slew"
