@@ -143,8 +143,114 @@ puts "ECO slew: $clock_splits clock leaves split, $clock_edits clock drive steps
 # Unchanged nets keep their extracted parasitics; the nets that repair splits are estimated from
 # placement, which reads low, hence the margin.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0 -verbose
+puts "ECO slew: [sta::max_slew_violation_count] pins over the slew limit after repair_design"
+
+# WIRE-BOUND DATA NETS
+# repair_design buffers a net by its Steiner estimate, which for the register file's detoured nets
+# reads far below their routed length (R19: 320 um routed for 77 um of half-perimeter), so it
+# leaves them over the limit: on R19's database, 49 pins of five nets, two scan-enable branches
+# (BUFx24, 24 ps at the driver and up to 440 ps at the far gates) and three read-select and decode
+# nets behind placement buffers (145 to 187 ps at the driver, up to 577 ps at the far pins). Each
+# net still over the limit, if one buffer drives it, is split in two by location as a wide clock
+# leaf is: its loads are cut across the longer side of their box, the far half moves to a copy of
+# the buffer driven from the same input net, and each buffer stands at the centre of its half, so
+# that both wires are short.
+proc find_iterm {block name} {
+  # The report prints names without the escapes that the database keeps on brackets inside a name
+  regsub -all {([][])} [string map {\\ {}} $name] {\\\1} escaped
+  foreach candidate [list $name [string map {\\ {}} $name] $escaped] {
+    set slash [string last / $candidate]
+    set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      return [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+    }
+  }
+  return "NULL"
+}
+
+proc slow_data_nets {block} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [find_iterm $block $name]
+    if {$iterm eq "NULL"} {
+      puts "ECO slew: $name over the slew limit is no instance pin, left"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc split_data_net {block net index} {
+  set driver ""
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver [$iterm getInst]
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $driver] != 1 || [llength $sinks] < 2 || [llength [$net getBTerms]] > 0
+      || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+    puts "ECO slew: [$net getName] has no single buffer driver and two loads, left"
+    return 0
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set near [lrange $sinks 0 [expr {$half - 1}]]
+  set far [lrange $sinks $half end]
+
+  set parent [[$driver findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$driver getMaster] eco_slew_buf_$index]
+  set copy_net [odb::dbNet_create $block eco_slew_net_$index]
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach {inst group} [list $driver $near $copy $far] {
+    set x 0
+    set y 0
+    foreach sink $group {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "ECO slew: %s (%s, %d loads over %.1f x %.1f um) split, %d loads to %s" \
+    [$net getName] [[$driver getMaster] getName] [llength $sinks] \
+    [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [llength $far] [$copy getName]]
+  return 1
+}
+
+set data_splits 0
+foreach net [slow_data_nets $block] {
+  incr data_splits [split_data_net $block $net $data_splits]
+}
+puts "ECO slew: $data_splits wire-bound data nets split"
 puts "ECO slew: [sta::max_slew_violation_count] pins over the slew limit after the edits, new nets\
-  at the placement estimate"
+  without parasitics"
 report_slack edits [slack_figures]
 
 legalize_changed $block $cells_before
