@@ -133,53 +133,37 @@ proc reroute_changed {block nets_before label} {
 # However few nets changed, the router takes pin access for every cell and a first pass over the
 # whole block. On R13 that was 17 minutes of pin access and 38 GB at a fifth of the pass, with
 # four threads (runs/r13_eco_trials.rst). Any router violation or unrouted net stops the stage.
-proc route_and_fill {stem label} {
+#
+# The router can stop with DRT-1231 on a pin of an untouched cell that a new or grown neighbour
+# left without an access point. The database is therefore written just before the detailed route
+# (<stem>_unrouted.odb), and on DRT-1231 the stage fails; flow/eco_route.tcl then destroys the
+# wires of the named pins' nets on that database and routes it in a session of its own. A second
+# detailed_route in the session that stopped reads the stopped route's state: on R20 it stalled at
+# 11,192 violations (shorts on every layer) that no later iteration touched.
+proc route_args {} {
   set route_args {-verbose 1}
   append_env_var route_args OR_SEED -or_seed 1
   append_env_var route_args OR_K -or_k 1
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  return $route_args
+}
+
+proc route_and_fill {stem label} {
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_unrouted.odb
+  detail_route_and_fill $stem $label
+}
+
+proc detail_route_and_fill {stem label} {
   set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
-  # The router can stop with DRT-1231 on a pin of an untouched cell that a new or grown neighbour
-  # left without an access point. The wires of those pins' nets are destroyed too, and the route
-  # runs again, at most three times. The pins are read from this session's log.
-  for {set round 1} {1} {incr round} {
-    if {![catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_$stem.log \
-          {*}$route_args} message]} {
-      break
+  if {[catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_$stem.log \
+        {*}[route_args]} message]} {
+    if {[string first DRT-1231 $message] >= 0} {
+      error "$label: detailed route stopped on a pin without access point (DRT-1231); route\
+        ${stem}_unrouted.odb again with flow/eco_route.tcl"
     }
-    if {[string first DRT-1231 $message] < 0 || $round > 3} {
-      error $message
-    }
-    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $log]]]
-    close $log
-    set nets {}
-    foreach line $pins {
-      regexp {^Pin (\S+) does not have access point} $line -> name
-      # The router prints the database's name, whose brackets may carry escapes of their own
-      set slash [string last / $name]
-      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        set name [string map {\\ {}} $name]
-        set slash [string last / $name]
-        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-      }
-      if {$inst eq "NULL"} {
-        error "$label: no instance for the pin $name without access point"
-      }
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend nets [$net getName]
-      }
-    }
-    if {![llength $nets]} {
-      error "$label: DRT-1231 with no routed net to free ($message)"
-    }
-    puts "$label: detailed route round $round stopped on pins without access point; wires of\
-      [llength $nets] nets destroyed: [lsort -unique $nets]"
+    error $message
   }
   set violations 0
   if {[file exists $drc_report]} {
@@ -193,4 +177,34 @@ proc route_and_fill {stem label} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+}
+
+# Nets of the pins that DRT-1231 named in the given logs. The router prints the database's
+# name, whose brackets may carry escapes of their own.
+proc no_access_nets {block logs} {
+  set nets {}
+  foreach path $logs {
+    set log [open $path]
+    set text [read $log]
+    close $log
+    foreach line [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]] {
+      regexp {^Pin (\S+) does not have access point} $line -> name
+      set iterm "NULL"
+      foreach candidate [list $name [string map {\\ {}} $name]] {
+        set slash [string last / $candidate]
+        set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+          break
+        }
+      }
+      if {$iterm eq "NULL"} {
+        error "no instance pin for the pin $name without access point"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  return [dict values $nets]
 }
