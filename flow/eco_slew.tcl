@@ -1,7 +1,9 @@
-# SLEW ECO
-# The last repair of data and clock slew, on the routed and filled database (5_3_fillcell.odb)
-# before the Vt ECO (flow/eco.tcl), against the parasitics extracted from that database. The Vt
-# ECO after it takes what the edits cost in setup, without routing. Global route estimated the register file's long nets
+# SLEW ECO (trial: make eco-slew-trial)
+# A last repair of data and clock slew, on the routed and filled database (5_3_fillcell.odb)
+# before the Vt ECO (flow/eco.tcl), against the parasitics extracted from that database. In R20
+# the edits routed clean, but the incremental route took their new nets five to six times their
+# half-perimeter round the packed register file, and the result was worse on every figure
+# (runs/r20_slew_eco.rst); it is not part of make signoff. Global route estimated the register file's long nets
 # 1.2 to 1.6 times too low (runs/r13_data_slew.rst), so the repairs before detailed route left
 # them over the limit; here they are seen as sign-off sees them.
 #
