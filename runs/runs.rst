@@ -52,7 +52,12 @@ trials taken to global route, read from the stage's last report
 at eight threads, every stage; its global-route figures are the stage's
 last report, its sign-off row the sign-off tool's (``r18_closing``). R19 is
 ``make signoff`` in a clean clone of ``8075eae`` (R18's flow) at fourteen
-threads, read the same way (``r19_closing``).
+threads, read the same way (``r19_closing``). R20 is ``make signoff`` in a
+clean clone of ``952fe18`` with the slew ECO as a stage, at fourteen
+threads, moved to ``62da78e`` and ``8658f28`` while it ran (each changing
+only files that no earlier stage reads); it stopped at the slew ECO, whose
+row is its own extraction's worst slack at either corner, hold at the slow
+corner (``r20_slew_eco``).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -110,6 +115,9 @@ R18    4990ecf  sign-off      +0.5       0           +6.4       n/a       0     
 R19    8075eae  global route  +18.2      n/a         +8.4       0         n/a     n/a          ``r19_closing``
 R19    8075eae  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r19_closing``
 R19    8075eae  sign-off      +3.9       0           +9.0       n/a       0       14,529       ``r19_closing``
+R20    952fe18  global route  +18.2      n/a         +8.4       0         n/a     n/a          ``r20_slew_eco``
+R20    952fe18  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r20_slew_eco``
+R20    8658f28  slew ECO      -352.8     -26.04      -185.1     n/a       0       n/a          ``r20_slew_eco``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros
@@ -159,4 +167,5 @@ Trials on databases of other runs, which decided flow changes without a
 run of their own, are recorded in ``r10_review_trials`` (power grid, clock
 slew, ECO, port registers, on R10 and R12), in the R13 record (clock
 leaf split, on R13), in ``r13_eco_trials`` (the ECO stage, on R13) and in
-``r19_slew_eco_trial`` (the slew ECO, on R19).
+``r19_slew_eco_trial`` (the slew ECO, on R19); R20's slew ECO, which ran as a
+stage, is in ``r20_slew_eco``.

@@ -25,6 +25,9 @@ all their bad cases; the target exited 0. Its verdict was SIGNOFF OPEN with
 25 checks passed: `electrical` (data slew) and `clocks` (clock slew) failed,
 both on their pending rows. Setup, hold, routing, DRC and LVS pass. The
 figures below are R19's, and `runs/signoff.csv` holds its recorded figures.
+R20, the next full run (`runs/r20_slew_eco.rst`), stopped at a slew ECO
+stage that has since been taken out of `make signoff`, so it has no
+sign-off figures.
 
 | target | limit | measured (R19) | source |
 | --- | --- | --- | --- |
@@ -143,13 +146,20 @@ Only SIGNOFF PASS counts as signed off.
 ## Open
 
 Each item below has its figure from R19 (`runs/r19_closing.rst`).
-`signoff/pending` holds the clock slew (six recorded attempts) and the data
-slew (three). The next attempt at both, a slew ECO on the routed database
-against its own extraction (`make eco-slew-trial`: leaf splits for the
-clock, `repair_design` for the data, incremental route), stopped twice in
-its detailed route on a pin without access point (DRT-1231) before any
-figure; a third trial's retry routed again and was stopped unfinished
-(`runs/r19_slew_eco_trial.rst`).
+`signoff/pending` holds the clock slew (eight recorded attempts) and the data
+slew (five). The last attempt at both, R20 (`runs/r20_slew_eco.rst`), ran
+the slew ECO as a stage of `make signoff` on the routed database: clock
+leaf splits, `repair_design` against the extraction, and a split by location
+of the nets it left. After a new-session retry of its detailed route
+(DRT-1231 stops it on a pin without access point) it routed clean, but its
+new nets were routed five to six times their half-perimeter round the
+packed register file: 748 pins over the slew limit (118 before), setup
+-352.8 ps and hold -185.1 ps at the slow corner. Its own comparison failed
+it and `make signoff` stopped there, with no sign-off. The slew ECO is now a
+trial outside `make signoff` (`make eco-slew-trial`). Both classes come from
+the register file's routing congestion, which only a placement that leaves
+it more room can relieve; R17's lower density did so at global route but
+cost 31.6 ps of setup.
 
 - Data slew: 660.6 ps at SS against 320 ps on 106 pins of 13 register-file
   nets (R18: 654.5 ps on 105). Eight of the nets are read selects behind
@@ -163,9 +173,13 @@ figure; a third trial's retry routed again and was stopped unfinished
   110.47 ps on 7 pins, with the same flow and another detailed route).
 - The ECO stage of `make signoff` makes Vt swaps alone (`ECO_EDITS = vt`):
   in R19 12 swaps took the extracted setup from -29.7 ps to +3.9 ps. Its
-  modes that route (`repair`, `explicit`) and the slew ECO have not
-  completed a detailed route on this block (`runs/r15_registered_enables.rst`,
-  `runs/r19_slew_eco_trial.rst`).
+  modes that route (`repair`, `explicit`) have not completed a detailed
+  route on this block (`runs/r15_registered_enables.rst`); the slew ECO
+  completed one in R20 but made every figure worse
+  (`runs/r20_slew_eco.rst`).
+- Detailed route is not repeatable at a fixed thread count: R20's first
+  pass left 40,932 violations where R19's, from the same global route, left
+  40,923.
 - Hold buffers after the tree doubled from R16 (3,175) to R18 and R19
   (6,929), with the repair spending most of its iterations on one macro
   write-data input; the cause is not found. The share of cell area is 3.77%
