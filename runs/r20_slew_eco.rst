@@ -166,9 +166,42 @@ slow corner from -28.7 ps to +0.5 ps; hold stayed +30.3 ps at the slow
 corner and +5.5 ps at the fast one. These are the flow's figures, not
 sign-off's.
 
+R20 to sign-off without the slew ECO
+------------------------------------
+
+``make signoff NUM_CORES=14`` (without ``--record``) then continued in the
+same clone at ``a80ca92`` from that Vt ECO database: fill, final report,
+views, ``signoff run`` and the own checks with their bad cases. Sign-off:
+SIGNOFF OPEN, 26 checks passed, open on ``clocks`` and ``electrical`` only,
+the two pending rows:
+
+=====================  ====================  ====================
+figure                 R19 (``8075eae``)     R20 (``a80ca92``)
+=====================  ====================  ====================
+setup at SS            +3.9 ps               +0.47 ps
+hold at FF             +9.0 ps               +6.4 ps
+clock slew at TT       81.08 ps, 5 pins      110.47 ps, 7 pins
+data slew at SS        660.6 ps, 106 pins    654.5 ps, 105 pins
+port skew              32.3 ps               32.6 ps
+power at TT            80.96 mW              80.96 mW
+IR drop                1.69%                 1.69%
+=====================  ====================  ====================
+
+The target exited 0: every own check passed (SLVT 16.2%, hold buffers
+3.77%, utilization 60.1%, macro clock balance, register-file reads and
+writes, scan shift through the 8 chains), every view check passed, and
+every bad case failed as it should.
+
+R20's sign-off figures equal R18's (setup +0.47 ps, hold +6.4 ps, clock slew
+110.47 ps on 7 pins, data slew 654.5 ps on 105 pins) to the figures
+printed: its detailed route came out as R18's, not R19's, from the same
+global route. The flow of ``a80ca92`` (the refactored Vt ECO) therefore ran
+through sign-off once; R19 stays the best routed database and the record
+of ``runs/signoff.csv``.
+
 Not done
 --------
 
-No sign-off, view or own check ran on R20. The clock split behind clock
+No sign-off ran on the slew ECO's database. The clock split behind clock
 gates was not changed to size the gate. No further trial of the slew ECO
 was run.

@@ -57,7 +57,8 @@ clean clone of ``952fe18`` with the slew ECO as a stage, at fourteen
 threads, moved to ``62da78e`` and ``8658f28`` while it ran (each changing
 only files that no earlier stage reads); it stopped at the slew ECO, whose
 row is its own extraction's worst slack at either corner, hold at the slow
-corner (``r20_slew_eco``).
+corner; its sign-off row comes from the same clone continued at
+``a80ca92`` without the slew ECO (``r20_slew_eco``).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -118,6 +119,7 @@ R19    8075eae  sign-off      +3.9       0           +9.0       n/a       0     
 R20    952fe18  global route  +18.2      n/a         +8.4       0         n/a     n/a          ``r20_slew_eco``
 R20    952fe18  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r20_slew_eco``
 R20    8658f28  slew ECO      -352.8     -26.04      -185.1     n/a       0       n/a          ``r20_slew_eco``
+R20    a80ca92  sign-off      +0.5       0           +6.4       n/a       0       14,529       ``r20_slew_eco``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros

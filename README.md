@@ -26,8 +26,11 @@ all their bad cases; the target exited 0. Its verdict was SIGNOFF OPEN with
 both on their pending rows. Setup, hold, routing, DRC and LVS pass. The
 figures below are R19's, and `runs/signoff.csv` holds its recorded figures.
 R20, the next full run (`runs/r20_slew_eco.rst`), stopped at a slew ECO
-stage that has since been taken out of `make signoff`, so it has no
-sign-off figures.
+stage that has since been taken out of `make signoff`; continued in the same
+clone at `a80ca92` with the Vt ECO alone, it reached SIGNOFF OPEN on the
+same two classes with R18's figures (setup +0.47 ps, hold +6.4 ps, clock
+slew 110.47 ps on 7 pins, data slew 654.5 ps on 105 pins), so R19 stays
+the record.
 
 | target | limit | measured (R19) | source |
 | --- | --- | --- | --- |
@@ -155,7 +158,7 @@ of the nets it left. After a new-session retry of its detailed route
 new nets were routed five to six times their half-perimeter round the
 packed register file: 748 pins over the slew limit (118 before), setup
 -352.8 ps and hold -185.1 ps at the slow corner. Its own comparison failed
-it and `make signoff` stopped there, with no sign-off. The slew ECO is now a
+it and `make signoff` stopped there. The slew ECO is now a
 trial outside `make signoff` (`make eco-slew-trial`). Both classes come from
 the register file's routing congestion, which only a placement that leaves
 it more room can relieve; R17's lower density did so at global route but
