@@ -114,10 +114,16 @@ export SLEW_MARGIN            = 36
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL   = $(DALEA_ROOT)/flow/route_rules.tcl
-# Design repair once more on the last global route's parasitics, with the changed nets routed again
-# (1), or not (0): flow/post_grt.tcl.
+# Lowest layer of the clock nets' routes (flow/route_rules.tcl): the tree's wire estimate is M5's.
+export CLOCK_MIN_LAYER        = M4
+# The whole design routed again at the stage's end, repaired for slew and hold on that route, and
+# routed from scratch once more (1), or the stage's incremental routes kept (0): flow/post_grt.tcl.
 export POST_GLOBAL_ROUTE_TCL  = $(DALEA_ROOT)/flow/post_grt.tcl
 export POST_GRT_REPAIR        = 1
+# Hold repair on that new route (1) or not (0), and the repaired nets routed incrementally
+# (incremental) or the whole design routed from scratch once more (fresh).
+export POST_GRT_HOLD          = 1
+export POST_GRT_FINAL_ROUTE   = incremental
 # Timing is repaired at global route, with global-route parasitics at both corners.
 export SKIP_INCREMENTAL_REPAIR = 0
 

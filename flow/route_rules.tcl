@@ -21,3 +21,13 @@ puts "Clock nets at normal spacing: $cleared"
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
+
+# CLOCK LAYERS
+# The tree is built and repaired with the clock wire of M5 (flow/post_cts.tcl), but global route
+# took its nets on M2 and M3 too, round the register file's congested tiles. Routed from scratch on
+# R20's database with the clock nets held to CLOCK_MIN_LAYER and above (M4), 0 register clock pins
+# read over 60 ps at the slow corner, worst 55.7 ps, where the same route with clock nets from M2
+# read 2, worst 102.6 ps; setup and hold moved by +1.4 and +9.1 ps (runs/r21_fresh_route.rst).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+puts "Clock nets routed on $::env(CLOCK_MIN_LAYER) to $::env(MAX_ROUTING_LAYER)"
