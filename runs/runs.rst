@@ -58,7 +58,11 @@ threads, moved to ``62da78e`` and ``8658f28`` while it ran (each changing
 only files that no earlier stage reads); it stopped at the slew ECO, whose
 row is its own extraction's worst slack at either corner, hold at the slow
 corner; its sign-off row comes from the same clone continued at
-``a80ca92`` without the slew ECO (``r20_slew_eco``).
+``a80ca92`` without the slew ECO (``r20_slew_eco``). R21 is ``make
+signoff`` in a clean clone of ``d72e0ec`` (clock nets on M4-M7, the
+global-route stage's last repair on a new route) at fourteen threads, every
+stage, read as R19 (``r21_fresh_route``); its global-route row is the
+stage's last report after that repair.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -120,6 +124,9 @@ R20    952fe18  global route  +18.2      n/a         +8.4       0         n/a   
 R20    952fe18  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r20_slew_eco``
 R20    8658f28  slew ECO      -352.8     -26.04      -185.1     n/a       0       n/a          ``r20_slew_eco``
 R20    a80ca92  sign-off      +0.5       0           +6.4       n/a       0       14,529       ``r20_slew_eco``
+R21    d72e0ec  global route  +17.9      n/a         +10.4      0         n/a     n/a          ``r21_fresh_route``
+R21    d72e0ec  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r21_fresh_route``
+R21    d72e0ec  sign-off      +6.0       0           +6.5       n/a       0       14,549       ``r21_fresh_route``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros
@@ -170,4 +177,6 @@ run of their own, are recorded in ``r10_review_trials`` (power grid, clock
 slew, ECO, port registers, on R10 and R12), in the R13 record (clock
 leaf split, on R13), in ``r13_eco_trials`` (the ECO stage, on R13) and in
 ``r19_slew_eco_trial`` (the slew ECO, on R19); R20's slew ECO, which ran as a
-stage, is in ``r20_slew_eco``.
+stage, is in ``r20_slew_eco``. The global-route trials on R20's database
+(``make grt-layer-trial``) that decided R21's flow are in
+``r21_fresh_route``.

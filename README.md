@@ -8,9 +8,9 @@ would, prices it by 256·D + λ·R, and sends the winner's levels and
 reconstruction to mode decision. It is implemented as one flat ASAP7 hard
 macro, `dalea_ifs`, with seven SRAM macros, at 833 ps (1.2 GHz) at SS.
 
-![Routed layout of R19: units in colour, macros named](runs/r19_routed.png)
+![Routed layout of R21: units in colour, macros named](runs/r21_routed.png)
 
-The picture is the routed design of R19 (`runs/r19_closing.rst`), drawn
+The picture is the routed design of R21 (`runs/r21_fresh_route.rst`), drawn
 by `flow/route_image.tcl` without wires, straps or fill: intake (green) and
 interpolator (yellow) in the west half and along the edges, the forward
 transform (cyan) around the register file (magenta) in the centre cluster,
@@ -18,46 +18,45 @@ the inverse path (red) and rate and select (dark green) in the east.
 
 ## Targets
 
-Nothing is signed off. R19 (`runs/r19_closing.rst`) is `make signoff
-SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `8075eae` at
+Nothing is signed off. R21 (`runs/r21_fresh_route.rst`) is `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `d72e0ec` at
 fourteen threads, every stage from synthesis to sign-off, the own checks and
 all their bad cases; the target exited 0. Its verdict was SIGNOFF OPEN with
 25 checks passed: `electrical` (data slew) and `clocks` (clock slew) failed,
 both on their pending rows. Setup, hold, routing, DRC and LVS pass. The
-figures below are R19's, and `runs/signoff.csv` holds its recorded figures.
-R20, the next full run (`runs/r20_slew_eco.rst`), stopped at a slew ECO
-stage that has since been taken out of `make signoff`; continued in the same
-clone at `a80ca92` with the Vt ECO alone, it reached SIGNOFF OPEN on the
-same two classes with R18's figures (setup +0.47 ps, hold +6.4 ps, clock
-slew 110.47 ps on 7 pins, data slew 654.5 ps on 105 pins), so R19 stays
-the record.
+figures below are R21's, and `runs/signoff.csv` holds its recorded figures.
+R21's flow routes clock nets on M4 to M7 and ends the global-route stage
+with a repair on a new route of the whole design; against R19, the last
+full run of the flow before it, the data-slew pins fell from 106 to 50
+(660.6 to 402.4 ps at SS) and the clock-slew pins from 5 to 2 (81.08 to
+62.28 ps at TT).
 
-| target | limit | measured (R19) | source |
+| target | limit | measured (R21) | source |
 | --- | --- | --- | --- |
-| setup at SS with OCV, `func` | 0 ps slack | +3.9 ps (a W1 row decode register into a register-file entry); R18 +0.47 ps | sign-off |
-| setup at TT and FF, `func` | 0 ps slack | +103.3 ps, +140.8 ps | sign-off |
+| setup at SS with OCV, `func` | 0 ps slack | +6.0 ps, after 7 Vt swaps in the ECO stage; R19 +3.9 ps | sign-off |
+| setup at TT and FF, `func` | 0 ps slack | +102.0 ps, +141.3 ps | sign-off |
 | setup, `shift` and `capture` | 0 ps slack | +3,500 ps or more | sign-off |
-| hold at SS, TT and FF, every mode | 0 ps slack | +31.7 ps, +18.1 ps, +9.0 ps | sign-off |
-| port-register skew | 41.65 ps at SS | 32.3 ps | sign-off |
-| clock slew | 60 ps at TT | 81.08 ps on 5 of 13,843 register clock pins, behind entry gate copies (R18: 110.47 ps on 7) | sign-off, pending |
-| data slew | 320 ps | 660.6 ps at SS on 106 pins (TT 71, FF 82), register-file nets (R18: 654.5 ps on 105) | sign-off, pending |
+| hold at SS, TT and FF, every mode | 0 ps slack | +28.4 ps, +13.4 ps, +6.5 ps | sign-off |
+| port-register skew | 41.65 ps at SS | 31.9 ps | sign-off |
+| clock slew | 60 ps at TT | 62.28 ps on 2 of 13,843 register clock pins, behind entry gate copies (R19: 81.08 ps on 5) | sign-off, pending |
+| data slew | 320 ps | 402.4 ps at SS on 50 pins of 5 nets (TT 33, FF 37): two write decodes, two scan-enable branches, one read select (R19: 660.6 ps on 106) | sign-off, pending |
 | routing, DRC, LVS | clean | pass; detailed route ended with 0 violations | sign-off |
 | throughput | 308 cycles a block at `LANES` = 2 | 289 | bench `workload`, sign-off |
 | latency, last residual to first result word | 40 cycles | 36 | bench `workload`, sign-off |
-| register-file read, registered address to data | one cycle | every port met, worst R2 +16.0 ps setup at SS; writes +3.9 ps setup at SS, +17.2 ps hold at FF | `make check-regfile` |
+| register-file read, registered address to data | one cycle | every port met, worst R2 +87.0 ps setup at SS; writes +6.0 ps setup at SS, +12.6 ps hold at FF | `make check-regfile` |
 | static IR drop | 2% per rail | 1.69% (11.8 mV) | sign-off |
-| power on the workload | none | 80.96 mW at TT (macros 47.2 mW, clock 12.5 mW), sign-off; 77.3 mW at SS, own | sign-off, `make power-corner` |
+| power on the workload | none | 80.93 mW at TT (macros 47.2 mW, clock 12.5 mW), sign-off; 77.3 mW at SS on R19's database, own (not rerun on R21) | sign-off, `make power-corner` |
 | SLVT share | 35% of cells | 16.2% | `make check-slvt` |
-| hold buffers | 8% of cell area | 3.77% (7,520 buffers) | `make check-hold-buffers` |
-| utilization after routing | 62% (own) | 60.1% from 54% at the floorplan | `make check-utilization` |
-| macro clock pins against the flop mean | 30 ps (own) | -18.8 ps worst | `make check-clock-tree` |
-| cells (estimate 50,000) | 150,000 synthesized (lock) | 90,579 synthesized, 101,181 routed | sign-off, `make check-slvt` |
+| hold buffers | 8% of cell area | 3.84% (7,670 buffers) | `make check-hold-buffers` |
+| utilization after routing | 62% (own) | 60.2% from 54% at the floorplan | `make check-utilization` |
+| macro clock pins against the flop mean | 30 ps (own) | -19.3 ps worst | `make check-clock-tree` |
+| cells (estimate 50,000) | 150,000 synthesized (lock) | 90,579 synthesized, 101,384 routed | sign-off, `make check-slvt` |
 | bench | every run bit-exact | 15 of 15 items, also on the synthesized and final netlists (gatesim 24 of 24) | sign-off, CI |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | sign-off, CI |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off, CI |
 | no unknown control output after reset | none | none, from an all-X start in Icarus | `make reset-x` (CI) |
 | scan shift through every chain | every flop in its place | 13,843 flops in 8 chains pass | `make check-scan-shift` |
-| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 3.13 ps of the routed block at SS and 1.70 ps at FF | `make check-views`, `make chip-grid-check` |
+| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 2.99 ps of the routed block at SS and 1.46 ps at FF | `make check-views`, `make chip-grid-check` |
 
 `LANES` is 2. The first synthesis gave 106,500 cells at four lanes and 93,336 at
 two (R01), and the lane count whose count lies nearest the specification's
@@ -65,7 +64,7 @@ estimate of 50,000 was taken. One unit then serves 4K30, so a 4K60 stream
 needs two units or the four-lane build, which measured 152 cycles a block in
 the bench before the lane count was set.
 
-R19's routed density map is `runs/r19_routed_density.png`.
+R21's routed density map is `runs/r21_routed_density.png`.
 
 ## RTL freeze
 
@@ -148,34 +147,30 @@ Only SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Each item below has its figure from R19 (`runs/r19_closing.rst`).
-`signoff/pending` holds the clock slew (eight recorded attempts) and the data
-slew (five). The last attempt at both, R20 (`runs/r20_slew_eco.rst`), ran
-the slew ECO as a stage of `make signoff` on the routed database: clock
-leaf splits, `repair_design` against the extraction, and a split by location
-of the nets it left. After a new-session retry of its detailed route
-(DRT-1231 stops it on a pin without access point) it routed clean, but its
-new nets were routed five to six times their half-perimeter round the
-packed register file: 748 pins over the slew limit (118 before), setup
--352.8 ps and hold -185.1 ps at the slow corner. Its own comparison failed
-it and `make signoff` stopped there. The slew ECO is now a
-trial outside `make signoff` (`make eco-slew-trial`). Both classes come from
-the register file's routing congestion, which only a placement that leaves
-it more room can relieve; R17's lower density did so at global route but
-cost 31.6 ps of setup.
+Each item below has its figure from R21 (`runs/r21_fresh_route.rst`).
+`signoff/pending` holds the clock slew (nine recorded attempts) and the data
+slew (six). R21's attempt at both came from reading the global-route stage:
+a route of every net at once gave the register file's select and decode
+nets about half the wire that the stage's incremental routes had given
+them, and clock nets routed on M2 and M3 took the most resistive layers
+where the tree had been built for M5. The stage now ends with a repair on a
+new route, and clock nets use M4 to M7. The earlier reading, that only a
+placement with more room could relieve these nets, was not the whole cause.
 
-- Data slew: 660.6 ps at SS against 320 ps on 106 pins of 13 register-file
-  nets (R18: 654.5 ps on 105). Eight of the nets are read selects behind
-  placement repair buffers, routed 2 to 5 times their half-perimeter round
-  the packed register file; the slew is the wire's. A lower placement
-  density cleared them at global route but cost 31.6 ps of setup (R17); a
-  last design repair after the final global route took R16's 263 pins to
-  105 (R18), since global route's estimate of these nets reads low.
-- Clock slew on the register-file entry leaves: 81.08 ps at TT against 60 ps
-  on 5 pins, behind entry gate copies whose registers stand apart (R18:
-  110.47 ps on 7 pins, with the same flow and another detailed route).
+- Data slew: 402.4 ps at SS against 320 ps on 50 pins of five nets (R19:
+  660.6 ps on 106 pins of 13). Two are write-enable decodes behind BUFx5
+  placement repair buffers (15 and 23 loads), two are branches of `scan_en`
+  to the entry clock gates' SE pins (39 and 37 loads), one an `r3_select`
+  branch (322.6 ps). They run 2.0 to 2.9 times their half-perimeter over 63
+  to 92 um, and the slew is the wire's. The stage's last repair left 27
+  pins over the limit at its own estimate, since the nets it buffers are
+  routed incrementally again; a buffer tree by location on these nets,
+  judged at global route, is the next step.
+- Clock slew on the register-file entry leaves: 62.28 ps at TT against 60 ps
+  on 2 pins (R19: 81.08 ps on 5), behind entry gate copies whose registers
+  stand apart.
 - The ECO stage of `make signoff` makes Vt swaps alone (`ECO_EDITS = vt`):
-  in R19 12 swaps took the extracted setup from -29.7 ps to +3.9 ps. Its
+  in R21 7 swaps took the extracted setup from -18.0 ps to +6.0 ps. Its
   modes that route (`repair`, `explicit`) have not completed a detailed
   route on this block (`runs/r15_registered_enables.rst`); the slew ECO
   completed one in R20 but made every figure worse
@@ -183,10 +178,10 @@ cost 31.6 ps of setup.
 - Detailed route is not repeatable at a fixed thread count: R20's first
   pass left 40,932 violations where R19's, from the same global route, left
   40,923.
-- Hold buffers after the tree doubled from R16 (3,175) to R18 and R19
+- Hold buffers after the tree doubled from R16 (3,175) to R18, R19 and R21
   (6,929), with the repair spending most of its iterations on one macro
-  write-data input; the cause is not found. The share of cell area is 3.77%
-  against 8%.
+  write-data input; the cause is not found. The share of cell area is 3.84%
+  against 8% (R21).
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
   is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
   register-file access comes 29 cycles after its first write, and the next
@@ -207,4 +202,5 @@ an SDC per mode and corner) from the same checkout; in R19 every view check
 passed and every bad case failed. The release verdict of
 `signoff run signoff/dalea_ifs.toml --release` on R19 is recorded in
 `runs/r19_release.rst`; R18's, the release candidate before it, in
-`runs/r18_release.rst`.
+`runs/r18_release.rst`. R21 is better than R19 on both open classes; its
+database has not been through a release run.
