@@ -5,7 +5,8 @@
 # over 60 ps at the slow corner, pins over the Liberty slew limit, worst setup at the slow corner
 # and worst hold at the fast one, and the global-route length of the nets named in
 # GRT_TRIAL_NETS. With GRT_TRIAL_GUIDES=1 the stage's own guides are read instead of a new route,
-# and with GRT_TRIAL_POST=1 flow/post_grt.tcl runs on them (its guides go to a folder of their own).
+# and with GRT_TRIAL_POST=1 flow/post_grt.tcl runs on them (its guides go to a folder of their own),
+# followed by GRT_TRIAL_ROUNDS more rounds of its repair and incremental route.
 # Nothing is written back. make grt-layer-trial GRT_TRIAL_CLOCK=M4-M7
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
@@ -33,6 +34,17 @@ if {[info exists ::env(GRT_TRIAL_POST)] && $::env(GRT_TRIAL_POST)} {
   set ::env(RESULTS_DIR) $::env(RESULTS_DIR)/grt_trial
   file mkdir $::env(RESULTS_DIR)
   source [file join [file dirname [info script]] post_grt.tcl]
+  # Further rounds of the hook's repair, each on the route that the round before it left
+  set rounds [expr {[info exists ::env(GRT_TRIAL_ROUNDS)] ? $::env(GRT_TRIAL_ROUNDS) : 0}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    post_grt_report "round [expr {$round + 1}]"
+  }
 } elseif {[info exists ::env(GRT_TRIAL_GUIDES)] && $::env(GRT_TRIAL_GUIDES)} {
   # The stage's own last route, as detailed routing gets it
   puts "TRIAL the stage's own guides"
@@ -68,6 +80,7 @@ foreach line [split $text \n] {
   if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
     incr pins
     set worst [expr {max($worst, $slew)}]
+    puts "TRIAL over $name $slew"
   }
 }
 if {$pins != [regexp -all {\(VIOLATED\)} $text]} {

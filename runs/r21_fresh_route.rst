@@ -200,9 +200,23 @@ against 2 to 5 times in R19, and the slew is still the wire's (the BUFx5 of
 ``net8723`` gives 139.7 ps at its pin). Four of the five are repair buffers
 that drive 15 to 39 loads spread over 63 to 92 um, two of them the scan
 enable's branches to the entry clock gates' SE pins. What is left is the
-fanout of these nets over the register file's width, not detours alone; a
-buffer tree by location on them (the write decode and the scan enable's
-branches) is the next step, judged at global route.
+fanout of these nets over the register file's width as well as detours.
 
 Figures in this record come from R21's logs and ``report.json`` in the
 clean clone; none of its databases were kept in the repository.
+
+Trial after R21
+---------------
+
+``make grt-layer-trial GRT_TRIAL_POST=1 GRT_TRIAL_ROUNDS=2`` on R21's own
+``5_1_grt.odb`` (eight threads): the hook once more on the state it had
+left, then two more rounds of its repair and incremental route. The new
+route read 13 pins over the slew limit (51 on the stage's state before the
+hook in R21), the repair (53 buffers in 36 nets, 86 hold buffers) left 0 at
+the estimate with setup +17.1 ps and hold +15.0 ps, and the two more
+rounds found 2 and 1 nets and changed nothing in the figures. No register
+clock pin read over 60 ps at the slow corner (worst 53.2 ps). The five
+nets that sign-off read over the limit took 129 to 223 um on this route
+(219, 186, 179, 226 and 161 um routed in R21). So the hook run twice, a
+new route on the once-repaired state, is the next attempt at global
+route; it has not been through detailed route or sign-off.

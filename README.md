@@ -164,8 +164,10 @@ placement with more room could relieve these nets, was not the whole cause.
   branch (322.6 ps). They run 2.0 to 2.9 times their half-perimeter over 63
   to 92 um, and the slew is the wire's. The stage's last repair left 27
   pins over the limit at its own estimate, since the nets it buffers are
-  routed incrementally again; a buffer tree by location on these nets,
-  judged at global route, is the next step.
+  routed incrementally again. Run once more on R21's own global-route
+  database, the hook read 13 pins over on its new route and 0 after its
+  repair (`runs/r21_fresh_route.rst`, trial after R21); a second pass of
+  the hook in the stage is the next attempt, not yet routed.
 - Clock slew on the register-file entry leaves: 62.28 ps at TT against 60 ps
   on 2 pins (R19: 81.08 ps on 5), behind entry gate copies whose registers
   stand apart.
