@@ -116,14 +116,19 @@ export SLEW_MARGIN            = 36
 export PRE_GLOBAL_ROUTE_TCL   = $(DALEA_ROOT)/flow/route_rules.tcl
 # Lowest layer of the clock nets' routes (flow/route_rules.tcl): the tree's wire estimate is M5's.
 export CLOCK_MIN_LAYER        = M4
-# The whole design routed again at the stage's end, repaired for slew and hold on that route, and
-# routed from scratch once more (1), or the stage's incremental routes kept (0): flow/post_grt.tcl.
+# The whole design routed again at the stage's end and repaired for slew and hold on that route
+# (1), or the stage's incremental routes kept (0): flow/post_grt.tcl.
 export POST_GLOBAL_ROUTE_TCL  = $(DALEA_ROOT)/flow/post_grt.tcl
 export POST_GRT_REPAIR        = 1
 # Hold repair on that new route (1) or not (0), and the repaired nets routed incrementally
 # (incremental) or the whole design routed from scratch once more (fresh).
 export POST_GRT_HOLD          = 1
 export POST_GRT_FINAL_ROUTE   = incremental
+# Passes of that new route and repair, each on the state the pass before it left, and the slew
+# margin (%) of the last pass's repair: routed slew on long register-file nets read about twice
+# its estimate in R21 (flow/post_grt.tcl).
+export POST_GRT_PASSES        = 2
+export POST_GRT_SLEW_MARGIN   = 50
 # Timing is repaired at global route, with global-route parasitics at both corners.
 export SKIP_INCREMENTAL_REPAIR = 0
 
@@ -137,6 +142,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
 export ECO_EDITS              = vt
+# Leaf clock drivers whose register clock pins read over this slew (ps) at the slow corner take
+# their SLVT twin in the ECO, as do the drivers of nets over the Liberty slew limit
+# (flow/eco_edits.tcl). Sign-off's clock limit is 60 ps at TT, which reads about a tenth lower.
+export ECO_CLOCK_LEAF_PS      = 55
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL   = $(DALEA_ROOT)/flow/final_layers.tcl

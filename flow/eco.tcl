@@ -36,8 +36,11 @@ proc worst_slack {side} {
 # network (about 60 MB).
 # A miss is judged at zero, as sign-off judges it, and repaired to the margins. A repair only to
 # gain margin would cost a second detailed route of the whole block (runs/r13_eco_trials.rst).
-if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
-  puts "ECO: no setup or hold miss at any corner, database unchanged"
+if {[worst_slack max] >= 0 && [worst_slack min] >= 0
+    && [llength [clock_leaf_drivers $::env(ECO_CLOCK_LEAF_PS)]] == 0
+    && [llength [slew_violation_drivers]] == 0} {
+  puts "ECO: no setup or hold miss at any corner, no clock leaf over $::env(ECO_CLOCK_LEAF_PS) ps and\
+    no pin over the slew limit, database unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   exit

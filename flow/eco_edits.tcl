@@ -190,7 +190,61 @@ foreach endpoint $early {
     incr hold_edits
   }
 }
+# CLOCK LEAVES
+# The driver of each leaf clock net with a register clock pin over ECO_CLOCK_LEAF_PS at the slow
+# corner takes its SLVT twin, same footprint and pins, so that no wire changes. These slews are
+# the wire's: R21's worst leaf (a BUFx12 driving four flops over 99 um of route, 62.28 ps at TT
+# against sign-off's 60 ps) read 68.5 ps at SS, and 65.8 ps with the driver's SLVT twin. A swap
+# is kept only where its worst load slew falls and no slack of either side at any corner falls
+# below the lower of zero and what it was.
+#
+# The drivers of nets with a pin over the Liberty slew limit take their SLVT twin in the same
+# way: these slews too are the wire's (R21: a BUFx5 gave 139.7 ps at its own pin and 402.4 ps at
+# the far load), so a swap takes only the driver's part, and serves nets just over the limit.
+set clock_edits 0
+set data_edits 0
+set swap_list {}
+foreach inst [clock_leaf_drivers $::env(ECO_CLOCK_LEAF_PS)] {
+  lappend swap_list [list clock $inst]
+}
+foreach inst [slew_violation_drivers] {
+  lappend swap_list [list data $inst]
+}
+foreach item $swap_list {
+  lassign $item kind inst
+  set old_master [[$inst getMaster] getName]
+  if {![regexp {^(.+)_ASAP7_75t_L$} $old_master -> stem]
+      || [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL] eq "NULL" || [dont_use ${stem}_ASAP7_75t_SL]} {
+    puts "ECO $kind: [$inst getName] $old_master has no SLVT twin, left"
+    continue
+  }
+  set before_swap {}
+  foreach side {max min} {
+    dict set before_swap $side [worst_slack $side]
+  }
+  set slew_before [clock_leaf_worst $inst]
+  $inst swapMaster [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+  set slew_after [clock_leaf_worst $inst]
+  set kept [expr {$slew_after < $slew_before}]
+  foreach side {max min} {
+    if {[worst_slack $side] < min(0.0, [dict get $before_swap $side])} {
+      set kept 0
+    }
+  }
+  if {!$kept} {
+    $inst swapMaster [[ord::get_db] findMaster $old_master]
+    puts "ECO $kind: [$inst getName] $old_master kept, since its SLVT twin put a slack below zero or\
+      took no slew (worst load [format %.1f $slew_before] ps, [format %.1f $slew_after] ps with it)"
+    continue
+  }
+  puts "ECO $kind: [$inst getName] $old_master -> ${stem}_ASAP7_75t_SL, worst load slew\
+    [format %.1f $slew_before] to [format %.1f $slew_after] ps at the slow corner"
+  puts $edits "replace_cell [list [$inst getName]] ${stem}_ASAP7_75t_SL"
+  incr ${kind}_edits
+}
+
 if {!$::eco_vt_only} {
   close $edits
 }
-puts "ECO: $setup_edits cells changed for setup, $hold_edits delay cells for hold"
+puts "ECO: $setup_edits cells changed for setup, $hold_edits delay cells for hold, $clock_edits clock\
+  leaf drivers and $data_edits drivers of nets over the slew limit swapped"

@@ -36,6 +36,74 @@ proc report_slack {label figures} {
   }
 }
 
+# CLOCK LEAVES
+# Drivers of the clock nets that reach a register clock pin over a slew (ps) at the slow corner,
+# the first of CORNERS, which reads higher than sign-off's TT limit.
+proc clock_leaf_drivers {limit} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "ECO: clock pin [get_full_name $pin] has [llength $driver] drivers"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[lsearch -exact $drivers $inst] < 0} {
+      lappend drivers $inst
+    }
+  }
+  puts "ECO clock: [llength $drivers] leaf drivers with a register clock pin over $limit ps"
+  return $drivers
+}
+
+# Drivers of the nets with a pin over its Liberty slew limit, from report_check_types; every
+# violation line must be read.
+proc slew_violation_drivers {} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set drivers {}
+  set lines 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr lines
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[lsearch -exact $drivers $inst] < 0} {
+      lappend drivers $inst
+    }
+  }
+  if {$lines != [regexp -all {\(VIOLATED\)} $text]} {
+    error "ECO: [regexp -all {\(VIOLATED\)} $text] slew violations, $lines read"
+  }
+  puts "ECO slew: $lines pins over the slew limit, [llength $drivers] drivers"
+  return $drivers
+}
+
+proc clock_leaf_worst {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
 # PLACES
 # A cell whose master changes only in Vt keeps its footprint and pins, so the Vt is left out of
 # the footprint, and its nets keep their wires.

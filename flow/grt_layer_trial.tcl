@@ -38,7 +38,7 @@ if {[info exists ::env(GRT_TRIAL_POST)] && $::env(GRT_TRIAL_POST)} {
   set rounds [expr {[info exists ::env(GRT_TRIAL_ROUNDS)] ? $::env(GRT_TRIAL_ROUNDS) : 0}]
   for {set round 1} {$round <= $rounds} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin $::env(SLEW_MARGIN)
+    repair_design -slew_margin $::env(POST_GRT_SLEW_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     detailed_placement
     global_route -end_incremental
@@ -102,5 +102,11 @@ if {[info exists ::env(GRT_TRIAL_NETS)]} {
       continue
     }
     report_wire_length -net $name -global_route
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    puts [format "TRIAL net %s: %d pins, worst load slew %.1f ps at the slow corner" $name \
+      [llength [get_pins -of_objects [get_nets $name]]] $worst]
   }
 }

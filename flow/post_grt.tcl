@@ -15,8 +15,19 @@ proc post_grt_report {label} {
   set pins [sta::max_slew_violation_count]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "Post-route repair, %s: %d pins over the slew limit, setup %.1f ps, hold %.1f ps" \
-    $label $pins $setup $hold]
+  # Register clock pins at the slow corner, the first corner of the flow: sign-off's limit is
+  # 60 ps at TT, which reads about a tenth lower (R21: 68.5 ps at SS, 62.28 ps at TT).
+  set clock_over 0
+  set clock_worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > 60} {
+      incr clock_over
+    }
+    set clock_worst [expr {max($clock_worst, $slew)}]
+  }
+  puts [format "Post-route repair, %s: %d pins over the slew limit, setup %.1f ps, hold %.1f ps,\
+    %d register clock pins over 60 ps, worst %.1f ps" $label $pins $setup $hold $clock_over $clock_worst]
 }
 
 proc post_grt_route {label} {
@@ -26,22 +37,45 @@ proc post_grt_route {label} {
   post_grt_report $label
 }
 
+# PASSES
+# Each pass routes the whole design from scratch on the state that the pass before it left,
+# repairs on that route and routes the repaired nets incrementally. The second pass takes the
+# first one's repair buffers into a route of every net at once: on R21's own database it read
+# 13 pins over the slew limit on its new route and 0 after its repair, where R21's single pass
+# had left 27 (runs/r21_fresh_route.rst, trial after R21).
+#
+# MARGIN
+# The last pass repairs at POST_GRT_SLEW_MARGIN, the others at the flow's SLEW_MARGIN. On R21's
+# own database a pass at 36% left R21's five data-slew nets at 118.5 to 180.4 ps in the estimate,
+# where sign-off had read them at 322.6 to 402.4 ps, two of them on routes of about the same
+# length (net21459: 223 um estimated, 226 um routed, 180.4 against 331.9 ps; u_regfile/net8587:
+# 170 and 179 um, 163.6 against 337.4 ps). Routed slew on these long multi-load nets is about
+# twice the estimate, where R13 had read at most 1.56 times (runs/r13_data_slew.rst). The same
+# pass at 50% inserted 1,336 buffers in 724 nets and split those two, and read 0 pins over the
+# limit, setup +15.9 ps and hold +13.7 ps; at 55% its 1,909 buffers, routed incrementally, left
+# 31 pins over the limit and setup at -25.5 ps (runs/r22_two_passes.rst).
+set post_grt_margin [expr {[info exists ::env(POST_GRT_SLEW_MARGIN)] ? $::env(POST_GRT_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
+set post_grt_passes [expr {[info exists ::env(POST_GRT_PASSES)] ? $::env(POST_GRT_PASSES) : 1}]
 if {$::env(POST_GRT_REPAIR)} {
   estimate_parasitics -global_routing
   post_grt_report before
-  post_grt_route rerouted
-  global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
-  if {$::env(POST_GRT_HOLD)} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  }
-  detailed_placement
-  global_route -end_incremental
-  if {$::env(POST_GRT_FINAL_ROUTE) eq "fresh"} {
-    post_grt_route after
-  } else {
-    estimate_parasitics -global_routing
-    post_grt_report after
+  for {set pass 1} {$pass <= $post_grt_passes} {incr pass} {
+    post_grt_route "pass $pass rerouted"
+    global_route -start_incremental
+    set margin [expr {$pass == $post_grt_passes ? $post_grt_margin : $::env(SLEW_MARGIN)}]
+    puts "Post-route repair, pass $pass: slew margin $margin%"
+    repair_design -slew_margin $margin -cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
+    if {$::env(POST_GRT_HOLD)} {
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
+    detailed_placement
+    global_route -end_incremental
+    if {$::env(POST_GRT_FINAL_ROUTE) eq "fresh" && $pass == $post_grt_passes} {
+      post_grt_route "pass $pass after"
+    } else {
+      estimate_parasitics -global_routing
+      post_grt_report "pass $pass after"
+    }
   }
   # The guides that detailed route reads are those of the database, written after this hook; the
   # file copy is written again so that it matches.
