@@ -125,9 +125,9 @@ export POST_GRT_REPAIR        = 1
 export POST_GRT_HOLD          = 1
 export POST_GRT_FINAL_ROUTE   = incremental
 # Passes of that new route and repair, each on the state the pass before it left, and the slew
-# margin (%) of the last pass's repair: routed slew on long register-file nets read about twice
-# its estimate in R21 (flow/post_grt.tcl).
-export POST_GRT_PASSES        = 2
+# margin (%) of the repair in every pass after the first: routed slew on long register-file nets
+# read about twice its estimate in R21 (flow/post_grt.tcl).
+export POST_GRT_PASSES        = 3
 export POST_GRT_SLEW_MARGIN   = 50
 # Timing is repaired at global route, with global-route parasitics at both corners.
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -39,21 +39,23 @@ proc post_grt_route {label} {
 
 # PASSES
 # Each pass routes the whole design from scratch on the state that the pass before it left,
-# repairs on that route and routes the repaired nets incrementally. The second pass takes the
-# first one's repair buffers into a route of every net at once: on R21's own database it read
-# 13 pins over the slew limit on its new route and 0 after its repair, where R21's single pass
-# had left 27 (runs/r21_fresh_route.rst, trial after R21).
+# repairs on that route and routes the repaired nets incrementally. A pass on a once-repaired
+# state finds little to repair: on R21's own database it read 13 pins over the slew limit on its
+# new route and 0 after its repair, where R21's single pass had left 27 (runs/r21_fresh_route.rst,
+# trial after R21).
 #
 # MARGIN
-# The last pass repairs at POST_GRT_SLEW_MARGIN, the others at the flow's SLEW_MARGIN. On R21's
-# own database a pass at 36% left R21's five data-slew nets at 118.5 to 180.4 ps in the estimate,
-# where sign-off had read them at 322.6 to 402.4 ps, two of them on routes of about the same
-# length (net21459: 223 um estimated, 226 um routed, 180.4 against 331.9 ps; u_regfile/net8587:
-# 170 and 179 um, 163.6 against 337.4 ps). Routed slew on these long multi-load nets is about
-# twice the estimate, where R13 had read at most 1.56 times (runs/r13_data_slew.rst). The same
-# pass at 50% inserted 1,336 buffers in 724 nets and split those two, and read 0 pins over the
-# limit, setup +15.9 ps and hold +13.7 ps; at 55% its 1,909 buffers, routed incrementally, left
-# 31 pins over the limit and setup at -25.5 ps (runs/r22_two_passes.rst).
+# The first pass repairs at the flow's SLEW_MARGIN, the later ones at POST_GRT_SLEW_MARGIN. On
+# R21's own database a pass at 36% left R21's five data-slew nets at 118.5 to 180.4 ps in the
+# estimate, where sign-off had read them at 322.6 to 402.4 ps, two of them on routes of about the
+# same length (net21459: 223 um estimated, 226 um routed, 180.4 against 331.9 ps;
+# u_regfile/net8587: 170 and 179 um, 163.6 against 337.4 ps). Routed slew on these long
+# multi-load nets is about twice the estimate, where R13 had read at most 1.56 times
+# (runs/r13_data_slew.rst). The same pass at 50% split those two with 1,336 buffers in 724 nets.
+# Routed incrementally, so many new nets may detour: in that trial they left 0 pins over the limit,
+# setup +15.9 ps and hold +13.7 ps, but in R22's stage, from the same state with 1,338 buffers,
+# 39 pins over the limit, setup +1.0 ps, hold -0.7 ps and a clock pin at 67.9 ps. A third pass
+# routes them all at once and repairs what is left (runs/r22_two_passes.rst).
 set post_grt_margin [expr {[info exists ::env(POST_GRT_SLEW_MARGIN)] ? $::env(POST_GRT_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
 set post_grt_passes [expr {[info exists ::env(POST_GRT_PASSES)] ? $::env(POST_GRT_PASSES) : 1}]
 if {$::env(POST_GRT_REPAIR)} {
@@ -62,7 +64,7 @@ if {$::env(POST_GRT_REPAIR)} {
   for {set pass 1} {$pass <= $post_grt_passes} {incr pass} {
     post_grt_route "pass $pass rerouted"
     global_route -start_incremental
-    set margin [expr {$pass == $post_grt_passes ? $post_grt_margin : $::env(SLEW_MARGIN)}]
+    set margin [expr {$pass == 1 ? $::env(SLEW_MARGIN) : $post_grt_margin}]
     puts "Post-route repair, pass $pass: slew margin $margin%"
     repair_design -slew_margin $margin -cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
     if {$::env(POST_GRT_HOLD)} {

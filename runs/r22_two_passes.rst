@@ -68,10 +68,11 @@ Changes
 -------
 
 * ``flow/post_grt.tcl`` runs its new route and repair in
-  ``POST_GRT_PASSES`` = 2 passes, the second on the state the first left;
-  the last pass repairs at ``POST_GRT_SLEW_MARGIN`` = 50%, the first at
-  the flow's 36%, so that the last pass is the 50% trial above. Each
-  report now also gives register clock pins over 60 ps at the slow corner.
+  ``POST_GRT_PASSES`` passes, each on the state the one before it left;
+  the first repairs at the flow's 36% and the later ones at
+  ``POST_GRT_SLEW_MARGIN`` = 50%, so that the second pass is the 50% trial
+  above. R22 ran it with two passes; R23 with three (below). Each report
+  now also gives register clock pins over 60 ps at the slow corner.
 * The ECO stage (``flow/eco_edits.tcl``) swaps to its SLVT twin the driver
   of each leaf clock net with a register clock pin over
   ``ECO_CLOCK_LEAF_PS`` = 55 ps at the slow corner, and the driver of each
@@ -81,3 +82,36 @@ Changes
   68.5 to 65.8 ps, and the five data nets 402.4 to 390.5, 379.0 to 378.4,
   337.4 to 326.1, 335.4 to 334.7 and 322.6 to 314.4 ps at SS, slack
   unchanged. These are small: the slews are the wire's.
+
+R22, stopped in detailed route
+------------------------------
+
+R22 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=14`` in a clean
+clone of ``d0dbcbe`` (two passes), started at 13:35. Its ``3_place.odb``
+has the checksum of R21's, and the hook's reports up to the second pass's
+new route equal R21's and the trial's:
+
+============================  ==========  ======  ======  ===========
+hook report (estimate)        data pins   setup   hold    clock worst
+                              over limit  ps      ps      ps at SS
+============================  ==========  ======  ======  ===========
+before                        73          +18.2   +8.4    74.0 (4 over
+                                                          60 ps)
+pass 1, new route             51          +17.9   +4.0    56.8
+pass 1, after repair at 36%   27          +17.9   +10.4   56.8
+pass 2, new route             13          +17.1   +7.0    53.2
+pass 2, after repair at 50%   39          +1.0    -0.7    67.9 (1 over)
+============================  ==========  ======  ======  ===========
+
+The second pass's repair was the trial's (1,338 buffers in 725 nets, 107
+hold buffers, against 1,336, 724 and 108), but its incremental route
+detoured them, as the 55% trial's had: 39 pins over the limit where the
+trial read none. A route of this many new nets one by one, each round the
+others, is not repeatable enough to end the stage on. R22 was stopped
+seven minutes into detailed route, since its estimate already missed
+hold and both slew classes, and it gave no sign-off figure.
+
+The change for R23 (``POST_GRT_PASSES`` = 3): a third pass routes every
+net again with the second pass's buffers in place and repairs what that
+route shows, at 50% as well, which on a repaired state is a small repair
+like the first trial's (53 buffers).
