@@ -113,5 +113,27 @@ hold and both slew classes, and it gave no sign-off figure.
 
 The change for R23 (``POST_GRT_PASSES`` = 3): a third pass routes every
 net again with the second pass's buffers in place and repairs what that
-route shows, at 50% as well, which on a repaired state is a small repair
-like the first trial's (53 buffers).
+route shows, at 50% as well.
+
+R23: three passes
+-----------------
+
+R23 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=14`` in a clean
+clone of ``1101d7b``, started at 14:47. Up to the second pass's repair its
+hook reports equal R22's; the third pass:
+
+============================  ==========  ======  ======  ===========
+hook report (estimate)        data pins   setup   hold    clock worst
+                              over limit  ps      ps      ps at SS
+============================  ==========  ======  ======  ===========
+pass 2, after repair at 50%   39          +1.0    -0.7    67.9 (1 over
+                                                          60 ps)
+pass 3, new route             6           +13.0   +7.2    65.2 (1 over)
+pass 3, after repair at 50%   0           +13.0   +15.0   65.2 (1 over)
+============================  ==========  ======  ======  ===========
+
+The third pass's repair was small (139 buffers in 89 nets, 57 hold
+buffers) and its incremental route left no pin over the limit. One
+register clock pin stayed over 60 ps at the slow corner in the estimate
+from the second pass on; the ECO's leaf swap is the only clock measure
+after it.

@@ -62,7 +62,10 @@ corner; its sign-off row comes from the same clone continued at
 signoff`` in a clean clone of ``d72e0ec`` (clock nets on M4-M7, the
 global-route stage's last repair on a new route) at fourteen threads, every
 stage, read as R19 (``r21_fresh_route``); its global-route row is the
-stage's last report after that repair.
+stage's last report after that repair. R22 and R23 are ``make signoff`` in
+clean clones of ``d0dbcbe`` (two passes of that new route and repair, the
+second at a 50% slew margin) and ``1101d7b`` (three passes) at fourteen
+threads; R22 was stopped in detailed route (``r22_two_passes``).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -127,6 +130,8 @@ R20    a80ca92  sign-off      +0.5       0           +6.4       n/a       0     
 R21    d72e0ec  global route  +17.9      n/a         +10.4      0         n/a     n/a          ``r21_fresh_route``
 R21    d72e0ec  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r21_fresh_route``
 R21    d72e0ec  sign-off      +6.0       0           +6.5       n/a       0       14,549       ``r21_fresh_route``
+R22    d0dbcbe  global route  +1.0       n/a         -0.7       0         n/a     n/a          ``r22_two_passes``
+R23    1101d7b  global route  +13.0      n/a         +15.0      0         n/a     n/a          ``r22_two_passes``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros
