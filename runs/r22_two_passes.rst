@@ -137,3 +137,96 @@ buffers) and its incremental route left no pin over the limit. One
 register clock pin stayed over 60 ps at the slow corner in the estimate
 from the second pass on; the ECO's leaf swap is the only clock measure
 after it.
+
+R23 ran from 14:47 to about 18:00; its detailed route started at about 16:10 and ended
+with 0 violations (38,922 after the first pass, 10,280 after the second;
+R21 38,723 and 9,593). Overflow at global route was 0.
+
+ECO stage on R23's routed database (extracted, slow and fast corners)::
+
+  ECO before slow  max worst    -26.1 ps  total     -250.6 ps
+  ECO setup round 1: 24 endpoints under 5 ps, 8 cells changed, worst 6.9 ps
+  ECO clock: 4 leaf drivers with a register clock pin over 55 ps
+  ECO slew: 0 pins over the slew limit, 0 drivers
+  ECO clock: ...g_tile[4].g_row[1].g_column[3].entry_clk_3 BUFx12_ASAP7_75t_L
+    -> BUFx12_ASAP7_75t_SL, worst load slew 78.0 to 74.8 ps at the slow corner
+  ECO after  slow  max worst      6.9 ps,  fast  min worst     10.1 ps
+  ECO: 12 Vt swaps applied to the routed database
+
+The other three leaves went from 64.0 to 61.2, 57.3 to 54.7 and 56.0 to
+53.1 ps. No data pin was over the limit at the extraction.
+
+Sign-off
+--------
+
+In the run, sign-off failed ``electrical`` only on its pending row, since
+no data-slew pin failed any more::
+
+  FAIL  electrical   19 of 20 items passed, 418 s
+        fail pending/*: nothing fails under the pending row dalea_ifs:electrical: remove the row
+  OPEN  clocks       12 of 15 items passed, 732 s
+        fail slew/func/TT: 69.414 ps (at most 60), u_regfile/g_tile[4].g_row[1].g_column[3].value[7]$_DFF_P_/CLK; 1 of 13843 pins over
+  SIGNOFF FAIL dalea_ifs (not signed off): 25 passed; failed: electrical; open: clocks
+
+so ``make signoff`` exited 1 after the own checks, all of which passed,
+and every bad case failed as it should. The data-slew row was removed from
+``signoff/pending`` and the clock row brought up to R23, the new
+``signoff/pending`` copied into R23's clone, and ``signoff run
+signoff/dalea_ifs.toml --out <clone>/signoff2 --record`` run again on
+R23's own build (same databases and views). Its verdict::
+
+  PASS  electrical   19 of 19 items passed, 443 s
+  OPEN  clocks       12 of 15 items passed, 811 s
+  SIGNOFF OPEN dalea_ifs (not signed off): 26 passed; open: clocks
+
+``runs/signoff.csv`` is that second run's ``--record`` output.
+
+=====================  ==================  ==================
+class                  R21                 R23
+=====================  ==================  ==================
+setup at SS            +6.02 ps            +6.86 ps
+setup at TT, FF        +102.0, +141.3 ps   +100.5, +140.0 ps
+hold at SS, TT, FF     +28.4, +13.4,       +32.7, +19.2,
+                       +6.5 ps             +10.1 ps
+port skew at SS        31.9 ps             30.4 ps
+clock slew at TT       62.28 ps, 2 pins    69.41 ps, 1 pin
+data slew              402.4 ps at SS,     pass, no pin over
+                       50 pins
+routing, DRC, LVS      pass                pass
+power at TT            80.93 mW            81.13 mW
+static IR drop         1.69%               1.69%
+cell area              14,549 um2          14,859 um2
+routed wire            689,419 um          691,728 um
+=====================  ==================  ==================
+
+Own checks
+----------
+
+========================================  ====================================
+check                                     R23
+========================================  ====================================
+SLVT share                                16.0% of 103,025 cells
+hold buffers                              3.84% of cell area (7,834)
+utilization after routing                 61.3%
+macro clock pins against the flop mean    -18.6 ps worst
+register-file reads, worst setup at SS    R3 +79.3 ps; writes +6.9 ps
+register-file hold at FF                  R1 +12.9 ps; writes +22.8 ps
+scan shift                                13,843 flops in 8 chains
+views against the routed block            2.89 ps at SS, 1.48 ps at FF
+========================================  ====================================
+
+The clock leaf
+--------------
+
+``make clock-slew CLOCK_SLEW_PS=55`` on R23's ``6_final.odb`` (two
+threads): three register clock pins over 55 ps at the slow corner on two
+leaves, both BUFx12 in SLVT after the ECO: one of four flops over 15.2 x
+29.4 um at 61.2 ps, and ``clknet_0_u_regfile/g_tile[4].g_row[1].g_column[3].entry_clk_3``,
+two flops at (128, 60) and (150, 78) um, whose route is 131.6 um for a
+40 um half-perimeter: 1.9 um on M2, 4.5 on M3, 3.8 on M4, 25.8 on M5,
+53.8 on M6 and 41.9 on M7, with 26.4 fF of wire. The near flop reads
+39.6 ps and the far one 74.8 ps. R21's worst leaf was the same kind (four
+flops, 99.3 um routed, 76 um on M6 and M7). The global-route estimate reads
+these leaves under 60 ps at the slow corner, so the stage's repair cannot
+see them; a detour of a short clock leaf over the upper layers in detailed
+routing is what is left of this class.

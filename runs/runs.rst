@@ -132,6 +132,8 @@ R21    d72e0ec  detail route  n/a        n/a         n/a        n/a       0     
 R21    d72e0ec  sign-off      +6.0       0           +6.5       n/a       0       14,549       ``r21_fresh_route``
 R22    d0dbcbe  global route  +1.0       n/a         -0.7       0         n/a     n/a          ``r22_two_passes``
 R23    1101d7b  global route  +13.0      n/a         +15.0      0         n/a     n/a          ``r22_two_passes``
+R23    1101d7b  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r22_two_passes``
+R23    1101d7b  sign-off      +6.9       0           +10.1      n/a       0       14,859       ``r22_two_passes``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros

@@ -18,45 +18,47 @@ the inverse path (red) and rate and select (dark green) in the east.
 
 ## Targets
 
-Nothing is signed off. R21 (`runs/r21_fresh_route.rst`) is `make signoff
-SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `d72e0ec` at
+Nothing is signed off. R23 (`runs/r22_two_passes.rst`) is `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `1101d7b` at
 fourteen threads, every stage from synthesis to sign-off, the own checks and
-all their bad cases; the target exited 0. Its verdict was SIGNOFF OPEN with
-25 checks passed: `electrical` (data slew) and `clocks` (clock slew) failed,
-both on their pending rows. Setup, hold, routing, DRC and LVS pass. The
-figures below are R21's, and `runs/signoff.csv` holds its recorded figures.
-R21's flow routes clock nets on M4 to M7 and ends the global-route stage
-with a repair on a new route of the whole design; against R19, the last
-full run of the flow before it, the data-slew pins fell from 106 to 50
-(660.6 to 402.4 ps at SS) and the clock-slew pins from 5 to 2 (81.08 to
-62.28 ps at TT).
+all their bad cases. Its data slew passed for the first time: no pin over
+the limit at any corner. Only `clocks` stays open, on one register clock pin
+at 69.41 ps against 60 ps at TT. In that run the verdict read SIGNOFF FAIL,
+since `signoff/pending` still held the data-slew row and sign-off fails a
+pending row under which nothing fails; the row was removed, and sign-off
+run again on R23's own build with `--record` (same checks, same databases)
+gave the verdict and the figures of `runs/signoff.csv` (see the record).
+The figures below are R23's. R23's flow ends the global-route stage with
+three passes of a new route of the whole design and a repair, the later two
+at a 50% slew margin, and its ECO stage swaps the drivers of slow clock
+leaves to SLVT.
 
-| target | limit | measured (R21) | source |
+| target | limit | measured (R23) | source |
 | --- | --- | --- | --- |
-| setup at SS with OCV, `func` | 0 ps slack | +6.0 ps, after 7 Vt swaps in the ECO stage; R19 +3.9 ps | sign-off |
-| setup at TT and FF, `func` | 0 ps slack | +102.0 ps, +141.3 ps | sign-off |
+| setup at SS with OCV, `func` | 0 ps slack | +6.9 ps, after 8 Vt swaps in the ECO stage (-26.1 ps before); R21 +6.0 ps | sign-off |
+| setup at TT and FF, `func` | 0 ps slack | +100.5 ps, +140.0 ps | sign-off |
 | setup, `shift` and `capture` | 0 ps slack | +3,500 ps or more | sign-off |
-| hold at SS, TT and FF, every mode | 0 ps slack | +28.4 ps, +13.4 ps, +6.5 ps | sign-off |
-| port-register skew | 41.65 ps at SS | 31.9 ps | sign-off |
-| clock slew | 60 ps at TT | 62.28 ps on 2 of 13,843 register clock pins, behind entry gate copies (R19: 81.08 ps on 5) | sign-off, pending |
-| data slew | 320 ps | 402.4 ps at SS on 50 pins of 5 nets (TT 33, FF 37): two write decodes, two scan-enable branches, one read select (R19: 660.6 ps on 106) | sign-off, pending |
+| hold at SS, TT and FF, every mode | 0 ps slack | +32.7 ps, +19.2 ps, +10.1 ps | sign-off |
+| port-register skew | 41.65 ps at SS | 30.4 ps | sign-off |
+| clock slew | 60 ps at TT | 69.41 ps on 1 of 13,843 register clock pins, a two-flop entry leaf routed 131.6 um (R21: 62.28 ps on 2) | sign-off, pending |
+| data slew | 320 ps | pass at SS, TT and FF, no pin over (R21: 402.4 ps at SS on 50 pins) | sign-off |
 | routing, DRC, LVS | clean | pass; detailed route ended with 0 violations | sign-off |
 | throughput | 308 cycles a block at `LANES` = 2 | 289 | bench `workload`, sign-off |
 | latency, last residual to first result word | 40 cycles | 36 | bench `workload`, sign-off |
-| register-file read, registered address to data | one cycle | every port met, worst R2 +87.0 ps setup at SS; writes +6.0 ps setup at SS, +12.6 ps hold at FF | `make check-regfile` |
+| register-file read, registered address to data | one cycle | every port met, worst R3 +79.3 ps setup at SS; writes +6.9 ps setup at SS, +22.8 ps hold at FF | `make check-regfile` |
 | static IR drop | 2% per rail | 1.69% (11.8 mV) | sign-off |
-| power on the workload | none | 80.93 mW at TT (macros 47.2 mW, clock 12.5 mW), sign-off; 77.3 mW at SS on R19's database, own (not rerun on R21) | sign-off, `make power-corner` |
-| SLVT share | 35% of cells | 16.2% | `make check-slvt` |
-| hold buffers | 8% of cell area | 3.84% (7,670 buffers) | `make check-hold-buffers` |
-| utilization after routing | 62% (own) | 60.2% from 54% at the floorplan | `make check-utilization` |
-| macro clock pins against the flop mean | 30 ps (own) | -19.3 ps worst | `make check-clock-tree` |
-| cells (estimate 50,000) | 150,000 synthesized (lock) | 90,579 synthesized, 101,384 routed | sign-off, `make check-slvt` |
+| power on the workload | none | 81.13 mW at TT (macros 47.2 mW, clock 12.5 mW), sign-off; 77.3 mW at SS on R19's database, own (not rerun since) | sign-off, `make power-corner` |
+| SLVT share | 35% of cells | 16.0% | `make check-slvt` |
+| hold buffers | 8% of cell area | 3.84% (7,834 buffers) | `make check-hold-buffers` |
+| utilization after routing | 62% (own) | 61.3% from 54% at the floorplan | `make check-utilization` |
+| macro clock pins against the flop mean | 30 ps (own) | -18.6 ps worst | `make check-clock-tree` |
+| cells (estimate 50,000) | 150,000 synthesized (lock) | 90,579 synthesized, 103,025 routed | sign-off, `make check-slvt` |
 | bench | every run bit-exact | 15 of 15 items, also on the synthesized and final netlists (gatesim 24 of 24) | sign-off, CI |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | sign-off, CI |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off, CI |
 | no unknown control output after reset | none | none, from an all-X start in Icarus | `make reset-x` (CI) |
 | scan shift through every chain | every flop in its place | 13,843 flops in 8 chains pass | `make check-scan-shift` |
-| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 2.99 ps of the routed block at SS and 1.46 ps at FF | `make check-views`, `make chip-grid-check` |
+| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 2.89 ps of the routed block at SS and 1.48 ps at FF | `make check-views`, `make chip-grid-check` |
 
 `LANES` is 2. The first synthesis gave 106,500 cells at four lanes and 93,336 at
 two (R01), and the lane count whose count lies nearest the specification's
@@ -147,32 +149,25 @@ Only SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Each item below has its figure from R21 (`runs/r21_fresh_route.rst`).
-`signoff/pending` holds the clock slew (nine recorded attempts) and the data
-slew (six). R21's attempt at both came from reading the global-route stage:
-a route of every net at once gave the register file's select and decode
-nets about half the wire that the stage's incremental routes had given
-them, and clock nets routed on M2 and M3 took the most resistive layers
-where the tree had been built for M5. The stage now ends with a repair on a
-new route, and clock nets use M4 to M7. The earlier reading, that only a
-placement with more room could relieve these nets, was not the whole cause.
+Each item below has its figure from R23 (`runs/r22_two_passes.rst`).
+`signoff/pending` holds only the clock slew (ten recorded attempts). Data
+slew closed in R23: R21's sign-off nets had read about twice their
+global-route estimate, so the global-route stage now repairs at a 50% slew
+margin in the later of three passes of a new route of every net; with that
+margin the long multi-load register-file nets are split, and the third
+pass routes the second pass's buffers all at once instead of one by one.
 
-- Data slew: 402.4 ps at SS against 320 ps on 50 pins of five nets (R19:
-  660.6 ps on 106 pins of 13). Two are write-enable decodes behind BUFx5
-  placement repair buffers (15 and 23 loads), two are branches of `scan_en`
-  to the entry clock gates' SE pins (39 and 37 loads), one an `r3_select`
-  branch (322.6 ps). They run 2.0 to 2.9 times their half-perimeter over 63
-  to 92 um, and the slew is the wire's. The stage's last repair left 27
-  pins over the limit at its own estimate, since the nets it buffers are
-  routed incrementally again. Run once more on R21's own global-route
-  database, the hook read 13 pins over on its new route and 0 after its
-  repair (`runs/r21_fresh_route.rst`, trial after R21); a second pass of
-  the hook in the stage is the next attempt, not yet routed.
-- Clock slew on the register-file entry leaves: 62.28 ps at TT against 60 ps
-  on 2 pins (R19: 81.08 ps on 5), behind entry gate copies whose registers
-  stand apart.
+- Clock slew on the register-file entry leaves: 69.41 ps at TT against
+  60 ps on 1 pin (R21: 62.28 ps on 2). The leaf is a BUFx12 driving two
+  flops 40 um apart, routed 131.6 um with 96 um on M6 and M7; its estimate
+  at global route read under 60 ps at the slow corner, and the ECO's SLVT
+  swap of its driver took it from 78.0 to 74.8 ps at SS only. The detours
+  that detailed routing gives these short clock leaves on the upper layers
+  are what limits the class; a route of the leaves held near their flops
+  is the next attempt, not tried.
 - The ECO stage of `make signoff` makes Vt swaps alone (`ECO_EDITS = vt`):
-  in R21 7 swaps took the extracted setup from -18.0 ps to +6.0 ps. Its
+  in R23 8 swaps took the extracted setup from -26.1 ps to +6.9 ps, and
+  4 clock-leaf drivers took their SLVT twin. Its
   modes that route (`repair`, `explicit`) have not completed a detailed
   route on this block (`runs/r15_registered_enables.rst`); the slew ECO
   completed one in R20 but made every figure worse
@@ -180,10 +175,10 @@ placement with more room could relieve these nets, was not the whole cause.
 - Detailed route is not repeatable at a fixed thread count: R20's first
   pass left 40,932 violations where R19's, from the same global route, left
   40,923.
-- Hold buffers after the tree doubled from R16 (3,175) to R18, R19 and R21
-  (6,929), with the repair spending most of its iterations on one macro
+- Hold buffers after the tree doubled from R16 (3,175) to R18, R19, R21 and
+  R23 (6,929), with the repair spending most of its iterations on one macro
   write-data input; the cause is not found. The share of cell area is 3.84%
-  against 8% (R21).
+  against 8% (R23).
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
   is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
   register-file access comes 29 cycles after its first write, and the next
@@ -204,5 +199,5 @@ an SDC per mode and corner) from the same checkout; in R19 every view check
 passed and every bad case failed. The release verdict of
 `signoff run signoff/dalea_ifs.toml --release` on R19 is recorded in
 `runs/r19_release.rst`; R18's, the release candidate before it, in
-`runs/r18_release.rst`. R21 is better than R19 on both open classes; its
-database has not been through a release run.
+`runs/r18_release.rst`. R21 and R23 are better than R19 (R23 closes data
+slew); neither database has been through a release run.
