@@ -168,8 +168,9 @@ no data-slew pin failed any more::
         fail slew/func/TT: 69.414 ps (at most 60), u_regfile/g_tile[4].g_row[1].g_column[3].value[7]$_DFF_P_/CLK; 1 of 13843 pins over
   SIGNOFF FAIL dalea_ifs (not signed off): 25 passed; failed: electrical; open: clocks
 
-so ``make signoff`` exited 1 after the own checks, all of which passed,
-and every bad case failed as it should. The data-slew row was removed from
+so ``make signoff`` failed (its recipe's status 1, make's exit 2) after
+the own checks, all of which passed, and every bad case failed as it
+should (21 of them); the run took 190 minutes. The data-slew row was removed from
 ``signoff/pending`` and the clock row brought up to R23, the new
 ``signoff/pending`` copied into R23's clone, and ``signoff run
 signoff/dalea_ifs.toml --out <clone>/signoff2 --record`` run again on

@@ -8,9 +8,9 @@ would, prices it by 256·D + λ·R, and sends the winner's levels and
 reconstruction to mode decision. It is implemented as one flat ASAP7 hard
 macro, `dalea_ifs`, with seven SRAM macros, at 833 ps (1.2 GHz) at SS.
 
-![Routed layout of R21: units in colour, macros named](runs/r21_routed.png)
+![Routed layout of R23: units in colour, macros named](runs/r23_routed.png)
 
-The picture is the routed design of R21 (`runs/r21_fresh_route.rst`), drawn
+The picture is the routed design of R23 (`runs/r22_two_passes.rst`), drawn
 by `flow/route_image.tcl` without wires, straps or fill: intake (green) and
 interpolator (yellow) in the west half and along the edges, the forward
 transform (cyan) around the register file (magenta) in the centre cluster,
@@ -66,7 +66,7 @@ estimate of 50,000 was taken. One unit then serves 4K30, so a 4K60 stream
 needs two units or the four-lane build, which measured 152 cycles a block in
 the bench before the lane count was set.
 
-R21's routed density map is `runs/r21_routed_density.png`.
+R23's routed density map is `runs/r23_routed_density.png`.
 
 ## RTL freeze
 
