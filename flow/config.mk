@@ -129,6 +129,12 @@ export POST_GRT_FINAL_ROUTE   = incremental
 # read about twice its estimate in R21 (flow/post_grt.tcl).
 export POST_GRT_PASSES        = 3
 export POST_GRT_SLEW_MARGIN   = 50
+# After the last pass, a repeater (POST_GRT_CLOCK_BUFFER) beside the register clock pins of each
+# leaf that read over POST_GRT_CLOCK_PIN_PS at the slow corner's estimate, in up to
+# POST_GRT_CLOCK_ROUNDS rounds; 0 turns it off (flow/post_grt.tcl).
+export POST_GRT_CLOCK_PIN_PS  = 50
+export POST_GRT_CLOCK_ROUNDS  = 2
+export POST_GRT_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L
 # Timing is repaired at global route, with global-route parasitics at both corners.
 export SKIP_INCREMENTAL_REPAIR = 0
 

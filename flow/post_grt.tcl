@@ -37,6 +37,84 @@ proc post_grt_route {label} {
   post_grt_report $label
 }
 
+# CLOCK LEAF REPEATERS
+# R23's worst register clock pin (69.41 ps at TT at sign-off, 74.8 ps at SS) hangs on a leaf of
+# two flops 40 um apart whose BUFx12 driver sits between them. Its guides in R23's 5_1_grt.odb
+# already run from the driver at (139, 69) um east to x = 161, down M7 to y = 34, west on M6 to
+# x = 128 and up M5 to the flop at (128, 59): the detour is the global router's, round the
+# register file's full M4 to M7, and detailed routing followed it (131.6 um routed, 26.4 fF).
+# The stage's estimate read that pin at 65.2 ps at SS after its last pass, where every other
+# register clock pin read under 60 ps. A wire of that length gives its far end the slew of its RC
+# whatever drives it (an SLVT BUFx24 took R21's like leaf only from 68.5 to 61.3 ps), so after
+# the last pass each register clock pin over POST_GRT_CLOCK_PIN_PS at the estimate gets a
+# repeater beside it: one POST_GRT_CLOCK_BUFFER for the pins of a leaf that are over, at their
+# centroid, on the leaf net, so the long wire ends at one buffer input and the flops see the
+# buffer's short output net. The buffered flops' clock comes one buffer later, so hold is
+# repaired again before the incremental route, and the step repeats up to POST_GRT_CLOCK_ROUNDS
+# times on the new estimate. The threshold sits below sign-off's 60 ps since the estimate read
+# R23's pin about a tenth under its routed slew at SS (65.2 against 74.8 ps).
+proc post_grt_clock_over {limit} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    # Flops only: the SRAM macros' clock pins keep the macro tree's balance (flow/post_cts.tcl).
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend over [get_nets -of_objects $pin] $pin
+    }
+  }
+  return $over
+}
+
+proc post_grt_clock_leaves {} {
+  if {![info exists ::env(POST_GRT_CLOCK_PIN_PS)] || $::env(POST_GRT_CLOCK_PIN_PS) <= 0} {
+    return
+  }
+  set limit $::env(POST_GRT_CLOCK_PIN_PS)
+  set index 0
+  for {set round 1} {$round <= $::env(POST_GRT_CLOCK_ROUNDS)} {incr round} {
+    set over [post_grt_clock_over $limit]
+    set count [llength [concat {*}[dict values $over]]]
+    puts "Clock leaf repeaters, round $round: $count register clock pins over $limit ps on\
+      [dict size $over] leaf nets"
+    if {$count == 0} {
+      break
+    }
+    # insert_buffer legalises each new buffer with the detailed placer's grid, which a session
+    # gets from its first detailed_placement (without it, a floating-point fault in
+    # dpl::Opendp::pointOffMacro); the placement is legal here, so nothing moves.
+    detailed_placement
+    global_route -start_incremental
+    dict for {leaf_net pins} $over {
+      set x 0
+      set y 0
+      set worst 0.0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+        incr x $px
+        incr y $py
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
+      set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
+      puts [format "Clock leaf repeater clkbuf_leaf_%d on %s: %d pins, worst %.1f ps, at (%.1f, %.1f) um" \
+        $index [get_full_name $leaf_net] [llength $pins] $worst $x $y]
+      insert_buffer -buffer_cell $::env(POST_GRT_CLOCK_BUFFER) -net $leaf_net -load_pins $pins \
+        -location [list $x $y] -buffer_name clkbuf_leaf_$index -net_name clknet_leaf_$index
+      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+      incr index
+    }
+    if {$::env(POST_GRT_HOLD)} {
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    post_grt_report "clock round $round"
+  }
+}
+
 # PASSES
 # Each pass routes the whole design from scratch on the state that the pass before it left,
 # repairs on that route and routes the repaired nets incrementally. A pass on a once-repaired
@@ -79,6 +157,7 @@ if {$::env(POST_GRT_REPAIR)} {
       post_grt_report "pass $pass after"
     }
   }
+  post_grt_clock_leaves
   # The guides that detailed route reads are those of the database, written after this hook; the
   # file copy is written again so that it matches.
   write_guides $::env(RESULTS_DIR)/route.guide
