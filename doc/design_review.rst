@@ -219,3 +219,15 @@ design and the test or run that covers it. Bench runs are named by their
      - R15's placement trial (``runs/r15_gate_split_trial.rst``), run
        R16's sign-off ``clocks`` and ``slack``, and run R18's for the span
        bound
+   * - R21
+     - The clock nets are routed on M4 to M7, which the register file's
+       data wiring fills. Global route took a two-flop entry leaf round
+       it (R23: 131.6 um routed for 40 um of half-perimeter), and its far
+       flop read 69.41 ps of clock slew at TT against 60 ps; a stronger
+       driver cannot mend the RC of such a wire.
+     - medium
+     - After the global-route stage's last repair, each flop clock pin
+       over 50 ps at the slow corner's estimate gets a BUFx4 repeater at
+       its leaf's slow pins (``POST_GRT_CLOCK_PIN_PS``), then hold repair
+       and an incremental route.
+     - Run R24's sign-off ``clocks`` (``runs/r24_clock_repeaters.rst``)

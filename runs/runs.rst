@@ -65,7 +65,11 @@ stage, read as R19 (``r21_fresh_route``); its global-route row is the
 stage's last report after that repair. R22 and R23 are ``make signoff`` in
 clean clones of ``d0dbcbe`` (two passes of that new route and repair, the
 second at a 50% slew margin) and ``1101d7b`` (three passes) at fourteen
-threads; R22 was stopped in detailed route (``r22_two_passes``).
+threads; R22 was stopped in detailed route (``r22_two_passes``). R24 is
+``make signoff`` in a clean clone of ``6ef1451`` (R23's flow with clock leaf
+repeaters at the end of the global-route stage) at fourteen threads, the
+first SIGNOFF PASS; its global-route row is the stage's report after the
+repeaters (``r24_clock_repeaters``).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -134,6 +138,9 @@ R22    d0dbcbe  global route  +1.0       n/a         -0.7       0         n/a   
 R23    1101d7b  global route  +13.0      n/a         +15.0      0         n/a     n/a          ``r22_two_passes``
 R23    1101d7b  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r22_two_passes``
 R23    1101d7b  sign-off      +6.9       0           +10.1      n/a       0       14,859       ``r22_two_passes``
+R24    6ef1451  global route  +12.3      n/a         +14.9      0         n/a     n/a          ``r24_clock_repeaters``
+R24    6ef1451  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r24_clock_repeaters``
+R24    6ef1451  sign-off      +7.8       0           +10.9      n/a       0       14,860       ``r24_clock_repeaters``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros

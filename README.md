@@ -8,9 +8,9 @@ would, prices it by 256·D + λ·R, and sends the winner's levels and
 reconstruction to mode decision. It is implemented as one flat ASAP7 hard
 macro, `dalea_ifs`, with seven SRAM macros, at 833 ps (1.2 GHz) at SS.
 
-![Routed layout of R23: units in colour, macros named](runs/r23_routed.png)
+![Routed layout of R24: units in colour, macros named](runs/r24_routed.png)
 
-The picture is the routed design of R23 (`runs/r22_two_passes.rst`), drawn
+The picture is the routed design of R24 (`runs/r24_clock_repeaters.rst`), drawn
 by `flow/route_image.tcl` without wires, straps or fill: intake (green) and
 interpolator (yellow) in the west half and along the edges, the forward
 transform (cyan) around the register file (magenta) in the centre cluster,
@@ -18,47 +18,46 @@ the inverse path (red) and rate and select (dark green) in the east.
 
 ## Targets
 
-Nothing is signed off. R23 (`runs/r22_two_passes.rst`) is `make signoff
-SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `1101d7b` at
+**The block is signed off.** R24 (`runs/r24_clock_repeaters.rst`) is `make
+signoff SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `6ef1451` at
 fourteen threads, every stage from synthesis to sign-off, the own checks and
-all their bad cases. Its data slew passed for the first time: no pin over
-the limit at any corner. Only `clocks` stays open, on one register clock pin
-at 69.41 ps against 60 ps at TT. In that run the verdict read SIGNOFF FAIL,
-since `signoff/pending` still held the data-slew row and sign-off fails a
-pending row under which nothing fails; the row was removed, and sign-off
-run again on R23's own build with `--record` (same checks, same databases)
-gave the verdict and the figures of `runs/signoff.csv` (see the record).
-The figures below are R23's. R23's flow ends the global-route stage with
-three passes of a new route of the whole design and a repair, the later two
-at a 50% slew margin, and its ECO stage swaps the drivers of slow clock
-leaves to SLVT.
+all their bad cases, with `signoff/pending` empty. Its verdict is `SIGNOFF
+PASS dalea_ifs: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults, record`, every own check passed and
+every bad case failed, and `runs/signoff.csv` is its `--record`. The figures
+below are R24's. Its flow ends the global-route stage with three passes of a
+new route of the whole design and a repair, the later two at a 50% slew
+margin, and then a BUFx4 repeater beside each flop clock pin that the
+estimate reads over 50 ps at the slow corner; its ECO stage after detailed
+routing swaps cells to SLVT for setup and, where needed, the drivers of slow
+clock leaves and slow nets.
 
-| target | limit | measured (R23) | source |
+| target | limit | measured (R24) | source |
 | --- | --- | --- | --- |
-| setup at SS with OCV, `func` | 0 ps slack | +6.9 ps, after 8 Vt swaps in the ECO stage (-26.1 ps before); R21 +6.0 ps | sign-off |
-| setup at TT and FF, `func` | 0 ps slack | +100.5 ps, +140.0 ps | sign-off |
+| setup at SS with OCV, `func` | 0 ps slack | +7.8 ps, after 9 Vt swaps in the ECO stage (-28.6 ps before); R23 +6.9 ps | sign-off |
+| setup at TT and FF, `func` | 0 ps slack | +101.4 ps, +139.9 ps | sign-off |
 | setup, `shift` and `capture` | 0 ps slack | +3,500 ps or more | sign-off |
-| hold at SS, TT and FF, every mode | 0 ps slack | +32.7 ps, +19.2 ps, +10.1 ps | sign-off |
-| port-register skew | 41.65 ps at SS | 30.4 ps | sign-off |
-| clock slew | 60 ps at TT | 69.41 ps on 1 of 13,843 register clock pins, a two-flop entry leaf routed 131.6 um (R21: 62.28 ps on 2) | sign-off, pending |
-| data slew | 320 ps | pass at SS, TT and FF, no pin over (R21: 402.4 ps at SS on 50 pins) | sign-off |
+| hold at SS, TT and FF, every mode | 0 ps slack | +32.3 ps, +19.1 ps, +10.9 ps | sign-off |
+| port-register skew | 41.65 ps at SS | 30.2 ps | sign-off |
+| clock slew | 60 ps at TT | 45.41 ps, no register clock pin of 13,843 over (R23: 69.41 ps on 1) | sign-off |
+| data slew | 320 ps | pass at SS, TT and FF, no pin over, worst 293.2 ps at FF (R21: 402.4 ps at SS on 50 pins) | sign-off |
 | routing, DRC, LVS | clean | pass; detailed route ended with 0 violations | sign-off |
 | throughput | 308 cycles a block at `LANES` = 2 | 289 | bench `workload`, sign-off |
 | latency, last residual to first result word | 40 cycles | 36 | bench `workload`, sign-off |
-| register-file read, registered address to data | one cycle | every port met, worst R3 +79.3 ps setup at SS; writes +6.9 ps setup at SS, +22.8 ps hold at FF | `make check-regfile` |
-| static IR drop | 2% per rail | 1.69% (11.8 mV) | sign-off |
+| register-file read, registered address to data | one cycle | every port met, worst R3 +84.2 ps setup at SS; writes +7.8 ps setup at SS, +23.1 ps hold at FF | `make check-regfile` |
+| static IR drop | 2% per rail | 1.69% (11.8 mV) on VDD, 1.63% on VSS | sign-off |
 | power on the workload | none | 81.13 mW at TT (macros 47.2 mW, clock 12.5 mW), sign-off; 77.3 mW at SS on R19's database, own (not rerun since) | sign-off, `make power-corner` |
 | SLVT share | 35% of cells | 16.0% | `make check-slvt` |
-| hold buffers | 8% of cell area | 3.84% (7,834 buffers) | `make check-hold-buffers` |
+| hold buffers | 8% of cell area | 3.85% (7,840 buffers) | `make check-hold-buffers` |
 | utilization after routing | 62% (own) | 61.3% from 54% at the floorplan | `make check-utilization` |
-| macro clock pins against the flop mean | 30 ps (own) | -18.6 ps worst | `make check-clock-tree` |
-| cells (estimate 50,000) | 150,000 synthesized (lock) | 90,579 synthesized, 103,025 routed | sign-off, `make check-slvt` |
+| macro clock pins against the flop mean | 30 ps (own) | -17.8 ps worst | `make check-clock-tree` |
+| cells (estimate 50,000) | 150,000 synthesized (lock) | 90,579 synthesized, 103,036 routed | sign-off, `make check-slvt` |
 | bench | every run bit-exact | 15 of 15 items, also on the synthesized and final netlists (gatesim 24 of 24) | sign-off, CI |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | sign-off, CI |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off, CI |
 | no unknown control output after reset | none | none, from an all-X start in Icarus | `make reset-x` (CI) |
 | scan shift through every chain | every flop in its place | 13,843 flops in 8 chains pass | `make check-scan-shift` |
-| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 2.89 ps of the routed block at SS and 1.48 ps at FF | `make check-views`, `make chip-grid-check` |
+| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 3.22 ps of the routed block at SS and 1.86 ps at FF | `make check-views`, `make chip-grid-check` |
 
 `LANES` is 2. The first synthesis gave 106,500 cells at four lanes and 93,336 at
 two (R01), and the lane count whose count lies nearest the specification's
@@ -66,7 +65,7 @@ estimate of 50,000 was taken. One unit then serves 4K30, so a 4K60 stream
 needs two units or the four-lane build, which measured 152 cycles a block in
 the bench before the lane count was set.
 
-R23's routed density map is `runs/r23_routed_density.png`.
+R24's routed density map is `runs/r24_routed_density.png`.
 
 ## RTL freeze
 
@@ -149,25 +148,17 @@ Only SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Each item below has its figure from R23 (`runs/r22_two_passes.rst`).
-`signoff/pending` holds only the clock slew (ten recorded attempts). Data
-slew closed in R23: R21's sign-off nets had read about twice their
-global-route estimate, so the global-route stage now repairs at a 50% slew
-margin in the later of three passes of a new route of every net; with that
-margin the long multi-load register-file nets are split, and the third
-pass routes the second pass's buffers all at once instead of one by one.
+`signoff/pending` is empty: R24 closed the last open class, clock slew, and
+the figures below are R24's (`runs/r24_clock_repeaters.rst`). R23's worst
+clock leaf followed a detour of its own global route round the register
+file's full M4 to M7 (131.6 um for 40 um of half-perimeter), which no
+driver can mend; the global-route stage now ends by putting a repeater beside
+each flop clock pin that its estimate reads over 50 ps at the slow corner.
+What is left are weaknesses of the flow, not open sign-off classes:
 
-- Clock slew on the register-file entry leaves: 69.41 ps at TT against
-  60 ps on 1 pin (R21: 62.28 ps on 2). The leaf is a BUFx12 driving two
-  flops 40 um apart, routed 131.6 um with 96 um on M6 and M7; its estimate
-  at global route read under 60 ps at the slow corner, and the ECO's SLVT
-  swap of its driver took it from 78.0 to 74.8 ps at SS only. The detours
-  that detailed routing gives these short clock leaves on the upper layers
-  are what limits the class; a route of the leaves held near their flops
-  is the next attempt, not tried.
 - The ECO stage of `make signoff` makes Vt swaps alone (`ECO_EDITS = vt`):
-  in R23 8 swaps took the extracted setup from -26.1 ps to +6.9 ps, and
-  4 clock-leaf drivers took their SLVT twin. Its
+  in R24 9 swaps took the extracted setup from -28.6 ps to +7.8 ps, and
+  no clock leaf or data net needed a swap. Its
   modes that route (`repair`, `explicit`) have not completed a detailed
   route on this block (`runs/r15_registered_enables.rst`); the slew ECO
   completed one in R20 but made every figure worse
@@ -177,8 +168,13 @@ pass routes the second pass's buffers all at once instead of one by one.
   40,923.
 - Hold buffers after the tree doubled from R16 (3,175) to R18, R19, R21 and
   R23 (6,929), with the repair spending most of its iterations on one macro
-  write-data input; the cause is not found. The share of cell area is 3.84%
-  against 8% (R23).
+  write-data input; the cause is not found. The share of cell area is 3.85%
+  against 8% (R24).
+- The clock leaf repeaters judge the global-route estimate, which read R23's
+  worst pin about a tenth under its routed slew at SS; a leaf that detailed
+  routing detours further than its guides would not be caught before the
+  ECO stage, whose SLVT swap gains only a few picoseconds. R24's worst pin,
+  45.41 ps at TT, leaves 14.6 ps to the limit.
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
   is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
   register-file access comes 29 cycles after its first write, and the next
@@ -199,5 +195,6 @@ an SDC per mode and corner) from the same checkout; in R19 every view check
 passed and every bad case failed. The release verdict of
 `signoff run signoff/dalea_ifs.toml --release` on R19 is recorded in
 `runs/r19_release.rst`; R18's, the release candidate before it, in
-`runs/r18_release.rst`. R21 and R23 are better than R19 (R23 closes data
-slew); neither database has been through a release run.
+`runs/r18_release.rst`. R21, R23 and R24 are better than R19, and R24 (design
+and flow of `6ef1451`) is the first database with SIGNOFF PASS; none of them
+has been through a release run.
