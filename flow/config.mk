@@ -98,14 +98,6 @@ export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl
 # read -6.2 ps on a register-file write path, 28.4 ps apart, so the setup margin is 40 ps.
 export SETUP_SLACK_MARGIN     = 40
 export HOLD_SLACK_MARGIN      = 15
-# Clock leaves over this slew at SS, placement parasitics, or whose sinks span more than this
-# half-perimeter (0: not by span), are split in two after the tree, in this many rounds (0: no
-# split). With one round on the registered-enable netlist, global route took the entry root nets
-# that feed the split leaves up to 381 um for a 67 um half-perimeter, and read hold -147 ps and
-# setup -103 ps before repair (R14, runs/r14_split_at_global_route.rst), so the split is off.
-export CLOCK_SPLIT_PS         = 35
-export CLOCK_SPLIT_SPAN_UM    = 35
-export CLOCK_SPLIT_ROUNDS     = 0
 
 # REPAIR
 # Design repair aims 36% under the Liberty slew limit of 320 ps. R13's routed slew on the long

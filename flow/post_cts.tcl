@@ -164,28 +164,24 @@ dict for {name pins} $::macro_clock_pins {
 global_connect
 detailed_placement
 
-# WIDE CLOCK LEAVES
-# Leaves whose worst sink slew at the slow corner is over CLOCK_SPLIT_PS at placement parasitics,
-# or whose sinks span more than CLOCK_SPLIT_SPAN_UM of half-perimeter, are split in two by location
-# (flow/clock_split.tcl), in up to CLOCK_SPLIT_ROUNDS rounds. The routed slew of R13's
-# register-file entry leaves was 1.0 to 3.0 times the estimate, so the span decides most of them.
-# The split is not balanced again: the copy hangs on the leaf's parent net, whose wire then runs
-# to the far half. With two rounds, flops behind split leaves were clocked up to 119 ps after
-# their neighbours at global route and repair left hold at -15 ps (R13b); with one round, hold
-# read -50.5 ps before repair at global route and +10.0 ps after, setup -0.01 ps (R13c).
-source [file join [file dirname [info script]] clock_split.tcl]
+# REGISTER CLOCK SLEW
+# The count over 35 ps at the slow corner is the figure that the run records compare from R15 on
+# (runs/r15_gate_split_trial.rst).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_pin_slew $::env(CLOCK_SPLIT_PS)
-for {set round 0} {$round < $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
-  if {[split_wide_clock_leaves $::env(CLOCK_SPLIT_PS) 4 $::env(CLOCK_SPLIT_SPAN_UM)] == 0} {
-    break
+set clock_pins 0
+set clock_over 0
+set clock_worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set clock_worst [expr {max($clock_worst, $slew)}]
+  if {$slew > 35} {
+    incr clock_over
   }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  report_clock_pin_slew $::env(CLOCK_SPLIT_PS)
+  incr clock_pins
 }
+puts [format "Register clock pins: %d, worst slew %.1f ps at the slow corner, %d over %.0f ps" \
+  $clock_pins $clock_worst $clock_over 35]
 
 # PORT BUDGETS AFTER THE TREE
 # Reading the SDC again with the tree built moves every port delay onto the register nearest the

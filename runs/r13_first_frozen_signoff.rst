@@ -68,11 +68,12 @@ Clock leaf split trial
 ----------------------
 
 Two trials on this run's databases, four threads, with the flow change of
-the commit that follows this run (``flow/clock_split.tcl``, the macro clock
-buffer as a BUFx12):
+the commit that follows this run (the split's procedures, now
+``runs/scripts/clock_split.tcl``, and the macro clock buffer as a BUFx12):
 
-* ``make clock-split-trial`` on ``4_cts.odb``: at placement parasitics with
-  the clock wire on M5, the register clock pins read at most 59.5 ps at SS
+* ``make clock-split-trial`` (``runs/scripts/clock_split_trial.tcl``) on
+  ``4_cts.odb``: at placement parasitics with the clock wire on M5, the
+  register clock pins read at most 59.5 ps at SS
   on a leaf (638 pins over 35 ps, 71 over 40 ps), and the register-file
   read clocks (``rclk``) 67.5 ps on their BUFx8. With a 35 ps limit, 112
   leaves are split (111 register-file entry leaves and one
@@ -204,8 +205,8 @@ Clock leaf split by span (R13b, R13c)
 -------------------------------------
 
 After this run the split also takes leaves whose sinks span more than
-35 um of half-perimeter (``CLOCK_SPLIT_SPAN_UM``). ``make
-clock-split-trial`` on this run's ``4_cts.odb`` split 228 leaves in a first
+35 um of half-perimeter (``CLOCK_SPLIT_SPAN_UM``). The same trial script
+on this run's ``4_cts.odb`` split 228 leaves in a first
 round and 294 in a second, 370 of the 522 on register-file entry leaves.
 Two trials took this run's ``3_place.odb`` through the tree and global
 route with it:

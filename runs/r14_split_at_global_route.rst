@@ -85,3 +85,24 @@ the flop's clock pin, which is the clock slew miss the split was meant to
 remove. Not
 checked: whether the centre fence at 50% crowded the register file more
 than R13's 45% did, since no run has the two fences on one netlist.
+
+Settings removed from the flow
+------------------------------
+
+The split stayed off from ``8afb27e`` on and was taken out of the flow
+after R24. ``CLOCK_SPLIT_PS`` (35 ps), ``CLOCK_SPLIT_SPAN_UM`` (35 um) and
+``CLOCK_SPLIT_ROUNDS`` (0) in ``flow/config.mk``, the split loop in
+``flow/post_cts.tcl`` and ``make clock-split-trial`` are gone, and commit
+``a0cb1a8`` still has them. The split's procedures and the trial are kept
+as ``runs/scripts/clock_split.tcl`` and ``runs/scripts/clock_split_trial.tcl``,
+and the trial now takes the three figures on the command line. The hook
+still reports the register clock pins over 35 ps at the slow corner after
+the tree, as before.
+
+The hook's comment held the split's earlier figures. With two rounds on
+R13's placement (R13b), flops behind split leaves were clocked up to 119 ps
+after their neighbours at global route, and repair left hold at -15 ps.
+With one round (R13c), hold read -50.5 ps before repair and +10.0 ps after
+it, with setup at -0.01 ps (``r13_first_frozen_signoff``). The routed slew of
+R13's entry leaves was 1.0 to 3.0 times their placement estimate, so the
+span decided most of the splits.

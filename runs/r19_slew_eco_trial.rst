@@ -53,7 +53,7 @@ Trial 2 (the files of ``32c8d5a``)
 ----------------------------------
 
 Clock figure 60 ps at the slow corner. Buffer-driven leaves over it were
-split in two by location (``flow/clock_split.tcl``): six entry leaves of
+split in two by location (``runs/scripts/clock_split.tcl``): six entry leaves of
 two to four registers, 15 to 27 um wide, with 60.5 to 89.2 ps at their worst
 pin. The same ``repair_design`` edits followed; 387 nets changed and 220
 lost their wires. The route's passes left 13,640 and 1,728 violations, and
