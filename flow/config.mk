@@ -84,11 +84,6 @@ export GATE_SPLIT_SPAN_UM     = 45
 # into the 30 x 40 um box that already held 129 gates and about 340 clock buffers, where detailed
 # route's violations then gathered (runs/r14b_no_split.rst).
 export GATE_PLACE_ENABLES     = 0
-# Fanout limit on every clock buffer while the tree is built (0: none). With 8, each register-file
-# entry gets four leaves of four flops instead of two of eight, and the register clock pins over
-# 60 ps at TT fell from 293 to 16 at global route, but hold before repair fell from -43.9 to
-# -80.4 ps and setup from -68.5 to -127.8 ps (runs/r14b_cts_cluster_trial.rst), so it is off.
-export CTS_LEAF_FANOUT        = 0
 # Port delays follow the built tree, so timing repair waits for the SDC to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl

@@ -1,11 +1,5 @@
 set_wire_rc -clock -layer M5
 
-# The fanout limit set in pre_cts.tcl cannot be removed, so it is raised out of reach before repair
-# runs and the SDC is written.
-if {$::env(CTS_LEAF_FANOUT) > 0} {
-  set_max_fanout 100000 [current_design]
-}
-
 # ENTRY GATE LEAVES
 # With the entry gates split (GATE_SPLIT), the tree builder still hangs a root buffer and two leaf
 # buffers under every copy, though each clocks only about four registers. The leaf buffers are

@@ -24,13 +24,3 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Macro clock pins off the clock net: $::macro_clock_pins"
-
-# LEAF FANOUT
-# TritonCTS clusters sinks only on clock nets of more than 200 sinks, so each 16-flop entry net is
-# cut by the H-tree alone, which stops once a branch holds fewer sinks than the fanout limit of its
-# buffers (15 when none is set), and every entry gets two leaves of eight flops. A design fanout
-# limit of CTS_LEAF_FANOUT (0: none) while the tree is built cuts the entry nets into leaves of four
-# flops. It holds for every tree, and post_cts.tcl lifts it again.
-if {$::env(CTS_LEAF_FANOUT) > 0} {
-  set_max_fanout $::env(CTS_LEAF_FANOUT) [current_design]
-}

@@ -177,3 +177,11 @@ Not checked
   entries as they are. Limits other than 8 were not run.
 * The hooks with ``CTS_LEAF_FANOUT`` = 0 were not run again. With 0 they
   set no limit, and (a) is R14b's tree from before the hook.
+
+Settings removed from the flow
+------------------------------
+
+``CTS_LEAF_FANOUT`` stayed at 0 through R24, so its hooks set no limit in
+any run after this trial. The setting, its ``set_max_fanout`` in
+``flow/pre_cts.tcl`` and the raised limit in ``flow/post_cts.tcl`` were
+taken out of the flow after R24, and commit ``a0cb1a8`` still has them.
