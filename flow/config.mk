@@ -79,11 +79,6 @@ export GATE_SPLIT             = 4
 # bound). R16's groups spanned 36.9 um median and 66.7 um at most, and its 28 register clock pins
 # over the slew limit were behind the widest.
 export GATE_SPLIT_SPAN_UM     = 45
-# Enable registers placed beside their entry gates before the tree (1) or left where the placer put
-# them (0). Nearly every entry's flops centre on the register file's middle, so in R14b all 128 went
-# into the 30 x 40 um box that already held 129 gates and about 340 clock buffers, where detailed
-# route's violations then gathered (runs/r14b_no_split.rst).
-export GATE_PLACE_ENABLES     = 0
 # Port delays follow the built tree, so timing repair waits for the SDC to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl

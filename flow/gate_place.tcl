@@ -1,9 +1,7 @@
 # ENTRY CLOCK GATES
 # The placer leaves the register-file entry gates up to 55 um from their own flops. Before the tree
-# is built, every gate in u_regfile that clocks registers is moved to the centroid of its registers,
-# and with GATE_PLACE_ENABLES an enable register that drives nothing but the gate is placed beside
-# it. The tree builder moves each gate to the middle of its sinks as well, but it leaves the enable
-# register where the placer put it (runs/r13_gate_place_trial.rst).
+# is built, every gate in u_regfile that clocks registers is moved to the centroid of its registers
+# (runs/r13_gate_place_trial.rst).
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
@@ -39,42 +37,6 @@ proc place_on_row {inst x y step} {
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Loads of a register output, leaving out scan inputs: scan stitching hangs the next register of
-# the chain on every register output, so an enable register always has that one extra load.
-proc functional_loads {net registers} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[[$iterm getMTerm] getName] eq "SI" && [dict exists $registers [$iterm getInst]]} {
-      continue
-    }
-    incr loads
-  }
-  return [expr {$loads + [llength [$net getBTerms]]}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Input net of a one-input cell (inverter or buffer), else empty
-proc single_input_net {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return [expr {[llength $nets] == 1 ? [lindex $nets 0] : ""}]
 }
 
 # GATE SPLIT
@@ -160,7 +122,6 @@ puts "Entry gate copies: $split_gates"
 
 # GATES TO THEIR REGISTERS
 set moved_gates 0
-set moved_enables 0
 set shifts {}
 set spans {}
 foreach inst [$block getInsts] {
@@ -192,42 +153,6 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   place_on_row $inst [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}] $site_width
   incr moved_gates
-
-  # Enable register beside its gate
-  if {!$::env(GATE_PLACE_ENABLES)} {
-    continue
-  }
-  set enable_net [[$inst findITerm ENA] getNet]
-  if {$enable_net eq "NULL"} {
-    continue
-  }
-  set driver [net_driver $enable_net]
-  # The scan flops have only QN, so an enable register reaches its gate through an inverter.
-  set inverter ""
-  if {$driver ne "" && ![dict exists $registers $driver] && [single_input_net $driver] ne ""
-      && [functional_loads $enable_net $registers] == 1} {
-    set inverter $driver
-    set driver [net_driver [single_input_net $inverter]]
-  }
-  if {$driver eq "" || ![dict exists $registers $driver] || [$driver isFixed]} {
-    continue
-  }
-  set other_loads 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      incr other_loads [functional_loads [$iterm getNet] $registers]
-    }
-  }
-  if {$other_loads != 1} {
-    continue
-  }
-  set gate_box [$inst getBBox]
-  if {$inverter ne ""} {
-    place_on_row $inverter [$gate_box xMax] [$gate_box yMin] $site_width
-    set gate_box [$inverter getBBox]
-  }
-  place_on_row $driver [$gate_box xMax] [$gate_box yMin] $site_width
-  incr moved_enables
 }
 
 # Spread of the registers behind each gate
@@ -245,8 +170,10 @@ foreach span $spans {
   lappend perimeters [expr {$width + $height}]
 }
 if {$moved_gates} {
-  puts [format "Entry gates moved: %d, by %.1f um median and %.1f um at most; enable registers moved: %d" \
-    $moved_gates [percentile $shifts 0.5] [percentile $shifts 1.0] $moved_enables]
+  # The line still counts the enable registers, which stay where the placer put them, so that it
+  # reads as in the logs of earlier runs.
+  puts [format "Entry gates moved: %d, by %.1f um median and %.1f um at most; enable registers moved: 0" \
+    $moved_gates [percentile $shifts 0.5] [percentile $shifts 1.0]]
   puts [format "Registers behind a gate span %.1f x %.1f um median, %.1f x %.1f um at most, half-perimeter\
     %.1f um median and %.1f um at most" [percentile $widths 0.5] [percentile $heights 0.5] \
     [percentile $widths 1.0] [percentile $heights 1.0] [percentile $perimeters 0.5] [percentile $perimeters 1.0]]

@@ -87,3 +87,13 @@ In R14b ``flow/gate_place.tcl`` also put all 128 enable registers there
 route detoured the entry clock nets. The next run should leave the enable
 registers where the placer puts them, or spread the gates, before any other
 change to the entry clocks.
+
+Settings removed from the flow
+------------------------------
+
+R15 left the enable registers where the placer puts them
+(``GATE_PLACE_ENABLES`` = 0), and its detailed route converged
+(``r15_registered_enables``). The setting stayed at 0 through R24 and was
+taken out of the flow after it, together with its branch in
+``flow/gate_place.tcl``, and commit ``a0cb1a8`` still has both. The hook's
+line on the moved gates still ends with ``enable registers moved: 0``.
