@@ -121,15 +121,11 @@ export POST_GRT_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # ECO
-# A last repair on the extracted routed database (flow/eco.tcl, make eco), part of every build.
-# A setup or hold miss at any corner is repaired to these margins, and with none the database is
-# left as it is. The edits come from repair_timing (repair), from the worst paths with drive and Vt
-# changes and delay cells (explicit), or from Vt swaps alone, which keep every wire (vt). The
-# detailed route after repair_timing's edits on R15 ended at 3.6 million violations, while Vt swaps
-# alone took R15's setup from -64.6 to -22.2 ps in 85 cells with no routing.
+# The extracted routed database takes Vt swaps alone (flow/eco.tcl), which keep every wire, on setup
+# paths under ECO_SETUP_MARGIN, and hold paths under ECO_HOLD_MARGIN are reported. Edits that need a
+# route have not completed a detailed route on this block (runs/r15_registered_enables.rst).
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
-export ECO_EDITS              = vt
 # Leaf clock drivers whose register clock pins read over this slew (ps) at the slow corner take
 # their SLVT twin in the ECO, as do the drivers of nets over the Liberty slew limit
 # (flow/eco_edits.tcl). Sign-off's clock limit is 60 ps at TT, which reads about a tenth lower.

@@ -1,7 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -46,70 +45,13 @@ if {[worst_slack max] >= 0 && [worst_slack min] >= 0
   exit
 }
 
-set cells_before [cell_footprints $block]
-set nets_before [net_places $block]
-
-# VT ONLY
-# With ECO_EDITS = vt, the only edits are LVT cells on late paths swapped for their SLVT twins,
-# which have the same footprint and pins, so every wire stays and no routing follows. Hold misses
-# are reported and left. The detailed route after other edits ended R15's ECO at 3.6 million
-# violations and a connectivity break (runs/r15_registered_enables.rst).
-set ::eco_vt_only [env_var_equals ECO_EDITS vt]
-if {$::eco_vt_only} {
-  set_dont_use $::env(DONT_USE_CELLS)
-  set eco_setup_edits 1
-  source [file join [file dirname [info script]] eco_edits.tcl]
-  set after [slack_figures]
-  report_slack before $before
-  report_slack after $after
-  dict for {corner sides} $after {
-    dict for {side values} $sides {
-      set worst [lindex $values 0]
-      set worst_before [lindex [dict get $before $corner $side] 0]
-      if {$worst < 0 && $worst < $worst_before} {
-        error "ECO: $corner $side slack $worst ps, $worst_before ps before the ECO"
-      }
-    }
-  }
-  # The swaps are applied to the routed database in a session of its own (flow/eco_apply.tcl),
-  # because extract_parasitics drops the wire patches of the detailed route, and R16's database
-  # written here lost them (35,895 routing and 23,302 DRC markers at sign-off).
-  close $edits
-  exit
-}
-
-# INCREMENTAL ROUTING
-# The routes come from the guides kept in the database. The router must be started before the
-# first edit: its database callback marks the nets of every changed cell, and with no routing
-# grid it crashes on the first one (signal 11 in grt::GlobalRouter::addDirtyNet).
-remove_fillers
-if {![grt::have_routes]} {
-  error "ECO: the routed database holds no global route guides"
-}
-global_route -start_incremental -allow_congestion
+# VT SWAPS
+# The only edits are LVT cells on late paths swapped for their SLVT twins, which have the same
+# footprint and pins, so every wire stays and no routing follows. Hold misses are reported and
+# left. The detailed route after other edits ended R15's ECO at 3.6 million violations and a
+# connectivity break (runs/r15_registered_enables.rst).
 set_dont_use $::env(DONT_USE_CELLS)
-
-# EDITS
-# With ECO_EDITS = repair, repair_timing makes the edits and the explicit hold chains take what
-# it leaves.
-set eco_setup_edits [env_var_equals ECO_EDITS explicit]
-if {!$eco_setup_edits} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
-}
 source [file join [file dirname [info script]] eco_edits.tcl]
-
-legalize_changed $block $cells_before
-reroute_changed $block $nets_before ECO
-route_and_fill 5_4_eco ECO
-
-# The database is written before the extraction, which drops the wire patches.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unchecked.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_unchecked.sdc
-
-# SLACK AFTER
-# The stage fails where it left a missed figure worse than it found it.
-extract_and_read $::env(RESULTS_DIR)/5_4_eco.spef
 set after [slack_figures]
 report_slack before $before
 report_slack after $after
@@ -123,5 +65,7 @@ dict for {corner sides} $after {
   }
 }
 
-file rename -force $::env(RESULTS_DIR)/5_4_eco_unchecked.odb $::env(RESULTS_DIR)/5_4_eco.odb
-file rename -force $::env(RESULTS_DIR)/5_4_eco_unchecked.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+# The swaps are applied to the routed database in a session of its own (flow/eco_apply.tcl),
+# because extract_parasitics drops the wire patches of the detailed route, and R16's database
+# written here lost them (35,895 routing and 23,302 DRC markers at sign-off).
+close $edits

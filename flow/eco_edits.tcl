@@ -11,50 +11,22 @@ proc dont_use {name} {
   return 0
 }
 
-proc drive {text} {
-  if {[string index $text 0] eq "p"} {
-    set text 0$text
-  }
-  return [string map {p .} $text]
-}
-
-# Next master for a cell on a late path: the SLVT flavour first, then the next drive of the same
-# family and Vt.
-proc faster_master {inst} {
+# SLVT twin of a cell on a late path, or empty where it has none or may not change
+proc slvt_twin {inst} {
   set name [[$inst getMaster] getName]
   if {[string match {*DFF*} $name] || [string match {SDF*} $name] || [string match {ICG*} $name]
       || [string match {DHL*} $name] || [string match {DLL*} $name] || [string match {TIE*} $name]
       || [string match {fake*} $name] || [$inst isDoNotTouch]} {
     return ""
   }
-  if {![regexp {^(.+)x(\d*p?\d+)(f?)_ASAP7_75t_(L|SL)$} $name -> family strength flavour vt]} {
+  if {![regexp {^.+x\d*p?\d+f?_ASAP7_75t_L$} $name]} {
     return ""
   }
-  set db [ord::get_db]
-  if {$vt eq "L"} {
-    set swapped [string range $name 0 end-1]SL
-    if {[$db findMaster $swapped] ne "NULL" && ![dont_use $swapped]} {
-      return $swapped
-    }
-  }
-  if {$::eco_vt_only} {
+  set twin [string range $name 0 end-1]SL
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [dont_use $twin]} {
     return ""
   }
-  set best ""
-  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
-    set candidate [get_name $cell]
-    if {![regexp "^${family}x(\\d*p?\\d+)f?_ASAP7_75t_$vt\$" $candidate -> other]} {
-      continue
-    }
-    if {[drive $other] <= [drive $strength] || [dont_use $candidate] || [$db findMaster $candidate] eq "NULL"} {
-      continue
-    }
-    if {$best eq "" || [drive $other] < [drive $best_strength]} {
-      set best $candidate
-      set best_strength $other
-    }
-  }
-  return $best
+  return $twin
 }
 
 # Path ends are gone once the timer runs again, so each path is read into plain lists first.
@@ -81,9 +53,8 @@ proc pin_slack {pin side} {
   return [get_property $pin slack_$side]
 }
 
-# A change is kept only if its endpoint gains and neither total negative slack gets worse. Each
-# endpoint takes changes, largest stage delay first, until it meets the margin or none is kept; a
-# cell may be changed again (Vt, then drive).
+# A swap is kept only if its endpoint gains and neither total negative slack gets worse. Each
+# endpoint takes swaps, largest stage delay first, until it meets the margin or none is kept.
 proc try_master {inst master endpoint} {
   set old_master [[$inst getMaster] getName]
   set endpoint_slack [pin_slack $endpoint max]
@@ -100,96 +71,56 @@ proc try_master {inst master endpoint} {
 }
 
 set setup_edits 0
-# With ECO_EDITS = repair, repair_timing has made the setup edits already.
-if {$eco_setup_edits} {
-  set setup_rounds 4
-  for {set round 1} {$round <= $setup_rounds} {incr round} {
-    set paths [late_paths $setup_margin 1000]
-    if {[llength $paths] == 0} {
-      break
-    }
-    set kept 0
-    set rejected {}
-    foreach path $paths {
-      lassign $path endpoint stages
-      set changed 1
-      while {$changed && [pin_slack $endpoint max] < $setup_margin} {
-        set changed 0
-        foreach stage $stages {
-          set inst [lindex $stage 0]
-          set master [faster_master $inst]
-          if {$master eq "" || [dict exists $rejected [$inst getName] $master]} {
-            continue
-          }
-          if {[try_master $inst $master $endpoint]} {
-            puts $edits "replace_cell [list [$inst getName]] $master"
-            incr kept
-            set changed 1
-            break
-          }
-          dict set rejected [$inst getName] $master 1
+set setup_rounds 4
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+  set paths [late_paths $setup_margin 1000]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set kept 0
+  set rejected {}
+  foreach path $paths {
+    lassign $path endpoint stages
+    set changed 1
+    while {$changed && [pin_slack $endpoint max] < $setup_margin} {
+      set changed 0
+      foreach stage $stages {
+        set inst [lindex $stage 0]
+        set master [slvt_twin $inst]
+        if {$master eq "" || [dict exists $rejected [$inst getName] $master]} {
+          continue
         }
+        if {[try_master $inst $master $endpoint]} {
+          puts $edits "replace_cell [list [$inst getName]] $master"
+          incr kept
+          set changed 1
+          break
+        }
+        dict set rejected [$inst getName] $master 1
       }
     }
-    puts "ECO setup round $round: [llength $paths] endpoints under $setup_margin ps, $kept cells changed,\
-      worst [format %.1f [worst_slack max]] ps"
-    incr setup_edits $kept
-    if {$kept == 0} {
-      break
-    }
+  }
+  puts "ECO setup round $round: [llength $paths] endpoints under $setup_margin ps, $kept cells changed,\
+    worst [format %.1f [worst_slack max]] ps"
+  incr setup_edits $kept
+  if {$kept == 0} {
+    break
   }
 }
 
-# HOLD EDITS
-# Delay cells go in front of each early endpoint, one after another and each the smallest that
-# meets the hold margin while the endpoint keeps its setup margin. A chain serves endpoints that
-# miss by more than one cell's delay, such as scan inputs behind a late gated clock, where
-# repair_timing stops (RSZ-0064) because a buffer at the driver would cost its other loads setup.
-set hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
-  HB4xp67_ASAP7_75t_L}
-set chain_limit 10
-set hold_edits 0
+# HOLD
+# Hold misses are reported and left, since a delay cell would need a route. The first line keeps
+# the wording of the logs of earlier runs.
+puts "ECO hold: no delay cells with ECO_EDITS = vt"
 set early {}
-if {$::eco_vt_only} {
-  set chain_limit 0
-  puts "ECO hold: no delay cells with ECO_EDITS = vt"
-}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $hold_margin -sort_by_slack] {
   lappend early [$path_end pin]
 }
 foreach endpoint $early {
-  set iterm [sta::sta_to_db_pin $endpoint]
-  if {$chain_limit == 0 || $iterm eq "NULL"} {
-    puts "ECO hold: [get_full_name $endpoint] left, [format %.1f [pin_slack $endpoint min]] ps"
-    continue
-  }
-  set location [[$iterm getInst] getLocation]
-  for {set link 0} {$link < $chain_limit && [pin_slack $endpoint min] < $hold_margin} {incr link} {
-    if {[pin_slack $endpoint max] < $setup_margin + 25} {
-      puts "ECO hold: [get_full_name $endpoint] left, [format %.1f [pin_slack $endpoint max]] ps of setup slack"
-      break
-    }
-    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $endpoint -buffer_name eco_hold_ \
-      -net_name eco_hold_net_ -location [list [ord::dbu_to_microns [lindex $location 0]] \
-      [ord::dbu_to_microns [lindex $location 1]]]
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    set chosen 0
-    for {set index 1} {$index < [llength $hold_cells] && [pin_slack $endpoint min] < $hold_margin} {incr index} {
-      $buffer swapMaster [[ord::get_db] findMaster [lindex $hold_cells $index]]
-      if {[pin_slack $endpoint max] < $setup_margin} {
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $hold_cells $chosen]]
-        break
-      }
-      set chosen $index
-    }
-    puts "ECO hold: [$buffer getName] [[$buffer getMaster] getName] on [get_full_name $endpoint],\
-      hold [format %.1f [pin_slack $endpoint min]] ps, setup [format %.1f [pin_slack $endpoint max]] ps"
-    puts $edits "insert_buffer -buffer_cell [[$buffer getMaster] getName] -load_pins [list [get_full_name $endpoint]]\
-      -buffer_name eco_hold_ -net_name eco_hold_net_"
-    incr hold_edits
-  }
+  puts "ECO hold: [get_full_name $endpoint] left, [format %.1f [pin_slack $endpoint min]] ps"
 }
+
 # CLOCK LEAVES
 # The driver of each leaf clock net with a register clock pin over ECO_CLOCK_LEAF_PS at the slow
 # corner takes its SLVT twin, same footprint and pins, so that no wire changes. These slews are
@@ -243,8 +174,5 @@ foreach item $swap_list {
   incr ${kind}_edits
 }
 
-if {!$::eco_vt_only} {
-  close $edits
-}
-puts "ECO: $setup_edits cells changed for setup, $hold_edits delay cells for hold, $clock_edits clock\
+puts "ECO: $setup_edits cells changed for setup, 0 delay cells for hold, $clock_edits clock\
   leaf drivers and $data_edits drivers of nets over the slew limit swapped"

@@ -105,3 +105,15 @@ follows. Run on a copy of R15's routed database at four threads, it
 changed 85 cells in four rounds and took setup at SS from -64.6 to
 -22.2 ps (TNS -1.40 to -0.25 ns) in a few minutes, with hold unchanged.
 Hold misses are left by that mode. The copy was not signed off.
+
+Settings removed from the flow
+------------------------------
+
+``ECO_EDITS`` stayed at ``vt`` from the run after R15 through R24. Its
+other two modes, ``repair`` (``repair_timing`` edits) and ``explicit``
+(drive steps on the worst paths and delay-cell chains for hold), and the
+incremental global route, placement, detailed route and fill that followed
+their edits in ``flow/eco.tcl``, were taken out of the flow after R24,
+together with the setting. Commit ``a0cb1a8`` still has them. The Vt ECO
+runs as before, and its log still says ``ECO hold: no delay cells with
+ECO_EDITS = vt`` and counts 0 delay cells for hold.
