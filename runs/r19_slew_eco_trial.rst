@@ -1,18 +1,19 @@
 R19 slew ECO trial
 ==================
 
-The slew ECO (``flow/eco_slew.tcl``, ``make eco-slew-trial``) repairs data
-and clock slew on the routed database against the parasitics extracted from
-it, since global route's estimate of the register file's long nets reads low
-and every repair before detailed route left them over the limit (three
-recorded attempts for data slew, six for clock slew). It follows the ECO
-sequence: extraction in a session of its own (``flow/eco_extract.tcl``,
-because ``extract_parasitics`` drops the router's wire patches from the
-database of its session), ``read_spef`` at each corner, fillers out,
-incremental global route started, the edits, detailed placement with the
-unchanged cells locked, wires destroyed on every changed net, incremental
-global route ended, detailed route, fill and supply connection; then a
-second extraction session judges the result against the figures before.
+The slew ECO (``flow/eco_slew.tcl`` and ``make eco-slew-trial`` up to
+``a0cb1a8``) repairs data and clock slew on the routed database against the
+parasitics extracted from it, since global route's estimate of the register
+file's long nets reads low and every repair before detailed route left them
+over the limit (three recorded attempts for data slew, six for clock slew).
+It follows the ECO sequence: extraction in a session of its own
+(``flow/eco_extract.tcl``, now ``runs/scripts/eco_extract.tcl``, because
+``extract_parasitics`` drops the router's wire patches from the database of
+its session), ``read_spef`` at each corner, fillers out, incremental global
+route started, the edits, detailed placement with the unchanged cells
+locked, wires destroyed on every changed net, incremental global route
+ended, detailed route, fill and supply connection; then a second extraction
+session judges the result against the figures before.
 
 It ran on copies of R19's routed database after the Vt ECO (``5_route.odb``
 of the clean clone of ``8075eae``), in a clone of this repository at eight

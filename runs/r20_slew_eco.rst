@@ -35,8 +35,8 @@ R20's routed database is not R19's.
 Before the edits
 ----------------
 
-``flow/eco_extract.tcl`` on R20's ``5_3_fillcell.odb`` (the flow's timer,
-slow and fast corners)::
+``flow/eco_extract.tcl`` (now ``runs/scripts/eco_extract.tcl``) on R20's
+``5_3_fillcell.odb`` (the flow's timer, slow and fast corners)::
 
   ECO 5_3_fillcell slow  max worst    -28.7 ps  total     -173.7 ps
   ECO 5_3_fillcell fast  min worst      5.5 ps  total        0.0 ps
@@ -205,3 +205,17 @@ Not done
 No sign-off ran on the slew ECO's database. The clock split behind clock
 gates was not changed to size the gate. No further trial of the slew ECO
 was run.
+
+Settings removed from the flow
+------------------------------
+
+The slew ECO stayed a trial after R20 and was taken out of the flow after
+R24, with everything that only it used: ``flow/eco_slew.tcl``, the rule for
+``5_5_slew.odb`` with its figures ``ECO_SLEW_MARGIN`` (30%) and
+``ECO_CLOCK_SLEW_PS`` (60 ps), ``make eco-slew-trial`` and ``make
+eco-extract-bad``, the new-session route after DRT-1231
+(``flow/eco_route.tcl`` and its make macro) and the placement, route and fill
+procedures of ``flow/eco_lib.tcl``. Commit ``a0cb1a8`` still has them. The
+extraction and judgement that gave this record's figures is kept as
+``runs/scripts/eco_extract.tcl``. It still reads ``flow/eco_lib.tcl`` and now
+takes ``ECO_CLOCK_SLEW_PS`` on the command line.

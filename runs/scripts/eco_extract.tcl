@@ -19,7 +19,7 @@ if {[info exists ::env(ECO_EXTRACT_SDC)] && $::env(ECO_EXTRACT_SDC) ne ""} {
 }
 load_design $stage.odb $sdc
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] .. .. flow eco_lib.tcl]
 
 extract_and_read $::env(RESULTS_DIR)/${stage}_eco.spef
 
