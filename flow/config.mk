@@ -98,22 +98,17 @@ export SLEW_MARGIN            = 36
 export PRE_GLOBAL_ROUTE_TCL   = $(DALEA_ROOT)/flow/route_rules.tcl
 # Lowest layer of the clock nets' routes (flow/route_rules.tcl): the tree's wire estimate is M5's.
 export CLOCK_MIN_LAYER        = M4
-# The whole design routed again at the stage's end and repaired for slew and hold on that route
-# (1), or the stage's incremental routes kept (0): flow/post_grt.tcl.
+# The whole design is routed again at the stage's end and repaired for slew and hold on that route,
+# and the repaired nets are routed incrementally (flow/post_grt.tcl, runs/r21_fresh_route.rst).
 export POST_GLOBAL_ROUTE_TCL  = $(DALEA_ROOT)/flow/post_grt.tcl
-export POST_GRT_REPAIR        = 1
-# Hold repair on that new route (1) or not (0), and the repaired nets routed incrementally
-# (incremental) or the whole design routed from scratch once more (fresh).
-export POST_GRT_HOLD          = 1
-export POST_GRT_FINAL_ROUTE   = incremental
 # Passes of that new route and repair, each on the state the pass before it left, and the slew
 # margin (%) of the repair in every pass after the first: routed slew on long register-file nets
 # read about twice its estimate in R21 (flow/post_grt.tcl).
 export POST_GRT_PASSES        = 3
 export POST_GRT_SLEW_MARGIN   = 50
-# After the last pass, a repeater (POST_GRT_CLOCK_BUFFER) beside the register clock pins of each
-# leaf that read over POST_GRT_CLOCK_PIN_PS at the slow corner's estimate, in up to
-# POST_GRT_CLOCK_ROUNDS rounds; 0 turns it off (flow/post_grt.tcl).
+# After the last pass, the register clock pins of a leaf that read over POST_GRT_CLOCK_PIN_PS at the
+# slow corner's estimate get a POST_GRT_CLOCK_BUFFER beside them, in up to POST_GRT_CLOCK_ROUNDS
+# rounds (flow/post_grt.tcl, runs/r24_clock_repeaters.rst).
 export POST_GRT_CLOCK_PIN_PS  = 50
 export POST_GRT_CLOCK_ROUNDS  = 2
 export POST_GRT_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L

@@ -68,9 +68,6 @@ proc post_grt_clock_over {limit} {
 }
 
 proc post_grt_clock_leaves {} {
-  if {![info exists ::env(POST_GRT_CLOCK_PIN_PS)] || $::env(POST_GRT_CLOCK_PIN_PS) <= 0} {
-    return
-  }
   set limit $::env(POST_GRT_CLOCK_PIN_PS)
   set index 0
   for {set round 1} {$round <= $::env(POST_GRT_CLOCK_ROUNDS)} {incr round} {
@@ -105,9 +102,7 @@ proc post_grt_clock_leaves {} {
       [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
       incr index
     }
-    if {$::env(POST_GRT_HOLD)} {
-      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-    }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
@@ -134,31 +129,21 @@ proc post_grt_clock_leaves {} {
 # setup +15.9 ps and hold +13.7 ps, but in R22's stage, from the same state with 1,338 buffers,
 # 39 pins over the limit, setup +1.0 ps, hold -0.7 ps and a clock pin at 67.9 ps. A third pass
 # routes them all at once and repairs what is left (runs/r22_two_passes.rst).
-set post_grt_margin [expr {[info exists ::env(POST_GRT_SLEW_MARGIN)] ? $::env(POST_GRT_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
-set post_grt_passes [expr {[info exists ::env(POST_GRT_PASSES)] ? $::env(POST_GRT_PASSES) : 1}]
-if {$::env(POST_GRT_REPAIR)} {
+estimate_parasitics -global_routing
+post_grt_report before
+for {set pass 1} {$pass <= $::env(POST_GRT_PASSES)} {incr pass} {
+  post_grt_route "pass $pass rerouted"
+  global_route -start_incremental
+  set margin [expr {$pass == 1 ? $::env(SLEW_MARGIN) : $::env(POST_GRT_SLEW_MARGIN)}]
+  puts "Post-route repair, pass $pass: slew margin $margin%"
+  repair_design -slew_margin $margin -cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  global_route -end_incremental
   estimate_parasitics -global_routing
-  post_grt_report before
-  for {set pass 1} {$pass <= $post_grt_passes} {incr pass} {
-    post_grt_route "pass $pass rerouted"
-    global_route -start_incremental
-    set margin [expr {$pass == 1 ? $::env(SLEW_MARGIN) : $post_grt_margin}]
-    puts "Post-route repair, pass $pass: slew margin $margin%"
-    repair_design -slew_margin $margin -cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
-    if {$::env(POST_GRT_HOLD)} {
-      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-    }
-    detailed_placement
-    global_route -end_incremental
-    if {$::env(POST_GRT_FINAL_ROUTE) eq "fresh" && $pass == $post_grt_passes} {
-      post_grt_route "pass $pass after"
-    } else {
-      estimate_parasitics -global_routing
-      post_grt_report "pass $pass after"
-    }
-  }
-  post_grt_clock_leaves
-  # The guides that detailed route reads are those of the database, written after this hook; the
-  # file copy is written again so that it matches.
-  write_guides $::env(RESULTS_DIR)/route.guide
+  post_grt_report "pass $pass after"
 }
+post_grt_clock_leaves
+# The guides that detailed route reads are those of the database, written after this hook; the
+# file copy is written again so that it matches.
+write_guides $::env(RESULTS_DIR)/route.guide

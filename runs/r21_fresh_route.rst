@@ -12,7 +12,7 @@ from a lack of room.
 Trials
 ------
 
-``make grt-layer-trial`` (``flow/grt_layer_trial.tcl``) on the
+``make grt-layer-trial`` (``runs/scripts/grt_layer_trial.tcl``) on the
 ``5_1_grt.odb`` of R20's clean clone, whose stages up to global route gave
 R19's figures. Each trial loads the stage's database, applies the stage's
 own rules (``flow/route_rules.tcl``), routes and estimates the parasitics
@@ -220,3 +220,13 @@ nets that sign-off read over the limit took 129 to 223 um on this route
 (219, 186, 179, 226 and 161 um routed in R21). So the hook run twice, a
 new route on the once-repaired state, is the next attempt at global
 route; it has not been through detailed route or sign-off.
+
+Settings removed from the flow
+------------------------------
+
+The hook kept the choices of this record through R24, and the switches
+were taken out of the flow after it: ``POST_GRT_REPAIR`` (1),
+``POST_GRT_HOLD`` (1) and ``POST_GRT_FINAL_ROUTE`` (``incremental``), with
+the branches that ``0`` and ``fresh`` selected in ``flow/post_grt.tcl``.
+``make grt-layer-trial`` went with them, and its script is kept as
+``runs/scripts/grt_layer_trial.tcl``. Commit ``a0cb1a8`` still has them.

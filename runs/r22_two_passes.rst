@@ -10,13 +10,13 @@ gives for those nets, and choose the changes for R22.
 Trials
 ------
 
-``make grt-layer-trial GRT_TRIAL_POST=1 POST_GRT_PASSES=1`` with
-``FLOW_WORK`` at R21's clean clone: one more pass of the hook
-(``flow/post_grt.tcl``) on the state that R21's stage left, a new route of
-every net, repair and incremental route, at the margin given. Each trial
-ran at five or seven threads, side by side. The last columns are the
-estimated worst load slew at the slow corner on four of R21's five
-sign-off nets, with the route length where it matters.
+``make grt-layer-trial GRT_TRIAL_POST=1 POST_GRT_PASSES=1``
+(``runs/scripts/grt_layer_trial.tcl``) with ``FLOW_WORK`` at R21's clean
+clone: one more pass of the hook (``flow/post_grt.tcl``) on the state that
+R21's stage left, a new route of every net, repair and incremental route, at
+the margin given. Each trial ran at five or seven threads, side by side. The
+last columns are the estimated worst load slew at the slow corner on four of
+R21's five sign-off nets, with the route length where it matters.
 
 =========================  =======  ====  ======  ======  =====  ===========================
 trial                      buffers  data  setup   hold    clock  R21 nets, estimate after the

@@ -11,7 +11,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] route_rules.tcl]
+source [file join [file dirname [info script]] .. .. flow route_rules.tcl]
 
 if {[info exists ::env(GRT_TRIAL_CLOCK)] && $::env(GRT_TRIAL_CLOCK) ne ""} {
   set signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -33,7 +33,7 @@ if {[info exists ::env(GRT_TRIAL_POST)] && $::env(GRT_TRIAL_POST)} {
   file mkdir $::env(REPORTS_DIR)
   set ::env(RESULTS_DIR) $::env(RESULTS_DIR)/grt_trial
   file mkdir $::env(RESULTS_DIR)
-  source [file join [file dirname [info script]] post_grt.tcl]
+  source [file join [file dirname [info script]] .. .. flow post_grt.tcl]
   # Further rounds of the hook's repair, each on the route that the round before it left
   set rounds [expr {[info exists ::env(GRT_TRIAL_ROUNDS)] ? $::env(GRT_TRIAL_ROUNDS) : 0}]
   for {set round 1} {$round <= $rounds} {incr round} {
