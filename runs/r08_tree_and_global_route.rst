@@ -20,9 +20,9 @@ parasitics) took 8 minutes, inserted 8,341 buffers (+6.1% area) and left no
 setup or hold miss. Global route has zero overflow, at 45.7% usage on M2,
 36.4% on M3 and 24.7% over M2 to M7, with 750,139 um of wire. The
 register-file entry clock nets keep normal spacing (``flow/route_rules.tcl``).
-With the router's parasitics (``make stage-review REVIEW_STAGE=5_1_grt``),
-hold is +11.9 ps at SS and -6.2 ps at FF (TNS -56 ps), and setup at FF is
-+126.9 ps.
+With the router's parasitics (``make stage-review REVIEW_STAGE=5_1_grt``,
+``runs/scripts/report_stage.tcl``), hold is +11.9 ps at SS and -6.2 ps at
+FF (TNS -56 ps), and setup at FF is +126.9 ps.
 
 At global route the worst setup path is a forward-transform product,
 ``u_forward/coefficient[3][13]`` to ``digit_product[3][66]``, -49.4 ps, TNS

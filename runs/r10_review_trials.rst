@@ -10,13 +10,13 @@ the first whole run with these changes is R13.
 Static IR drop
 --------------
 
-``make ir-trial IR_TRIAL_PDN=<script>`` (``flow/ir_trial.tcl``) strips the
-grid of the routed R10 database, builds it again from the given script and
-runs the flow's static analysis (``analyze_power_grid -source_type
-STRAPS``) with a trial switching activity of 0.2, so its figures compare
-grids with one another and are not the sign-off ``ir`` figure (R10 at
-sign-off: 4.27% on VDD). The analysis runs at the slow corner's 0.63 V;
-worst node of each kind, VDD:
+``make ir-trial IR_TRIAL_PDN=<script>`` (``runs/scripts/ir_trial.tcl``)
+strips the grid of the routed R10 database, builds it again from the given
+script and runs the flow's static analysis (``analyze_power_grid
+-source_type STRAPS``) with a trial switching activity of 0.2, so its
+figures compare grids with one another and are not the sign-off ``ir``
+figure (R10 at sign-off: 4.27% on VDD). The analysis runs at the slow
+corner's 0.63 V; worst node of each kind, VDD:
 
 =============================================  ==============  ==========  ===========
 grid                                           register files  SRAMs       lowest cell
@@ -43,8 +43,8 @@ power (``doc/plan.rst``, Power).
 Clock slew
 ----------
 
-``make clock-slew CLOCK_SLEW_PS=60`` (``flow/clock_slew.tcl``) lists the
-register clock pins whose slew at SS is over a limit, by leaf net. On R10:
+``make clock-slew CLOCK_SLEW_PS=60`` (``runs/scripts/clock_slew.tcl``) lists
+the register clock pins whose slew at SS is over a limit, by leaf net. On R10:
 127 of 13,721 clock pins over 60 ps on 37 leaf nets. 34 of these are
 register-file entry leaves (BUFx12, fanout 8 or 9, sinks spread over
 18 to 33 um by 26 to 41 um, worst 86.2 ps) and three are the register-file

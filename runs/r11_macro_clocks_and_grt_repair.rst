@@ -20,8 +20,9 @@ global route       52       103,261      14,271      -8.6          +14.2 SS, -6.
 
 The clock-tree figures are the repair's own, with placement parasitics and a
 10 ps hold margin. The global-route figures come from ``make stage-review
-REVIEW_STAGE=5_1_grt``, which routes again with the flow's layer adjustments
-and reads the router's parasitics at both corners.
+REVIEW_STAGE=5_1_grt`` (``runs/scripts/report_stage.tcl``), which routes
+again with the flow's layer adjustments and reads the router's parasitics
+at both corners.
 
 Macro clocks
 ------------

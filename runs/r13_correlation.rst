@@ -12,8 +12,8 @@ Method
 ------
 
 Both sides use the flow's libraries, ``6_final.sdc`` (same as
-``5_1_grt.sdc``), propagated clocks and four threads (``flow/correlation.tcl``
-through the ORFS ``run`` target):
+``5_1_grt.sdc``), propagated clocks and four threads
+(``runs/scripts/correlation.tcl`` through the ORFS ``run`` target):
 
 * Estimate: ``5_1_grt.odb`` with ``estimate_parasitics -global_routing``
   after the platform's ``setRC.tcl``, taken from the guides stored in the
@@ -25,9 +25,9 @@ through the ORFS ``run`` target):
   three sign-off SPEF files are identical.
 
 The endpoints are sign-off's 200 worst setup endpoints of ``func`` at SS and
-200 worst hold endpoints at FF. Full paths were written for the first 50
-of each, and ``flow/correlation.py`` compares slack, clock arrival, wire and
-cell delay, load slew and the per-net C and R of both SPEF files
+200 worst hold endpoints at FF. Full paths were written for the first 50 of
+each, and ``runs/scripts/correlation.py`` compares slack, clock arrival,
+wire and cell delay, load slew and the per-net C and R of both SPEF files
 (``estimate_parasitics -spef_file`` for the estimate), and groups every
 routed net of 5 um or more by layer (``report_wire_length
 -detailed_route``).
@@ -191,11 +191,12 @@ Weaknesses and open points
 * The u_interp to u_regfile scan hop stays at risk. It would be about
   -5.7 ps at sign-off with a 15 ps margin if its -20.7 ps error repeats. Its
   fix is chain order, which is not done here.
-* Routing ``5_1_grt.odb`` again from scratch, as ``flow/report_stage.tcl``
-  does for its global-route review, gives -36.9 ps setup and -25.7 ps hold
-  instead of the repair's +0.020 and +6.4 ps. The guides in the database do
-  carry parasitics in this OpenROAD, so that review does not show what the
-  repair saw. We did not change it here.
+* Routing ``5_1_grt.odb`` again from scratch, as
+  ``runs/scripts/report_stage.tcl`` does for its global-route review, gives
+  -36.9 ps setup and -25.7 ps hold instead of the repair's +0.020 and
+  +6.4 ps. The guides in the database do carry parasitics in this
+  OpenROAD, so that review does not show what the repair saw. We did not
+  change it here.
 * Per-net R is the sum of resistors, not the resistance to the critical load.
   Only the routed side has length by layer, because guides read back report
   no global-route length.
@@ -210,9 +211,9 @@ Reproduction::
          CORRELATION_SETUP_PINS=<setup endpoints> CORRELATION_HOLD_PINS=<hold endpoints> \
          CORRELATION_FULL_PATHS=50
   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=<build>/flow NUM_CORES=4 \
-    run RUN_SCRIPT=$PWD/flow/correlation.tcl RUN_LOG_NAME_STEM=correlation_grt
+    run RUN_SCRIPT=$PWD/runs/scripts/correlation.tcl RUN_LOG_NAME_STEM=correlation_grt
   # again with CORRELATION_STAGE=6_final_flat (sign-off's layout/final.odb) and
   # CORRELATION_SPEF_SLOW/FAST set to sign-off's SS.spef and FF.spef
-  flow/correlation.py --estimate <dir>/grt --extracted <dir>/signoff \
+  runs/scripts/correlation.py --estimate <dir>/grt --extracted <dir>/signoff \
     --estimate-spef <dir>/grt/estimate_slow.spef --extracted-spef SS.spef \
     --signoff-setup <list> --signoff-hold <list> --all-lengths <report_wire_length csv>

@@ -6,8 +6,8 @@ R13's sign-off reads data slew up to 384.5 ps at SS on 112 pins against the
 We listed the nets behind these pins on R13's own databases to find out why
 repair left them.
 
-``flow/data_slew_nets.tcl`` was run through the ORFS ``run`` target with four
-threads, twice:
+``runs/scripts/data_slew_nets.tcl`` was run through the ORFS ``run`` target
+with four threads, twice:
 
 * on ``6_final.odb`` with the CORNERS slow Liberty and the sign-off
   ``parasitics/SS.spef`` read for the slow corner. The pins are those of the
@@ -24,7 +24,7 @@ The final-database case, in a copy with the R13 results under ``build/flow``::
   DATA_SLEW_PINS=<r13>/build/signoff/dalea_ifs/timing/func/SS/max_slew.rpt \
   DATA_SLEW_OUT=final_ss.tsv \
   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow \
-    DONT_USE_CELLS="..." NUM_CORES=4 run RUN_SCRIPT=$PWD/flow/data_slew_nets.tcl
+    DONT_USE_CELLS="..." NUM_CORES=4 run RUN_SCRIPT=$PWD/runs/scripts/data_slew_nets.tcl
 
 The global-route case uses ``5_1_grt.odb``, ``5_1_grt.sdc`` and an empty
 ``DATA_SLEW_SPEF``. For each pin the script gives the net, its driver and cell, fanout, routed

@@ -150,12 +150,13 @@ Every bad case of the own checks failed as it should.
 Review runs on the routed database
 ----------------------------------
 
-``ref_`` port paths (R9; ``make stage-review REVIEW_STAGE=6_final`` on a
-copy of the run's database, extracted parasitics at both corners): inputs to
-their registers +29.2 ps setup at SS (``ref_write_data[18]``), +30.4 ps
-hold at SS, +136.4 ps setup and +11.6 ps hold at FF; ``ref_ready`` +89.9
-and +143.5 ps at SS, +170.8 and +77.1 ps at FF. R10 missed the input setup
-by 9.2 ps; the port-register skew now passes.
+``ref_`` port paths (R9; ``make stage-review REVIEW_STAGE=6_final``,
+``runs/scripts/report_stage.tcl``, on a copy of the run's database,
+extracted parasitics at both corners): inputs to their registers +29.2 ps
+setup at SS (``ref_write_data[18]``), +30.4 ps hold at SS, +136.4 ps setup
+and +11.6 ps hold at FF; ``ref_ready`` +89.9 and +143.5 ps at SS, +170.8 and
++77.1 ps at FF. R10 missed the input setup by 9.2 ps; the port-register skew
+now passes.
 
 Register-file reads (R7) meet at every port, worst R3 +68.1 ps setup at SS
 (own check above). The routed density map is ``runs/r13_routed_density.png``
@@ -181,8 +182,9 @@ Where the misses come from
   ``clknet_1_0__leaf_u_regfile/g_tile[5].g_row[3].g_column[3].entry_clk``
   (BUFx12, seven flops and a balancing load over 31 x 34 um) carries
   26.5 fF of wire, about twice its sinks' half-perimeter, and its far pin
-  reads 117.8 ps at SS (``make clock-slew`` on a copy of the database: 876
-  pins over 50 ps at SS on 164 leaf nets, 160 of them entry leaves).
+  reads 117.8 ps at SS (``make clock-slew``, ``runs/scripts/clock_slew.tcl``,
+  on a copy of the database: 876 pins over 50 ps at SS on 164 leaf nets,
+  160 of them entry leaves).
   Against the placement estimate of the split trial's tree, the routed
   slew of 96 entry leaves was 1.0 to 3.0 times the estimate (median 1.8).
 * Data slew: 112 pins at SS, all in ``u_regfile``, up to 384.5 ps: the same

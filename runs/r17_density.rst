@@ -9,8 +9,8 @@ R16's databases, the changes made for R17, and R17's figures.
 R16's data-slew nets
 --------------------
 
-``flow/data_slew_nets.tcl`` was run through the ORFS ``run`` target with
-four threads on R16's databases, as in ``r13_data_slew``: on
+``runs/scripts/data_slew_nets.tcl`` was run through the ORFS ``run`` target
+with four threads on R16's databases, as in ``r13_data_slew``: on
 ``6_final.odb`` of the corrected-ECO rerun R16e with its sign-off
 ``parasitics/SS.spef``, and on ``5_1_grt.odb`` with ``route.guide`` and
 ``estimate_parasitics -global_routing``, the estimate that the global-route

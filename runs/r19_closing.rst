@@ -115,7 +115,7 @@ From R19's views (logs of ``make views``) and power:
 Data-slew nets
 --------------
 
-``flow/data_slew_nets.tcl`` on R19's ``6_final.odb`` with sign-off's
+``runs/scripts/data_slew_nets.tcl`` on R19's ``6_final.odb`` with sign-off's
 ``SS.spef`` and the pins of its ``timing/func/SS/max_slew.rpt`` (two
 threads, in the clean clone) read back the 106 pins with sign-off's worst
 figure (``u_regfile/_20718_/B1`` 660.6 ps) and put them on 13 nets:

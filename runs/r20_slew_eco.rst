@@ -109,13 +109,13 @@ should, and ``make signoff`` stopped with exit 2.
 Why it got worse
 ----------------
 
-``flow/data_slew_nets.tcl`` on ``5_5_slew.odb`` with that extraction put the
-748 pins on 74 nets. 54 of the nets, with 620 of the pins, are driven by
-buffers that the ECO's own ``repair_design`` inserted (``wire21410`` to
-``wire21546`` and ``load_slew21436`` to ``load_slew21572``); three more are
-the clock gates' outputs ahead of split leaves (9 pins). The worst are
-BUFx3 to BUFx6f with 12 to 24 loads, routed 370 to 450 um for 65 to 80 um
-of half-perimeter:
+``runs/scripts/data_slew_nets.tcl`` on ``5_5_slew.odb`` with that extraction
+put the 748 pins on 74 nets. 54 of the nets, with 620 of the pins, are
+driven by buffers that the ECO's own ``repair_design`` inserted
+(``wire21410`` to ``wire21546`` and ``load_slew21436`` to
+``load_slew21572``); three more are the clock gates' outputs ahead of split
+leaves (9 pins). The worst are BUFx3 to BUFx6f with 12 to 24 loads, routed
+370 to 450 um for 65 to 80 um of half-perimeter:
 
 ==========================  =====  =======  ==========  ======  =====  =====
 net                         pins   worst    driver      fanout  route  HPWL

@@ -180,7 +180,7 @@ no longer detoured.
 Data-slew nets
 --------------
 
-``flow/data_slew_nets.tcl`` on R21's ``6_final.odb`` with sign-off's
+``runs/scripts/data_slew_nets.tcl`` on R21's ``6_final.odb`` with sign-off's
 ``SS.spef`` and the pins of its ``timing/func/SS/max_slew.rpt`` (four
 threads, in the clean clone) read back the 50 pins with sign-off's worst
 figure and put them on five nets, where R19 had thirteen:

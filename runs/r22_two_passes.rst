@@ -219,15 +219,16 @@ views against the routed block            2.89 ps at SS, 1.48 ps at FF
 The clock leaf
 --------------
 
-``make clock-slew CLOCK_SLEW_PS=55`` on R23's ``6_final.odb`` (two
-threads): three register clock pins over 55 ps at the slow corner on two
-leaves, both BUFx12 in SLVT after the ECO: one of four flops over 15.2 x
-29.4 um at 61.2 ps, and ``clknet_0_u_regfile/g_tile[4].g_row[1].g_column[3].entry_clk_3``,
-two flops at (128, 60) and (150, 78) um, whose route is 131.6 um for a
-40 um half-perimeter: 1.9 um on M2, 4.5 on M3, 3.8 on M4, 25.8 on M5,
-53.8 on M6 and 41.9 on M7, with 26.4 fF of wire. The near flop reads
-39.6 ps and the far one 74.8 ps. R21's worst leaf was the same kind (four
-flops, 99.3 um routed, 76 um on M6 and M7). The global-route estimate reads
-these leaves under 60 ps at the slow corner, so the stage's repair cannot
-see them; a detour of a short clock leaf over the upper layers in detailed
-routing is what is left of this class.
+``make clock-slew CLOCK_SLEW_PS=55`` (``runs/scripts/clock_slew.tcl``) on
+R23's ``6_final.odb`` (two threads): three register clock pins over 55 ps at
+the slow corner on two leaves, both BUFx12 in SLVT after the ECO: one of
+four flops over 15.2 x 29.4 um at 61.2 ps, and
+``clknet_0_u_regfile/g_tile[4].g_row[1].g_column[3].entry_clk_3``, two flops
+at (128, 60) and (150, 78) um, whose route is 131.6 um for a 40 um
+half-perimeter: 1.9 um on M2, 4.5 on M3, 3.8 on M4, 25.8 on M5, 53.8 on M6
+and 41.9 on M7, with 26.4 fF of wire. The near flop reads 39.6 ps and the
+far one 74.8 ps. R21's worst leaf was the same kind (four flops, 99.3 um
+routed, 76 um on M6 and M7). The global-route estimate reads these leaves
+under 60 ps at the slow corner, so the stage's repair cannot see them; a
+detour of a short clock leaf over the upper layers in detailed routing is
+what is left of this class.

@@ -21,8 +21,9 @@ sign-off row the sign-off tool's, and its areas up to routing include the
 macros (the flow's design area), the sign-off area cells only. R13b and
 R13c take R13's placement through the tree and global route with the clock
 leaf split by span, in two rounds and in one, and their figures are the
-repair's own; R13b's detail-route row is ``make stage-review`` on its final
-database (extracted parasitics, cell area). R13g takes the same placement
+repair's own; R13b's detail-route row is ``make stage-review``
+(``runs/scripts/report_stage.tcl``) on its final database (extracted
+parasitics, cell area). R13g takes the same placement
 through the tree and global route with the entry clock gates placed before
 the tree and one round of the split, at four threads; its figures are the
 repair's own. R14 is ``make place`` in a clean clone of ``d1a5171`` and
@@ -193,4 +194,6 @@ leaf split, on R13), in ``r13_eco_trials`` (the ECO stage, on R13) and in
 ``r19_slew_eco_trial`` (the slew ECO, on R19); R20's slew ECO, which ran as a
 stage, is in ``r20_slew_eco``. The global-route trials on R20's database
 (``make grt-layer-trial``) that decided R21's flow are in
-``r21_fresh_route``.
+``r21_fresh_route``. The trial and review scripts that the records name,
+and the settings taken out of the flow after R24, are listed in
+``flow_history``.

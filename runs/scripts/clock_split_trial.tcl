@@ -1,6 +1,6 @@
 # CLOCK LEAF SPLIT TRIAL
 # On a tree database (4_cts.odb), splits the register clock leaves whose worst sink slew at the
-# slow corner is over CLOCK_SPLIT_PS, as flow/post_cts.tcl does, and reports slew, skew and
+# slow corner is over CLOCK_SPLIT_PS, as flow/post_cts.tcl did, and reports slew, skew and
 # insertion before and after, at placement parasitics with the clock wire on M5. Nothing is
 # written back.
 source $::env(SCRIPTS_DIR)/load.tcl

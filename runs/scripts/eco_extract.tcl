@@ -8,9 +8,8 @@
 #
 # With ECO_EXTRACT_BEFORE, the figures file of the stage before the edits, the session fails where
 # the pins over the slew limit or the slow clock pins are not fewer than before, and, unless
-# ECO_EXTRACT_SLACK is 0, where a slack that is under zero got worse. The slew stage in make sets it
-# to 0: the Vt ECO after it repairs setup, and sign-off judges both sides; the slack comparison is
-# then printed only.
+# ECO_EXTRACT_SLACK is 0, where a slack that is under zero got worse. The slew ECO trial set it to 0,
+# since the Vt ECO after it repairs setup and sign-off judges both sides.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(ECO_EXTRACT_STAGE)
 set sdc $stage.sdc

@@ -7,7 +7,7 @@
 # GRT_TRIAL_NETS. With GRT_TRIAL_GUIDES=1 the stage's own guides are read instead of a new route,
 # and with GRT_TRIAL_POST=1 flow/post_grt.tcl runs on them (its guides go to a folder of their own),
 # followed by GRT_TRIAL_ROUNDS more rounds of its repair and incremental route.
-# Nothing is written back. make grt-layer-trial GRT_TRIAL_CLOCK=M4-M7
+# Nothing is written back.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
