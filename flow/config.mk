@@ -50,11 +50,8 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
 # PLACEMENT
-# At 0.62, raised to 0.647 by the timing-driven mode, the register file packs to that density in
-# two thirds of the centre cluster's fence (55.1% utilization) and leaves the rest empty, and
-# global route takes its long nets round the packed core (runs/r17_density.rst). At 0.57 (R17) the
-# stage's last estimate had 6 pins over the slew limit, against 73 at 0.62 (R17b), but the forward
-# unit spread with it, and setup ended at -31.6 ps against +18.2 ps, so the density stays at 0.62.
+# The register file packs into part of its fence at this density and global route detours round
+# it, but a lower density spread the forward unit too and cost setup (runs/r17_density.rst).
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -69,29 +66,25 @@ CTS_BUFFERS                   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx12_ASAP7_75t_L -buf_list {$(CTS_BUFFERS)}
 export PRE_CTS_TCL            = $(DALEA_ROOT)/flow/pre_cts.tcl
-# Copies of each register-file entry gate, each clocking the registers nearest it (1: no copies).
-# With 4, the entry clock pins over 35 ps at SS fell from 804 to 16 after the tree, but the tree
-# still hung three buffers under every copy, and the last route of the global-route stage lost
-# 93 ps on detours through the register file's centre (runs/r15_gate_split_trial.rst). The two leaf
-# buffers under each copy are now removed after the tree (flow/post_cts.tcl).
+# Each register-file entry gate is copied so that every copy clocks the registers nearest it,
+# since an entry's registers spread over the whole register file (flow/gate_place.tcl,
+# runs/r15_gate_split_trial.rst).
 export GATE_SPLIT             = 4
-# A group of registers spanning more than this half-perimeter after that is bisected again (0: no
-# bound). R16's groups spanned 36.9 um median and 66.7 um at most, and its 28 register clock pins
-# over the slew limit were behind the widest.
+# A group of registers wider than this half-perimeter is bisected again, since R16's slow register
+# clock pins were all behind its widest groups (runs/r17_density.rst).
 export GATE_SPLIT_SPAN_UM     = 45
 # Port delays follow the built tree, so timing repair waits for the SDC to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl
-# Margins from R13's comparison of the global-route estimate with sign-off's extraction
-# (runs/r13_correlation.rst): setup off by up to 32.7 ps outside the register-file gate enables,
-# hold by 6.1 ps on average at FF. With 25 ps, R16's global route ended at +22.2 ps and sign-off
-# read -6.2 ps on a register-file write path, 28.4 ps apart, so the setup margin is 40 ps.
+# The margins cover the error of the global-route estimate against sign-off's extraction
+# (runs/r13_correlation.rst), and the setup margin the 28.4 ps that R16 lost between the two
+# (runs/r17_density.rst).
 export SETUP_SLACK_MARGIN     = 40
 export HOLD_SLACK_MARGIN      = 15
 
 # REPAIR
-# Design repair aims 36% under the Liberty slew limit of 320 ps. R13's routed slew on the long
-# register-file nets was up to 1.56 times the global-route estimate (runs/r13_data_slew.rst).
+# Design repair aims 36% under the Liberty slew limit of 320 ps, since routed slew on the long
+# register-file nets reads up to 1.56 times the global-route estimate (runs/r13_data_slew.rst).
 export SLEW_MARGIN            = 36
 
 # ROUTING
@@ -101,9 +94,9 @@ export CLOCK_MIN_LAYER        = M4
 # The whole design is routed again at the stage's end and repaired for slew and hold on that route,
 # and the repaired nets are routed incrementally (flow/post_grt.tcl, runs/r21_fresh_route.rst).
 export POST_GLOBAL_ROUTE_TCL  = $(DALEA_ROOT)/flow/post_grt.tcl
-# Passes of that new route and repair, each on the state the pass before it left, and the slew
-# margin (%) of the repair in every pass after the first: routed slew on long register-file nets
-# read about twice its estimate in R21 (flow/post_grt.tcl).
+# Passes of that new route and repair, and the slew margin (%) of every pass after the first. The
+# margin is wider since routed slew on the long register-file nets reads about twice its estimate
+# there (runs/r22_two_passes.rst).
 export POST_GRT_PASSES        = 3
 export POST_GRT_SLEW_MARGIN   = 50
 # After the last pass, the register clock pins of a leaf that read over POST_GRT_CLOCK_PIN_PS at the
@@ -122,8 +115,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
 # Leaf clock drivers whose register clock pins read over this slew (ps) at the slow corner take
-# their SLVT twin in the ECO, as do the drivers of nets over the Liberty slew limit
-# (flow/eco_edits.tcl). Sign-off's clock limit is 60 ps at TT, which reads about a tenth lower.
+# their SLVT twin in the ECO, as do the drivers of nets over the Liberty slew limit. Sign-off's
+# clock limit is 60 ps at TT, which reads about a tenth lower (runs/r22_two_passes.rst).
 export ECO_CLOCK_LEAF_PS      = 55
 
 # FINISHING

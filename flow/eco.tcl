@@ -31,10 +31,9 @@ proc worst_slack {side} {
 }
 
 # NOTHING TO REPAIR
-# The input files are copied, since a database written here also carries the extracted RC
-# network (about 60 MB).
-# A miss is judged at zero, as sign-off judges it, and repaired to the margins. A repair only to
-# gain margin would cost a second detailed route of the whole block (runs/r13_eco_trials.rst).
+# A miss is judged at zero, as sign-off judges it. With no miss, no slow clock leaf and no pin over
+# the slew limit, the input files are copied, since a database written here would also carry the
+# extracted RC network (about 60 MB).
 if {[worst_slack max] >= 0 && [worst_slack min] >= 0
     && [llength [clock_leaf_drivers $::env(ECO_CLOCK_LEAF_PS)]] == 0
     && [llength [slew_violation_drivers]] == 0} {
@@ -46,10 +45,9 @@ if {[worst_slack max] >= 0 && [worst_slack min] >= 0
 }
 
 # VT SWAPS
-# The only edits are LVT cells on late paths swapped for their SLVT twins, which have the same
-# footprint and pins, so every wire stays and no routing follows. Hold misses are reported and
-# left. The detailed route after other edits ended R15's ECO at 3.6 million violations and a
-# connectivity break (runs/r15_registered_enables.rst).
+# The only edits are LVT cells swapped for their SLVT twins, which have the same footprint and
+# pins, so every wire stays and no routing follows. Edits that need a route have not completed a
+# detailed route on this block (runs/r15_registered_enables.rst).
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] eco_edits.tcl]
 set after [slack_figures]
@@ -66,6 +64,5 @@ dict for {corner sides} $after {
 }
 
 # The swaps are applied to the routed database in a session of its own (flow/eco_apply.tcl),
-# because extract_parasitics drops the wire patches of the detailed route, and R16's database
-# written here lost them (35,895 routing and 23,302 DRC markers at sign-off).
+# because extract_parasitics drops the wire patches of the detailed route (runs/r16_gate_split.rst).
 close $edits

@@ -110,7 +110,7 @@ for {set round 1} {$round <= $setup_rounds} {incr round} {
 
 # HOLD
 # Hold misses are reported and left, since a delay cell would need a route. The first line keeps
-# the wording of the logs of earlier runs.
+# its wording from the time the ECO had other modes, so that logs compare line for line.
 puts "ECO hold: no delay cells with ECO_EDITS = vt"
 set early {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
@@ -121,17 +121,12 @@ foreach endpoint $early {
   puts "ECO hold: [get_full_name $endpoint] left, [format %.1f [pin_slack $endpoint min]] ps"
 }
 
-# CLOCK LEAVES
+# CLOCK LEAVES AND SLOW NETS
 # The driver of each leaf clock net with a register clock pin over ECO_CLOCK_LEAF_PS at the slow
-# corner takes its SLVT twin, same footprint and pins, so that no wire changes. These slews are
-# the wire's: R21's worst leaf (a BUFx12 driving four flops over 99 um of route, 62.28 ps at TT
-# against sign-off's 60 ps) read 68.5 ps at SS, and 65.8 ps with the driver's SLVT twin. A swap
-# is kept only where its worst load slew falls and no slack of either side at any corner falls
-# below the lower of zero and what it was.
-#
-# The drivers of nets with a pin over the Liberty slew limit take their SLVT twin in the same
-# way: these slews too are the wire's (R21: a BUFx5 gave 139.7 ps at its own pin and 402.4 ps at
-# the far load), so a swap takes only the driver's part, and serves nets just over the limit.
+# corner, and of each net with a pin over the Liberty slew limit, takes its SLVT twin, which changes
+# no wire. These slews are mostly the wire's, so a swap gains little, and it is kept only where its
+# worst load slew falls and no slack at any corner falls below the lower of zero and what it was
+# (runs/r22_two_passes.rst).
 set clock_edits 0
 set data_edits 0
 set swap_list {}

@@ -40,16 +40,10 @@ proc centre {inst} {
 }
 
 # GATE SPLIT
-# An entry's 16 registers sit with their read trees, so they spread over most of the register file
-# and every entry's centroid falls near its middle. With GATE_SPLIT above 1, the registers of each
-# entry gate are bisected by location, along the longer side each time, into that many groups, and
-# every group but the first gets a copy of the gate with the same clock, enable and scan enable.
-# Each gate then clocks a few neighbouring registers without a buffer below it, instead of all
-# 128 gates and their leaf buffers standing together in the middle (runs/r14b_no_split.rst).
-# A group whose registers still span more than GATE_SPLIT_SPAN_UM (half-perimeter of their centres,
-# 0: no bound) after that is bisected again, down to single registers. In R16 the groups of four
-# spanned 36.9 um median and 66.7 um at most, and the 28 register clock pins over the slew limit
-# were all behind the widest of them.
+# An entry's 16 registers spread over most of the register file, so the registers of each entry
+# gate are bisected by location into GATE_SPLIT groups, and every group but the first gets a copy of
+# the gate with the same clock, enable and scan enable (runs/r15_gate_split_trial.rst). A group
+# still wider than GATE_SPLIT_SPAN_UM is bisected again (runs/r17_density.rst).
 proc register_groups {items depth} {
   if {[llength $items] < 2} {
     return [list $items]

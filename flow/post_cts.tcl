@@ -1,10 +1,10 @@
 set_wire_rc -clock -layer M5
 
 # ENTRY GATE LEAVES
-# With the entry gates split (GATE_SPLIT), the tree builder still hangs a root buffer and two leaf
-# buffers under every copy, though each clocks only about four registers. The leaf buffers are
-# taken out and the registers hung on the root buffer, so that each group shares one short net and
-# the register file's centre keeps 1,024 fewer clock buffers (runs/r15_gate_split_trial.rst).
+# The tree builder hangs a root buffer and two leaf buffers under every entry gate copy
+# (GATE_SPLIT), though each copy clocks only about four registers. The leaf buffers are taken out
+# and the registers hung on the root buffer, so that each group shares one short net and the
+# register file's centre keeps 1,024 fewer clock buffers (runs/r15_gate_split_trial.rst).
 proc flatten_entry_leaves {block} {
   set gates 0
   set removed 0
@@ -62,11 +62,10 @@ if {$::env(GATE_SPLIT) > 1} {
 }
 
 # MACRO CLOCKS
-# Each macro gets a buffer of its own beside its clock pins. The buffer is driven from the net
-# that feeds the leaf buffer of the nearest ungated register, so the macro is clocked as one more
-# leaf of the register tree. It is a BUFx12: with the leaf's BUFx8, the register files' rclk read
-# 67 ps of slew at SS on the R13 tree at placement parasitics, and 49 ps with a BUFx12, 10 ps
-# earlier (runs/r13_first_frozen_signoff.rst).
+# Each macro gets a buffer of its own beside its clock pins, driven from the net that feeds the
+# leaf buffer of the nearest ungated register, so that the macro is clocked as one more leaf of the
+# register tree. The buffer is a BUFx12, since the leaves' BUFx8 gave the register files' clock
+# too much slew (runs/r13_first_frozen_signoff.rst).
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
@@ -159,7 +158,7 @@ global_connect
 detailed_placement
 
 # REGISTER CLOCK SLEW
-# The count over 35 ps at the slow corner is the figure that the run records compare from R15 on
+# The pins over 35 ps at the slow corner are the count that the records compare from R15 on
 # (runs/r15_gate_split_trial.rst).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
