@@ -94,7 +94,7 @@ The route stopped on a pin without access point in its first pass::
 After the edits
 ---------------
 
-``flow/eco_extract.tcl`` on ``5_5_slew.odb``::
+``runs/scripts/eco_extract.tcl`` on ``5_5_slew.odb``::
 
   ECO 5_5_slew slow  max worst   -352.8 ps  total   -26035.0 ps
   ECO 5_5_slew slow  min worst   -185.1 ps  total    -1597.2 ps
