@@ -111,7 +111,7 @@ for {set round 1} {$round <= $setup_rounds} {incr round} {
 # HOLD
 # Hold misses are reported and left, since a delay cell would need a route. The first line keeps
 # its wording from the time the ECO had other modes, so that logs compare line for line.
-puts "ECO hold: no delay cells with ECO_EDITS = vt"
+puts "ECO hold: reported only, no delay cells"
 set early {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $hold_margin -sort_by_slack] {

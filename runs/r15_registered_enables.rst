@@ -115,5 +115,5 @@ other two modes, ``repair`` (``repair_timing`` edits) and ``explicit``
 incremental global route, placement, detailed route and fill that followed
 their edits in ``flow/eco.tcl``, were taken out of the flow after R24,
 together with the setting. Commit ``a0cb1a8`` still has them. The Vt ECO
-runs as before, and its log still says ``ECO hold: no delay cells with
-ECO_EDITS = vt`` and counts 0 delay cells for hold.
+runs as before. Its hold line now reads ``ECO hold: reported only, no delay
+cells``, and it counts 0 delay cells for hold.
