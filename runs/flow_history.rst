@@ -81,3 +81,17 @@ after DRT-1231 (``flow/eco_route.tcl``) made databases rather than figures
 and need the placement and route procedures that ``flow/eco_lib.tcl`` no
 longer has. They were deleted, and ``a0cb1a8`` has them
 (``r19_slew_eco_trial``, ``r20_slew_eco``).
+
+Same build
+----------
+
+R25c is ``make cts`` and ``make orfs-grt`` in a clean clone of ``387a58a``
+(this flow) at fourteen threads, compared with R25 (a clean clone of
+``a0cb1a8``, the same threads) by ``runs/scripts/compare_stages.sh``. Every
+report and every stage log from synthesis to global route is the same line
+for line once times, memory and paths are taken out, the global-route
+hook's pass and clock-leaf reports among them, and the stage logs' database
+hashes are equal up to the tree. The global-route database differs in its
+bytes, while its DEF and its route guides are byte-identical. The SDC
+written at placement and at global route lists the two derates of
+``fakeram7_128x64`` in the other order, and no other line differs.
