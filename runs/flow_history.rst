@@ -93,5 +93,6 @@ for line once times, memory and paths are taken out, the global-route
 hook's pass and clock-leaf reports among them, and the stage logs' database
 hashes are equal up to the tree. The global-route database differs in its
 bytes, while its DEF and its route guides are byte-identical. The SDC
-written at placement and at global route lists the two derates of
-``fakeram7_128x64`` in the other order, and no other line differs.
+written at placement lists the two derate lines of ``fakeregfile_64x64``,
+and the one written at global route those of ``fakeram7_128x64``, in
+another place among the derates, and no other line of either differs.
