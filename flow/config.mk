@@ -79,6 +79,11 @@ export POST_CTS_TCL           = $(DALEA_ROOT)/flow/post_cts.tcl
 # The margins cover the error of the global-route estimate against sign-off's extraction
 # (runs/r13_correlation.rst), and the setup margin the 28.4 ps that R16 lost between the two
 # (runs/r17_density.rst).
+# Scan chains regrouped by clock leaf after the tree (1) or kept in their placement order (0),
+# and the kit's delay cells free for hold repair (1) or barred as the platform has them (0)
+# (flow/post_cts.tcl, runs/r26_hold_buffers.rst).
+export SCAN_ORDER_BY_LEAF     = 0
+export HOLD_DELAY_CELLS       = 0
 export SETUP_SLACK_MARGIN     = 40
 export HOLD_SLACK_MARGIN      = 15
 

@@ -312,6 +312,84 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched before the tree, so a chain crosses from leaf to leaf often, and most
+# hold buffers after the tree sat on such hops. Each chain keeps its flops, and its flops are
+# regrouped leaf by leaf in the order in which the chain first reaches each leaf
+# (runs/r26_hold_buffers.rst).
+proc scan_leaf_order {block} {
+  set record [open $::env(RESULTS_DIR)/4_scan_chains.txt w]
+  set hops 0
+  set crossings 0
+  for {set index 0} {[$block findBTerm scan_in\[$index\]] ne "NULL"} {incr index} {
+    set scan_in scan_in\[$index\]
+    set chain {}
+    set net [[$block findBTerm $scan_in] getNet]
+    while {$net ne "NULL"} {
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq "NULL"} {
+        break
+      }
+      lappend chain $next
+      set net [[$next findITerm QN] getNet]
+    }
+    set out_buffer [$block findInst scan_out_buffer_$index]
+
+    set leaves {}
+    foreach flop $chain {
+      dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+    }
+    set order [concat {*}[dict values $leaves]]
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [string match *u_reset_sync/* [[lindex $order $end] getName]]} {
+      set order [lreplace $order [expr {$end - 1}] $end [lindex $order $end] [lindex $order [expr {$end - 1}]]]
+      incr end -1
+    }
+
+    set previous [[$block findBTerm $scan_in] getNet]
+    set previous_leaf ""
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      set leaf [[$flop findITerm CLK] getNet]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr crossings
+      }
+      set previous_leaf $leaf
+      incr hops
+    }
+    set buffer_input [$out_buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+
+    puts $record "chain $index [llength $order] scan_in\[$index\] scan_out\[$index\]"
+    foreach flop $order {
+      puts $record "  [$flop getName]"
+    }
+  }
+  close $record
+  puts "Scan order by clock leaf: $hops flops, $crossings hops between leaves"
+}
+if {$::env(SCAN_ORDER_BY_LEAF)} {
+  scan_leaf_order $block
+} else {
+  file copy -force $::env(RESULTS_DIR)/3_scan_chains.txt $::env(RESULTS_DIR)/4_scan_chains.txt
+}
+
+# HOLD CELLS
+# The kit's delay cells (HB) give several buffers' delay in one cell, and the platform's dont-use
+# list bars them with the other fractional-drive cells.
+if {$::env(HOLD_DELAY_CELLS)} {
+  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+}
+
 # REPAIR
 repair_timing_helper
 detailed_placement

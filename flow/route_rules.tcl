@@ -31,3 +31,10 @@ set_global_routing_layer_adjustment M4-M7 0.2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 puts "Clock nets routed on $::env(CLOCK_MIN_LAYER) to $::env(MAX_ROUTING_LAYER)"
+
+# HOLD CELLS
+# Hold repair at global route may use the kit's delay cells as the tree stage does
+# (flow/post_cts.tcl).
+if {$::env(HOLD_DELAY_CELLS)} {
+  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+}

@@ -31,7 +31,7 @@ views: gds
 		done; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/dalea_ifs.gds
-	cp $(FLOW_RESULTS)/3_scan_chains.txt $(VIEW_DIR)/dalea_ifs_scan_chains.txt
+	cp $(FLOW_RESULTS)/4_scan_chains.txt $(VIEW_DIR)/dalea_ifs_scan_chains.txt
 	for view in $(VIEW_FILES); do \
 		test -s $(VIEW_DIR)/$$view || { echo "missing view $$view"; exit 1; }; \
 	done

@@ -212,7 +212,7 @@ def measure(sent, seen, least_compared):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a database.")
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--chains", required=True, help="the stitch's 3_scan_chains.txt")
+    parser.add_argument("--chains", required=True, help="the chain list of the tree stage, 4_scan_chains.txt")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     parser.add_argument("--seed", type=int, default=1)

@@ -4,7 +4,7 @@
 CHECKS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
 CHECKS_SDC     ?= constraints/func.sdc
 CHECKS_SPEF    ?= $(wildcard $(FLOW_RESULTS)/6_final.spef)
-CHECKS_CHAINS  ?= $(FLOW_RESULTS)/3_scan_chains.txt
+CHECKS_CHAINS  ?= $(FLOW_RESULTS)/4_scan_chains.txt
 CHECKS_PENDING ?= signoff/pending
 CHECKS_WORK    ?= $(FLOW_WORK)/checks
 
@@ -40,7 +40,8 @@ check-scan-shift:
 # database with a built tree.
 CHECKS_BAD_PLACED ?= $(FLOW_RESULTS)/3_place.odb
 CHECKS_BAD_TREE   ?= $(FLOW_RESULTS)/6_final.odb
+CHECKS_BAD_CHAINS ?= $(FLOW_RESULTS)/3_scan_chains.txt
 
 checks-bad:
-	tests/cases/checks/run_bad_cases.sh $(CHECKS_BAD_PLACED) $(CHECKS_BAD_TREE) $(CHECKS_CHAINS) \
+	tests/cases/checks/run_bad_cases.sh $(CHECKS_BAD_PLACED) $(CHECKS_BAD_TREE) $(CHECKS_BAD_CHAINS) \
 		$(CHECKS_WORK)/bad_cases
