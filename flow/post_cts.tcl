@@ -317,28 +317,49 @@ report_clock_skew -hold
 # hold buffers after the tree sat on such hops. Each chain keeps its flops, and its flops are
 # regrouped leaf by leaf in the order in which the chain first reaches each leaf
 # (runs/r26_hold_buffers.rst).
+# The scan input that a net reaches, directly or through the buffers of design repair
+proc scan_next {net buffers_name} {
+  upvar $buffers_name buffers
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[string match BUF* $master] && ![string match scan_out_buffer_* [$inst getName]]} {
+        dict set buffers [$inst getName] $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
 proc scan_leaf_order {block} {
   set record [open $::env(RESULTS_DIR)/4_scan_chains.txt w]
   set hops 0
   set crossings 0
+  set buffers {}
   for {set index 0} {[$block findBTerm scan_in\[$index\]] ne "NULL"} {incr index} {
-    set scan_in scan_in\[$index\]
+    set scan_in [$block findBTerm scan_in\[$index\]]
+    set out_buffer [$block findInst scan_out_buffer_$index]
     set chain {}
-    set net [[$block findBTerm $scan_in] getNet]
-    while {$net ne "NULL"} {
-      set next NULL
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-          set next [$iterm getInst]
-        }
-      }
-      if {$next eq "NULL"} {
+    set net [$scan_in getNet]
+    while {1} {
+      set si [scan_next $net buffers]
+      if {$si eq "NULL"} {
         break
       }
-      lappend chain $next
-      set net [[$next findITerm QN] getNet]
+      lappend chain [$si getInst]
+      set net [[[$si getInst] findITerm QN] getNet]
     }
-    set out_buffer [$block findInst scan_out_buffer_$index]
 
     set leaves {}
     foreach flop $chain {
@@ -351,7 +372,7 @@ proc scan_leaf_order {block} {
       incr end -1
     }
 
-    set previous [[$block findBTerm $scan_in] getNet]
+    set previous [$scan_in getNet]
     set previous_leaf ""
     foreach flop $order {
       set si [$flop findITerm SI]
@@ -369,16 +390,34 @@ proc scan_leaf_order {block} {
     $buffer_input disconnect
     $buffer_input connect $previous
 
-    puts $record "chain $index [llength $order] scan_in\[$index\] scan_out\[$index\]"
+    puts $record "chain $index [llength $order] [$scan_in getName] scan_out\[$index\]"
     foreach flop $order {
       puts $record "  [$flop getName]"
     }
   }
   close $record
-  puts "Scan order by clock leaf: $hops flops, $crossings hops between leaves"
+
+  # Buffers left driving nothing
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name inst} $buffers {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        dict unset buffers $name
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set changed 1
+      }
+    }
+  }
+  puts "Scan order by clock leaf: $hops flops, $crossings hops between leaves, $removed buffers removed"
 }
 if {$::env(SCAN_ORDER_BY_LEAF)} {
   scan_leaf_order $block
+  estimate_parasitics -placement
 } else {
   file copy -force $::env(RESULTS_DIR)/3_scan_chains.txt $::env(RESULTS_DIR)/4_scan_chains.txt
 }
