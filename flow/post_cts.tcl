@@ -424,13 +424,19 @@ if {$::env(SCAN_ORDER_BY_LEAF)} {
 
 # HOLD CELLS
 # The kit's delay cells (HB) give several buffers' delay in one cell, and the platform's dont-use
-# list bars them with the other fractional-drive cells.
+# list bars them with the other fractional-drive cells. A delay cell does not fit where the setup
+# margin leaves less room than its delay, so the endpoints still under the hold margin are
+# repaired again with buffers alone.
 if {$::env(HOLD_DELAY_CELLS)} {
   unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 }
 
 # REPAIR
 repair_timing_helper
+if {$::env(HOLD_DELAY_CELLS)} {
+  set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
