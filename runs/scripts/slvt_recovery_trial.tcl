@@ -9,63 +9,61 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set margin [expr {$::env(RECOVERY_MARGIN) * 1e-12}]
-set block [ord::get_db_block]
 
 proc worst {side} {
   return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
 }
 
-proc slvt_cells {block} {
+# Logic cells in SLVT, with the tree's buffers, fill, decap and taps left out
+proc slvt_cells {} {
   set cells {}
-  foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match *_ASAP7_75t_SL $name] && ![string match clkbuf* [$inst getName]]} {
-      lappend cells $inst
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_SL"] {
+    set ref [get_property $cell ref_name]
+    if {[string match clkbuf* [get_full_name $cell]] || [regexp {^(FILLER|DECAP|TAP)} $ref]} {
+      continue
     }
+    lappend cells $cell
   }
   return $cells
 }
 
 # Worst setup slack through a cell's outputs, over both corners
-proc output_slack {inst} {
+proc output_slack {cell} {
   set worst 1.0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set slack [get_property [sta::db_pin_to_sta $iterm] slack_max]
-      if {$slack ne "INF" && $slack < $worst} {
-        set worst $slack
-      }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
     }
   }
   return $worst
 }
 
-set candidates [slvt_cells $block]
-set total [llength [$block getInsts]]
-puts "RECOVERY before: [llength $candidates] SLVT cells, setup [worst max] ps, hold [worst min] ps"
+set candidates [slvt_cells]
+puts "RECOVERY before: [llength $candidates] SLVT logic cells, setup [worst max] ps, hold [worst min] ps"
 
 # Largest slack first, so that the cells with the most room go back first
 set keyed {}
-foreach inst $candidates {
-  lappend keyed [list [output_slack $inst] $inst]
+foreach cell $candidates {
+  lappend keyed [list [output_slack $cell] $cell]
 }
 set swapped 0
 set kept 0
 foreach pair [lsort -real -decreasing -index 0 $keyed] {
-  lassign $pair slack inst
+  lassign $pair slack cell
   if {$slack < $margin} {
     incr kept
     continue
   }
+  set inst [sta::sta_to_db_inst $cell]
   set old [[$inst getMaster] getName]
-  set twin [string range $old 0 end-2]L
-  set master [[ord::get_db] findMaster $twin]
+  set master [[ord::get_db] findMaster [string range $old 0 end-2]L]
   if {$master eq "NULL"} {
     incr kept
     continue
   }
   $inst swapMaster $master
-  if {[output_slack $inst] < $margin} {
+  if {[output_slack $cell] < $margin} {
     $inst swapMaster [[ord::get_db] findMaster $old]
     incr kept
   } else {
@@ -73,4 +71,4 @@ foreach pair [lsort -real -decreasing -index 0 $keyed] {
   }
 }
 puts "RECOVERY after: $swapped swapped to LVT, $kept kept, setup [worst max] ps, hold [worst min] ps,\
-  [llength [slvt_cells $block]] SLVT cells left"
+  [llength [slvt_cells]] SLVT logic cells left"
