@@ -108,3 +108,36 @@ added 150 and met the margin as R25 does (R26e, 2,889 of the 3,041 cells
 are HB). In R25, R26c and R26e the repair ends a few picoseconds under its
 margin on a ``ref_`` input register of ``u_intake`` (``ref_word_valid``,
 ``ref_write_data[3]``), whose port path the setup margin bounds.
+
+Global route
+------------
+
+R26e's tree was taken through the global-route stage (``make orfs-do-grt``,
+four threads, ``SCAN_ORDER_BY_LEAF=1 HOLD_DELAY_CELLS=1``), with the delay
+cells free there too. The stage's own reports against R25's:
+
+=====================================  =================  ==================
+global-route stage report (estimate)   R25                R26e
+=====================================  =================  ==================
+hold buffers inserted by the stage     578, +333 in the   394, +291 in the
+                                       hook               hook
+hold cells at the stage's end          7,840 (571.6 um2)  3,716 (354.2 um2,
+                                                          2,832 HB)
+before the hook: slew pins, setup,     73, +18.2 ps,      33, +11.9 ps,
+hold                                   +8.4 ps            +9.8 ps
+after pass 2: slew pins, setup, hold   0 after pass 3,    1, +7.0 ps, +10.1 ps
+                                       +13.0, +15.0 ps
+after pass 3 and the clock leaf        0, +12.3 ps,       46, -16.5 ps,
+round                                  +14.9 ps           +15.0 ps
+stage minutes                          58.2 (14 threads)  63.8 (4 threads)
+=====================================  =================  ==================
+
+The hold cells stay under 4,000 through the stage. The third pass ended
+worse than R25's, though. Its new route read 6 pins over the slew limit and
+setup +15.1 ps, and after its repair and incremental route 46 pins over the
+limit and setup -16.5 ps, the pattern of the incremental routes detouring
+round the register file that R21 and R22 recorded. The changes are
+therefore left off (``SCAN_ORDER_BY_LEAF = 0``, ``HOLD_DELAY_CELLS = 0``),
+and no whole run has been made with them. The next step is the order of the
+global-route passes with the smaller hold repair, judged at this stage
+before a whole run.
