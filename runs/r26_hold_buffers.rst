@@ -119,8 +119,7 @@ cells free there too. The stage's own reports against R25's:
 =====================================  =================  ==================
 global-route stage report (estimate)   R25                R26e
 =====================================  =================  ==================
-hold buffers in the repair messages   578, +333 in the   394, +291 in the
-of the stage                           hook               hook
+hold cells added by the stage         911                675
 hold cells at the stage's end          7,840 (571.6 um2)  3,716 (354.2 um2,
                                                           2,832 HB)
 before the hook: slew pins, setup,     73, +18.2 ps,      33, +11.9 ps,
