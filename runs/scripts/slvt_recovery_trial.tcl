@@ -14,12 +14,22 @@ proc worst {side} {
   return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
 }
 
-# Logic cells in SLVT, with the tree's buffers, fill, decap and taps left out
+# A cell that drives a clock net moves the clock's arrival, which no slack at its own pins shows
+proc clock_cell {cell} {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Logic cells in SLVT, with registers, clock cells, fill, decap and taps left out
 proc slvt_cells {} {
   set cells {}
   foreach cell [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_SL"] {
     set ref [get_property $cell ref_name]
-    if {[string match clkbuf* [get_full_name $cell]] || [regexp {^(FILLER|DECAP|TAP)} $ref]} {
+    if {[regexp {^(FILLER|DECAP|TAP|SDF|DFF|ICG|DHL|DLL)} $ref] || [clock_cell $cell]} {
       continue
     }
     lappend cells $cell
