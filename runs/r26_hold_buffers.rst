@@ -140,3 +140,37 @@ therefore left off (``SCAN_ORDER_BY_LEAF = 0``, ``HOLD_DELAY_CELLS = 0``),
 and no whole run has been made with them. The next step is the order of the
 global-route passes with the smaller hold repair, judged at this stage
 before a whole run.
+
+Clock network power
+-------------------
+
+``runs/scripts/clock_power.tcl`` sorts the clock network of R25's final
+database by part and sums the timer's power of each part on sign-off's
+workload activity and TT parasitics, in the session of ``make power-corner
+POWER_CORNER=TT`` (which gives sign-off's groups within 0.1%). The cells are
+those reached from ``clk`` through buffers, inverters and clock gates.
+
+==================================  =====  ========  =========  =========
+part                                cells  internal  switching  total mW
+==================================  =====  ========  =========  =========
+root and trunk buffers              588    2.757     2.547      5.305
+leaf buffers                        1,235  2.723     2.196      4.924
+buffers under the entry gates       677    0.355     0.222      0.581
+entry gates and their copies        651    0.393     0.031      0.426
+other clock gates                   133    0.090     0.017      0.107
+macro clock buffers                 7      0.048     0.148      0.196
+global-route clock repeaters        5      0.003     0.001      0.003
+clock network                       3,296  6.367     5.161      11.543
+==================================  =====  ========  =========  =========
+
+The walk accounts for 11.54 mW of the 12.46 mW that sign-off's clock group
+reads. The other 0.92 mW was not attributed in this run. Switching power
+includes the flops' and macros' clock pin load. The registers' own internal
+power is 8.09 mW on the workload and 5.47 mW with their data, scan and
+output pins held still, so about 5.5 mW of the sequential group is the
+clock pin's.
+
+The register-file entry gates and their copies (``GATE_SPLIT`` = 4), with
+the buffers under them, take about 1.0 mW, because an entry's gate opens
+only on its writes. The ungated tree, trunk and leaves, takes 10.2 mW, and
+that is where clock power can be recovered.
