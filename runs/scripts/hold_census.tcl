@@ -1,5 +1,5 @@
-# Hold buffers of one stage's database by the endpoint they serve, with the clock skew and data
-# delay of the worst hold path to each endpoint. Run through ORFS:
+# Hold buffers of one stage's database by the endpoint they serve, with the worst hold path to
+# each endpoint. Run through ORFS:
 #   make orfs-run RUN_SCRIPT=$PWD/runs/scripts/hold_census.tcl RUN_LOG_NAME_STEM=hold_census \
 #     CENSUS_STAGE=4_cts CENSUS_OUT=build/hold_census.txt
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -150,11 +150,12 @@ foreach row [lsort -integer -decreasing -index 0 $rows] {
   puts $out [format "%-8d  %-24s  %-40s  %s" $count $unit $kind $source]
 }
 
-# SKEW ON THE WORST HOLD PATHS
+# WORST HOLD PATHS
 # For every endpoint behind a hold buffer, the worst hold path over both corners: slack, the
-# capture clock's delay less the launch clock's latency, and the data arrival after launch.
+# capture clock's arrival at the endpoint's register and the data arrival there, both counted from
+# the clock edge at clk, and the path's startpoint.
 puts $out ""
-puts $out [format "%-70s  %7s  %8s  %8s  %8s  %s" endpoint buffers slack skew data start]
+puts $out [format "%-70s  %7s  %8s  %8s  %8s  %s" endpoint buffers slack capture arrival start]
 foreach endpoint $endpoints {
   lassign $endpoint name buffers
   set pins [get_pins -quiet $name]
@@ -171,12 +172,11 @@ foreach endpoint $endpoints {
   }
   set path_end [lindex $path_ends 0]
   set slack [sta::time_sta_ui [$path_end slack]]
-  set latency [sta::time_sta_ui [$path_end source_clk_latency]]
   set capture [sta::time_sta_ui [$path_end target_clk_delay]]
   set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
   set start [get_full_name [[[$path_end path] start_path] pin]]
   puts $out [format "%-70s  %7d  %8.1f  %8.1f  %8.1f  %s" $name $buffers $slack \
-    [expr {$capture - $latency}] [expr {$arrival - $latency}] $start]
+    $capture $arrival $start]
 }
 close $out
 puts "hold census: $hold_count hold buffers, [llength $chains] chains, [llength $endpoints] endpoints"
