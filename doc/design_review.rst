@@ -79,8 +79,10 @@ design and the test or run that covers it. Bench runs are named by their
        centred on the core's centre line, with inverse and rate and select
        east of it, and the ``src_`` pins east of ``u_hpass_bank0``.
      - first global placement: density map, layout picture, register-file
-       read slack (runs/); after routing, R10: routed layout and density
-       map, global-route usage, register-file read slack at every port
+       read slack (runs/); after routing, R25: routed layout and density
+       map (``runs/r25_routed.png``, ``runs/r25_routed_density.png``), the
+       global-route congestion report, register-file read slack at every
+       port (``make check-regfile``)
    * - R8
      - Two source buffers serve three blocks in flight. By ping-pong, block
        n+2 overwrites block n's source while pairs 3 to 8 still read it.
@@ -96,7 +98,8 @@ design and the test or run that covers it. Bench runs are named by their
      - The plan says 200 ps. The ``ref_`` inputs are registered on entry and
        ``ref_ready`` is driven from a flop.
      - ``ref_`` port paths in every placed and sign-off timing report;
-       after routing at SS and FF in R10 (inputs -9.2 ps setup at SS)
+       after routing at SS and FF in R25 (``ref_`` ports +25.7 ps setup at
+       SS and +19.3 ps hold at FF, ``doc/integration.rst``)
    * - R10
      - Counting winner slots from the first level write while holding at
        issue stalls every block: block n's winner drains while block n+1's
@@ -158,7 +161,7 @@ design and the test or run that covers it. Bench runs are named by their
        second stage and the control reset a third flop, so the readies still
        fall one edge before the logic enters reset, one edge later than
        before.
-     - sign-off ``crossings`` on the next whole run; ``resets`` and the
+     - sign-off ``crossings`` in R25 (6 of 6 items); ``resets`` and the
        four-state run
    * - R17
      - Every register-file entry's clock-gate enable was decoded from the
@@ -173,8 +176,8 @@ design and the test or run that covers it. Bench runs are named by their
        selects with the registered port hits. An assertion checks every
        registered enable against its port hit in every cycle.
      - every bench run (assertion in ``dalea_regfile``), ``make
-       assert-fault``, the ``regfile_write`` check and sign-off ``slack`` on
-       the next whole run
+       assert-fault``, the ``regfile_write`` check and sign-off ``slack`` in
+       R25 (register-file writes +7.8 ps setup at SS)
    * - R18
      - The assertions were guarded by the control reset, which a simulation
        started from random values can read low in the edges before the
@@ -197,7 +200,8 @@ design and the test or run that covers it. Bench runs are named by their
      - low
      - The fence is sized for 50% density. It still reads less dense than
        the rest of the core, as ``make check-floorplan`` requires.
-     - R14's placement density map (``runs/r14_placement_density.png``);
+     - R14's placement density map (``runs/r14_placement_density.png``),
+       R25's routed density map (``runs/r25_routed_density.png``);
        ``make check-floorplan``
    * - R20
      - One clock gate serves each register-file entry, whose 16 registers
@@ -217,8 +221,8 @@ design and the test or run that covers it. Bench runs are named by their
        its own (``GATE_SPLIT_SPAN_UM``), since all 28 of R16's slow clock
        pins were behind its widest groups (up to 66.7 um).
      - R15's placement trial (``runs/r15_gate_split_trial.rst``), run
-       R16's sign-off ``clocks`` and ``slack``, and run R18's for the span
-       bound
+       R16's sign-off ``clocks`` and ``slack``, run R18's for the span
+       bound, and R25's (clock slew 45.41 ps worst at TT, no pin over)
    * - R21
      - The clock nets are routed on M4 to M7, which the register file's
        data wiring fills. Global route took a two-flop entry leaf round
@@ -230,4 +234,5 @@ design and the test or run that covers it. Bench runs are named by their
        over 50 ps at the slow corner's estimate gets a BUFx4 repeater at
        its leaf's slow pins (``POST_GRT_CLOCK_PIN_PS``), then hold repair
        and an incremental route.
-     - Run R24's sign-off ``clocks`` (``runs/r24_clock_repeaters.rst``)
+     - Runs R24's and R25's sign-off ``clocks``
+       (``runs/r24_clock_repeaters.rst``, ``runs/r25_release.rst``)

@@ -83,7 +83,7 @@ late, and no ``-cell_check`` derate).
   directions and bus widths, and the LEF and models have ``VDD`` and ``VSS``
   as supply pins.
 * Every SDFH flop of the netlist is on the chain list, and every listed flop
-  is in the netlist (13,715 in R13).
+  is in the netlist (13,843 in R25).
 * The LEF outline is the goal's die, 203.04 x 144.72 um and at most
   29,384 um2.
 * Each model pair loads in OpenSTA, and its SDC sets no port driver. Timed
@@ -141,10 +141,10 @@ closed against. At 23.04 fF the models' arrivals at ``res_valid`` and
 ``ref_ready`` agreed with the routed block within 0.04 ps late and 0.82 ps
 early at SS (R13).
 
-In the release run R19 (``runs/r19_closing.rst``) every check of
+In the release build R25 (``runs/r25_release.rst``) every check of
 ``make check-views`` and ``make chip-grid-check`` passed, every bad case
 failed with its own message, and the models' port slacks agreed with the
-routed block within 3.13 ps at SS and 1.70 ps at FF (``scan_in[1]`` setup).
+routed block within 3.22 ps at SS and 1.86 ps at FF (``scan_in[1]`` setup).
 
 Outline, pins and layers
 ------------------------
@@ -176,7 +176,7 @@ Supply
 The block's own grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and
 M7, M8 and M9 straps at 10.8 um (``flow/pdn.tcl``). Its M9 straps are
 vertical, 1.6 um wide, with each net at a 10.8 um pitch, 18 of each, and
-carry no vias upward. No signal is routed on M8 or M9 (R13's detailed route
+carry no vias upward. No signal is routed on M8 or M9 (R25's detailed route
 has 0 um of wire on both). The chip's supply joins the block on M9 by metal
 overlap. The chip runs its own M9 straps across the block exactly on the
 block's straps, same net, same 1.6 um width and same centre line, from its M8
@@ -224,7 +224,7 @@ over the block is limited to the straps above.
 10.8 um pitch from 5.4 um, M9 up at the pitch and offset above. It requires
 every block supply pin to lie under a chip strap of its net centred on the
 pin, no chip strap over a block obstruction or a pin of the other net, and
-``check_power_grid`` clean on both nets. On the abstract written from R13's
+``check_power_grid`` clean on both nets. On the abstract written from R25's
 database it passes::
 
   chip grid: 92 strap segments, 36 block supply pin shapes, 31 block obstructions
@@ -260,26 +260,40 @@ mean, so the top sees one arrival for every port.
 
 The models carry the tree's insertion delay from the ``clk`` pin to the
 block's clock sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``
-(rising edge, at the driver's transition and without its delay). Every arc
-already contains it, so the top balances its tree to the block's ``clk`` pin
-and adds nothing for the block. These two figures are still those of
+(at the driver's transition and without its delay). Every arc already
+contains it, so the top balances its tree to the block's ``clk`` pin and
+adds nothing for the block. These two figures are those of
 ``write_timing_model``, timed from an ideal ramp at the pin and without the
-derates, unlike the arcs. From R19's models (``runs/r19_closing.rst``), the
-second of the two values of each group, as read for R16 and R18:
+derates, unlike the arcs. From R25's models, rising edge:
 
 ==========  ===============  ===============
 corner      earliest sink    latest sink
 ==========  ===============  ===============
-SS (R19)    304.4 ps         442.8 ps
-FF (R19)    180.5 ps         263.8 ps
+SS          305.4 ps         412.6 ps
+FF          186.2 ps         252.7 ps
 ==========  ===============  ===============
 
 In the functional mode the port budgets count from a reference register
-whose clock arrives, counted from the edge at the driver of ``clk``, 407.3 ps
-late and 353.7 ps early at SS, and 239.0 ps and 210.7 ps at FF (R19, from
-the log of ``make views``). At SS the driver takes 26.9 ps of the late
-figure, at FF 12.2 ps. The mode SDC files carry these as
-plain port delays.
+whose clock arrives, counted from the edge at the driver of ``clk``,
+403.9 ps late and 350.1 ps early at SS, and 237.7 ps and 207.4 ps at FF
+(R25, from the log of ``make views``). At SS the driver takes 26.6 ps of
+the late figure, at FF 12.1 ps. The mode SDC files carry these as plain port
+delays.
+
+The margin left inside each interface's budget is the routed block's worst
+port slack in the functional mode (R25, from the port slacks that ``make
+check-views`` reads off the routed block with its SPEF):
+
+==============  ===========  ==========  ===========  ==========
+interface       setup, SS    hold, SS    setup, FF    hold, FF
+==============  ===========  ==========  ===========  ==========
+``ref_``        +25.7 ps     +52.6 ps    +139.9 ps    +19.3 ps
+``src_``        +44.7 ps     +58.8 ps    +201.0 ps    +24.1 ps
+``res_``        +43.4 ps     +51.2 ps    +203.1 ps    +22.9 ps
+==============  ===========  ==========  ===========  ==========
+
+The worst are ``ref_data[46]`` (setup) and ``ref_data[0]`` (hold) on the
+west side, ``src_valid`` on the north and ``res_ready`` on the east.
 
 ``rst_n`` may be asserted and released at any time, asynchronously to
 ``clk``. It is synchronized inside, must stay low for at least four clock
@@ -309,33 +323,32 @@ In functional operation ``test_mode`` and ``scan_en`` must be tied low, and
 Power
 -----
 
-On the bench's sustained workload the block takes 80.96 mW at TT in R19
-(macros 47.2 mW, clock 12.5 mW, leakage 1.23 mW), from sign-off's power
+On the bench's sustained workload the block takes 81.13 mW at TT in R25
+(macros 47.2 mW, clock 12.5 mW, leakage 1.24 mW), from sign-off's power
 check, whose activity comes from the workload run on the final netlist
 without cell delays, so glitch power is left out. The macros' power is what
 their Liberty views state plus the limits' 2.0 mW for each of the seven.
 
-At SS (0.63 V, 100 C) the same workload takes 77.3 mW: 63.3 mW from the
-Liberty views (internal 50.3 mW, switching 9.7 mW, leakage 3.3 mW; clock
+At SS (0.63 V, 100 C) the same workload takes 77.5 mW: 63.5 mW from the
+Liberty views (internal 50.4 mW, switching 9.7 mW, leakage 3.4 mW; clock
 10.3 mW, macros 33.2 mW) and the macros' 14.0 mW. This figure is the
-project's own (``make power-corner POWER_CORNER=SS``, ``flow/power_corner.tcl``),
-with sign-off's pin activity and SS parasitics on R19's final database; the
-same session at TT reproduces sign-off's groups within 0.3%
-(``runs/r19_closing.rst``). The macros' views have one corner, so their part
-does not change with it. The static IR drop is 1.69% (11.8 mV) on the worse rail,
-with ideal supplies on the 18 M9 pin shapes of each net, which is the joint
-described under Supply.
+project's own (``make power-corner POWER_CORNER=SS``,
+``flow/power_corner.tcl``), with sign-off's pin activity and SS parasitics
+on R25's final database. The same session at TT gives sign-off's groups
+within 0.1%. The macros' views have one corner, so their part does not
+change with it. The static IR drop is 1.69% (11.8 mV) on VDD and 1.63% on
+VSS (R25), with ideal supplies on the 18 M9 pin shapes of each net, which is
+the joint described under Supply.
 
-What is not signed off
-----------------------
+Release verdict
+---------------
 
-The block has not passed sign-off. R19 (``runs/r19_closing.rst``) is the
-release run, with the verdict SIGNOFF OPEN; the README lists each open item
-with its figure. The items that concern the top are these:
-
-* The clock at 5 register pins inside the block rises slower than the 60 ps
-  limit at TT (81.08 ps). The pins are internal and change no port timing.
-* The block's data slew limit is broken on 106 internal register-file pins
-  (660.6 ps at SS). They change neither the port budgets nor the timing
-  models, which come from the routed block. Setup and hold are met at every
-  corner and mode.
+Release 1.0 is signed off. R25, ``make signoff`` in a clean clone of
+``a0cb1a8``, gave ``SIGNOFF PASS``, and ``signoff run
+signoff/dalea_ifs.toml --release`` on the same build gave
+``SIGNOFF PASS dalea_ifs: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``
+(``runs/r25_release.rst``). The figures of the views, the clock, the
+interfaces, power and IR drop above come from that build, and ``make views``
+at ``a0cb1a8`` writes the views described above. The R13 figures under
+Views explain how the models came to be written as they are.

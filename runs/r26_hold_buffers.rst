@@ -8,8 +8,8 @@ reads both tree stages again, sorts the hold buffers by the paths they
 serve, and tries two changes on R25's placement.
 
 Trials on the tree stage run ``make orfs-do-cts`` at four threads in a
-clone with R25's results up to placement copied in (R25's ``3_place.odb``
-equals R24's). R16t is ``make cts`` in a clean clone of ``3c19012``, R16's
+clone with R25's results up to placement copied in. R25 is release 1.0's
+build (``r25_release``), whose tree stage gave R24's figures. R16t is ``make cts`` in a clean clone of ``3c19012``, R16's
 commit, at eight threads as R16 ran. Hold buffers are counted in each
 ``4_cts.odb`` (instances named ``holdN``, as ``make check-hold-buffers``
 counts them). The census is ``runs/scripts/hold_census.tcl``.
@@ -164,7 +164,9 @@ clock network                       3,296  6.367     5.161      11.543
 ==================================  =====  ========  =========  =========
 
 The walk accounts for 11.54 mW of the 12.46 mW that sign-off's clock group
-reads. The other 0.92 mW was not attributed in this run. Switching power
+reads. No other cell drives a net marked as a clock in the database, so the
+other 0.92 mW is not in a cell that the walk missed, and it was not
+attributed. Switching power
 includes the flops' and macros' clock pin load. The registers' own internal
 power is 8.09 mW on the workload and 5.47 mW with their data, scan and
 output pins held still, so about 5.5 mW of the sequential group is the

@@ -70,7 +70,17 @@ threads; R22 was stopped in detailed route (``r22_two_passes``). R24 is
 ``make signoff`` in a clean clone of ``6ef1451`` (R23's flow with clock leaf
 repeaters at the end of the global-route stage) at fourteen threads, the
 first SIGNOFF PASS; its global-route row is the stage's report after the
-repeaters (``r24_clock_repeaters``).
+repeaters (``r24_clock_repeaters``). R25 is the same in a clean clone of
+``a0cb1a8`` (R24's design and flow, documents changed), placed with the
+locked limits beside it, read the same way; its release row is ``signoff run
+--release`` on its build (``r25_release``). R16t is ``make cts`` in a
+clean clone of ``3c19012`` at eight threads, and R26a to R26e are the tree
+stage alone on R25's placement at four threads with the settings of
+``r26_hold_buffers`` (R26a and R26b at ``a0cb1a8`` with one setting
+changed on the command line, the others in clones whose flow files equal
+the commit named); their figures are the stage's last report, and R26e's
+global-route row the hook's last report. Their area column is the hold
+cells' area at the stage's end.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -142,6 +152,17 @@ R23    1101d7b  sign-off      +6.9       0           +10.1      n/a       0     
 R24    6ef1451  global route  +12.3      n/a         +14.9      0         n/a     n/a          ``r24_clock_repeaters``
 R24    6ef1451  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r24_clock_repeaters``
 R24    6ef1451  sign-off      +7.8       0           +10.9      n/a       0       14,860       ``r24_clock_repeaters``
+R25    a0cb1a8  global route  +12.3      n/a         +14.9      0         n/a     n/a          ``r25_release``
+R25    a0cb1a8  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r25_release``
+R25    a0cb1a8  sign-off      +7.8       0           +10.9      n/a       0       14,860       ``r25_release``
+R25    a0cb1a8  release       +7.8       0           +10.9      n/a       0       14,860       ``r25_release``
+R16t   3c19012  clock tree    +1.6       0           +13.8      n/a       n/a     479.1 (hold) ``r26_hold_buffers``
+R26a   a0cb1a8  clock tree    -10.5      -0.03       +13.8      n/a       n/a     508.6 (hold) ``r26_hold_buffers``
+R26b   a0cb1a8  clock tree    +1.9       0           +10.4      n/a       n/a     481.1 (hold) ``r26_hold_buffers``
+R26c   1d2cbdd  clock tree    +19.6      0           +12.8      n/a       n/a     398.5 (hold) ``r26_hold_buffers``
+R26d   1d2cbdd  clock tree    +19.4      0           -8.9       n/a       n/a     n/a          ``r26_hold_buffers``
+R26e   79f580b  clock tree    +15.0      0           +12.8      n/a       n/a     305.9 (hold) ``r26_hold_buffers``
+R26e   79f580b  global route  -16.5      n/a         +15.0      0         n/a     354.2 (hold) ``r26_hold_buffers``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros

@@ -8,9 +8,9 @@ would, prices it by 256·D + λ·R, and sends the winner's levels and
 reconstruction to mode decision. It is implemented as one flat ASAP7 hard
 macro, `dalea_ifs`, with seven SRAM macros, at 833 ps (1.2 GHz) at SS.
 
-![Routed layout of R24: units in colour, macros named](runs/r24_routed.png)
+![Routed layout of R25: units in colour, macros named](runs/r25_routed.png)
 
-The picture is the routed design of R24 (`runs/r24_clock_repeaters.rst`), drawn
+The picture is the routed design of R25 (`runs/r25_release.rst`), drawn
 by `flow/route_image.tcl` without wires, straps or fill: intake (green) and
 interpolator (yellow) in the west half and along the edges, the forward
 transform (cyan) around the register file (magenta) in the centre cluster,
@@ -18,35 +18,40 @@ the inverse path (red) and rate and select (dark green) in the east.
 
 ## Targets
 
-**The block is signed off.** R24 (`runs/r24_clock_repeaters.rst`) is `make
-signoff SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `6ef1451` at
-fourteen threads, every stage from synthesis to sign-off, the own checks and
-all their bad cases, with `signoff/pending` empty. Its verdict is `SIGNOFF
-PASS dalea_ifs: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
-levels, faults, record`, every own check passed and
-every bad case failed, and `runs/signoff.csv` is its `--record`. The figures
-below are R24's. Its flow ends the global-route stage with three passes of a
-new route of the whole design and a repair, the later two at a 50% slew
-margin, and then a BUFx4 repeater beside each flop clock pin that the
-estimate reads over 50 ps at the slow corner; its ECO stage after detailed
-routing swaps cells to SLVT for setup and, where needed, the drivers of slow
-clock leaves and slow nets.
+**The block is signed off.** Release 1.0 is the design and flow of
+`a0cb1a8`. R25 (`runs/r25_release.rst`) is `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `a0cb1a8`, placed
+with the locked limits beside it as CI places its checkout: every stage
+from synthesis to sign-off, the hand-off views, the own checks and all their
+bad cases, with `signoff/pending` empty. Its verdict is `SIGNOFF PASS
+dalea_ifs: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`, with `lock` judged and passed, every own check passed and
+every bad case failed. `signoff run signoff/dalea_ifs.toml --release` on the
+same build gave `SIGNOFF PASS dalea_ifs: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, with nothing open. `runs/signoff.csv` is R25's
+`--record`, byte for byte the file that R24 (`6ef1451`, the same design and
+flow) wrote, and the figures below are R25's. The flow ends the global-route
+stage with three passes of a new route of the whole design and a repair,
+the later two at a 50% slew margin, and then a BUFx4 repeater beside each
+flop clock pin that the estimate reads over 50 ps at the slow corner. Its
+ECO stage after detailed routing swaps cells to SLVT for setup and, where
+needed, the drivers of slow clock leaves and slow nets.
 
-| target | limit | measured (R24) | source |
+| target | limit | measured (R25) | source |
 | --- | --- | --- | --- |
-| setup at SS with OCV, `func` | 0 ps slack | +7.8 ps, after 9 Vt swaps in the ECO stage (-28.6 ps before); R23 +6.9 ps | sign-off |
+| setup at SS with OCV, `func` | 0 ps slack | +7.8 ps, after 9 Vt swaps in the ECO stage (-28.6 ps before) | sign-off |
 | setup at TT and FF, `func` | 0 ps slack | +101.4 ps, +139.9 ps | sign-off |
 | setup, `shift` and `capture` | 0 ps slack | +3,500 ps or more | sign-off |
 | hold at SS, TT and FF, every mode | 0 ps slack | +32.3 ps, +19.1 ps, +10.9 ps | sign-off |
 | port-register skew | 41.65 ps at SS | 30.2 ps | sign-off |
-| clock slew | 60 ps at TT | 45.41 ps, no register clock pin of 13,843 over (R23: 69.41 ps on 1) | sign-off |
-| data slew | 320 ps | pass at SS, TT and FF, no pin over, worst 293.2 ps at FF (R21: 402.4 ps at SS on 50 pins) | sign-off |
+| clock slew | 60 ps at TT | 45.41 ps, no register clock pin of 13,843 over | sign-off |
+| data slew | 320 ps | pass at SS, TT and FF, no pin over, worst 293.2 ps at FF | sign-off |
 | routing, DRC, LVS | clean | pass; detailed route ended with 0 violations | sign-off |
 | throughput | 308 cycles a block at `LANES` = 2 | 289 | bench `workload`, sign-off |
 | latency, last residual to first result word | 40 cycles | 36 | bench `workload`, sign-off |
 | register-file read, registered address to data | one cycle | every port met, worst R3 +84.2 ps setup at SS; writes +7.8 ps setup at SS, +23.1 ps hold at FF | `make check-regfile` |
 | static IR drop | 2% per rail | 1.69% (11.8 mV) on VDD, 1.63% on VSS | sign-off |
-| power on the workload | none | 81.13 mW at TT (macros 47.2 mW, clock 12.5 mW), sign-off; 77.3 mW at SS on R19's database, own (not rerun since) | sign-off, `make power-corner` |
+| power on the workload | none | 81.13 mW at TT (macros 47.2 mW, clock 12.5 mW), sign-off; 77.5 mW at SS, own | sign-off, `make power-corner` |
 | SLVT share | 35% of cells | 16.0% | `make check-slvt` |
 | hold buffers | 8% of cell area | 3.85% (7,840 buffers) | `make check-hold-buffers` |
 | utilization after routing | 62% (own) | 61.3% from 54% at the floorplan | `make check-utilization` |
@@ -65,7 +70,7 @@ estimate of 50,000 was taken. One unit then serves 4K30, so a 4K60 stream
 needs two units or the four-lane build, which measured 152 cycles a block in
 the bench before the lane count was set.
 
-R24's routed density map is `runs/r24_routed_density.png`.
+R25's routed density map is `runs/r25_routed_density.png`.
 
 ## RTL freeze
 
@@ -144,37 +149,44 @@ Only SIGNOFF PASS counts as signed off.
 | `flow/` | ORFS configuration and hooks by stage, floorplan generator, scan scripts, ECO script, hand-off views |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | the project's own checks |
-| `runs/` | run table, run records, layout pictures |
+| `runs/` | run table, run records, layout pictures, the scripts behind the records |
 
 ## Open
 
-`signoff/pending` is empty: R24 closed the last open class, clock slew, and
-the figures below are R24's (`runs/r24_clock_repeaters.rst`). R23's worst
-clock leaf followed a detour of its own global route round the register
-file's full M4 to M7 (131.6 um for 40 um of half-perimeter), which no
-driver can mend; the global-route stage now ends by putting a repeater beside
-each flop clock pin that its estimate reads over 50 ps at the slow corner.
-What is left are weaknesses of the flow, not open sign-off classes:
+`signoff/pending` is empty and every class of sign-off passes in R25. What is
+left are weaknesses of the flow and the work of release 1.1:
 
-- The ECO stage of `make signoff` makes Vt swaps alone (`ECO_EDITS = vt`):
-  in R24 9 swaps took the extracted setup from -28.6 ps to +7.8 ps, and
-  no clock leaf or data net needed a swap. Its
-  modes that route (`repair`, `explicit`) have not completed a detailed
-  route on this block (`runs/r15_registered_enables.rst`); the slew ECO
-  completed one in R20 but made every figure worse
-  (`runs/r20_slew_eco.rst`).
-- Detailed route is not repeatable at a fixed thread count: R20's first
-  pass left 40,932 violations where R19's, from the same global route, left
-  40,923.
-- Hold buffers after the tree doubled from R16 (3,175) to R18, R19, R21 and
-  R23 (6,929), with the repair spending most of its iterations on one macro
-  write-data input; the cause is not found. The share of cell area is 3.85%
-  against 8% (R24).
-- The clock leaf repeaters judge the global-route estimate, which read R23's
-  worst pin about a tenth under its routed slew at SS; a leaf that detailed
-  routing detours further than its guides would not be caught before the
-  ECO stage, whose SLVT swap gains only a few picoseconds. R24's worst pin,
-  45.41 ps at TT, leaves 14.6 ps to the limit.
+- Hold cells. R25 ends with 7,840 hold buffers (3.85% of cell area against
+  8%). The rise from R16's 3,175 that earlier records reported never
+  happened: rebuilt from `3c19012`, R16's tree holds 6,572 hold buffers, and
+  its repair's message counted only those after a reset of its counter
+  (`runs/r26_hold_buffers.rst`). Scan hops between clock leaves take most
+  of them. Two tree-stage changes, the scan chains regrouped by clock leaf
+  after the tree (`SCAN_ORDER_BY_LEAF`) and the kit's delay cells for hold
+  repair (`HOLD_DELAY_CELLS`), took the hold cells at the end of global
+  route from 7,840 to 3,716 on R25's placement, but left 46 pins over the
+  slew limit and setup at -16.5 ps after the stage's last pass. Both are
+  off, and no whole run has used them.
+- Power. 81.13 mW at TT (R25), of which sign-off's clock group takes
+  12.5 mW. Release 1.1 aims at 79.5 mW. By part, the ungated trunk and
+  leaf buffers take 10.2 mW and the register-file entry gates with their
+  copies about 1.0 mW (`runs/r26_hold_buffers.rst`). No recovery of clock
+  power or of SLVT cells has been made yet.
+- The ECO stage of `make signoff` makes Vt swaps alone: in R25 9 swaps took
+  the extracted setup from -28.6 ps to +7.8 ps, and no clock leaf or data
+  net needed a swap. Edits that need a route have not completed a detailed
+  route on this block (`runs/r15_registered_enables.rst`,
+  `runs/r20_slew_eco.rst`), and the flow no longer carries them
+  (`runs/flow_history.rst`).
+- Detailed route repeated R24's result in R25 at fourteen threads (0
+  violations, the same wire length and ECO swaps), but R20's first pass had
+  left 40,932 violations where R19's, from the same global route, left
+  40,923, so repeatability is not shown in general.
+- The clock leaf repeaters judge the global-route estimate, which read
+  R23's worst pin about a tenth under its routed slew at SS. A leaf that
+  detailed routing detours further than its guides would not be caught
+  before the ECO stage, whose SLVT swap gains only a few picoseconds. R25's
+  worst pin, 45.41 ps at TT, leaves 14.6 ps to the limit.
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
   is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
   register-file access comes 29 cycles after its first write, and the next
@@ -184,17 +196,21 @@ What is left are weaknesses of the flow, not open sign-off classes:
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of `8075eae`, taken from the best routed
-database, R19's (`runs/r19_closing.rst`), since data slew and clock slew stay
-open after three and six recorded attempts. **The block is not signed off**:
-data slew (660.6 ps against 320 ps at SS on 106 register-file pins) and clock
-slew (81.08 ps against 60 ps at TT on 5 register clock pins) are open, both
-on internal nets that change no port timing. `make views` builds its
-hand-off views (GDS, LEF, netlist, SPEF at SS and FF, Liberty at SS and FF,
-an SDC per mode and corner) from the same checkout; in R19 every view check
-passed and every bad case failed. The release verdict of
-`signoff run signoff/dalea_ifs.toml --release` on R19 is recorded in
-`runs/r19_release.rst`; R18's, the release candidate before it, in
-`runs/r18_release.rst`. R21, R23 and R24 are better than R19, and R24 (design
-and flow of `6ef1451`) is the first database with SIGNOFF PASS; none of them
-has been through a release run.
+Release 1.0 is commit `a0cb1a8`, signed off by R25 (`runs/r25_release.rst`):
+`make signoff` in a clean clone of that commit gave `SIGNOFF PASS`, and
+`signoff run signoff/dalea_ifs.toml --release` on its build gave `SIGNOFF
+PASS dalea_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`. `make views` at `a0cb1a8` builds its hand-off
+views (GDS, LEF, netlist, SPEF at SS and FF, Liberty at SS and FF, late and
+early, an SDC per mode and corner), and in R25 every view check passed and
+every bad case failed. The integration notes (`doc/integration.rst`) give
+R25's clock insertion, reference arrivals, interface margins, power and IR
+drop. The earlier release candidates, R18 and R19, which were not signed off,
+are recorded with their release verdicts in `runs/r18_release.rst` and
+`runs/r19_release.rst`.
+
+Later commits change the flow's scripts without changing what `make signoff`
+builds: the settings, branches and targets that it did not use were removed
+(`runs/flow_history.rst`), and a clean-clone run of the result repeated R25's
+reports and stage logs up to global route line for line. The hold changes of
+`runs/r26_hold_buffers.rst` are in the flow but off.
