@@ -176,3 +176,15 @@ The register-file entry gates and their copies (``GATE_SPLIT`` = 4), with
 the buffers under them, take about 1.0 mW, because an entry's gate opens
 only on its writes. The ungated tree, trunk and leaves, takes 10.2 mW, and
 that is where clock power can be recovered.
+
+SLVT recovery trial
+-------------------
+
+``runs/scripts/slvt_recovery_trial.tcl`` swaps SLVT logic cells of R25's
+final database back to LVT, largest slack first, and keeps a swap only where
+the setup slack through the cell's outputs stays above 20 ps at both
+corners on the routed parasitics. Registers and every cell that drives a
+clock net are left alone. It swapped 15,175 of 16,148 cells and ended at
+-482.1 ps setup, so the check after each swap did not see what the swap did
+to other paths. The cause was not found in this run, and no SLVT recovery
+is in the flow.
