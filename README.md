@@ -116,7 +116,7 @@ four SDC checks, the early sign-off run and the floorplan checks run side by
 side (`make -j8`, output grouped by target, so a long step prints only when it
 ends). In CI the flow skips the ORFS metric reports, which changes none of its
 databases. A failing test ends CI only after the flow step running beside it.
-A clean-clone run with an empty HOME took 17.5 minutes at `6477b8e`.
+A clean-clone run with an empty HOME took 19.0 minutes at `cb9612f`, beside other runs.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, with the ECO
 stage (`make eco`) between detailed routing and the final report, writes the
