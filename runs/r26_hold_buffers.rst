@@ -188,3 +188,12 @@ clock net are left alone. It swapped 15,175 of 16,148 cells and ended at
 -482.1 ps setup, so the check after each swap did not see what the swap did
 to other paths. The cause was not found in this run, and no SLVT recovery
 is in the flow.
+
+R26f took R26e's tree through the global-route stage again at six threads
+with ``HOLD_DELAY_CELLS=0``, so that only the tree's repair had used delay
+cells. Every hook report came out as R26e's (46 pins over the slew limit and
+setup -16.5 ps after the last pass), and its database holds the same 3,716
+hold cells with the same 2,832 HB cells. The global-route stage added no
+delay cell in either run, so the setting's line in ``flow/route_rules.tcl``
+has no effect there, and the slew misses of the last pass do not come from
+delay cells inserted at global route.
