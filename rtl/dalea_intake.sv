@@ -538,6 +538,7 @@ module dalea_intake (
   logic        header_drop;
   logic        dead_settle;
   logic        tags_equal;
+  logic        block_behind;                 // a difference of 32,768 drops the window
   logic [15:0] tag_difference;
   logic        header_take;
 
@@ -553,9 +554,10 @@ module dalea_intake (
   assign pair_compare = pair_waiting & ref_full[ref_read_pointer] & !ref_paired[ref_read_pointer];
   assign tag_difference = entry_tag[16*pair_entry +: 16] - ref_tag[ref_read_pointer];
   assign tags_equal = tag_difference == 16'd0;
-  assign window_drop = pair_compare & (tags_equal ? pair_dead : !tag_difference[15]);
-  assign header_drop = pair_compare & !pair_dead & tag_difference[15];
-  assign dead_settle = pair_compare & pair_dead & (tags_equal | tag_difference[15]);
+  assign block_behind = tag_difference[15] & (tag_difference[14:0] != 15'd0);
+  assign window_drop = pair_compare & (tags_equal ? pair_dead : !block_behind);
+  assign header_drop = pair_compare & !pair_dead & block_behind;
+  assign dead_settle = pair_compare & pair_dead & (tags_equal | block_behind);
   assign pair_match = pair_compare & !pair_dead & tags_equal & hpass_free;
 
   assign hpass_start = pair_match;

@@ -699,12 +699,12 @@ module dalea_rate_select #(
   end
 
   // PACKET QUEUE
-  // Up to three decided blocks wait for the result stage: the one being sent and two more,
-  // since four level slots must also hold the next block's best pair.
-  localparam int QUEUE_DEPTH = 3;
+  // A packet keeps its entry until its last read, but frees its level slot at word 17. The other
+  // three level slots then let three more blocks be decided, so the queue holds four packets.
+  localparam int QUEUE_DEPTH = 4;
 
   logic [15:0] block_tag;
-  logic [1:0]  queue_count;
+  logic [2:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
   logic [15:0] queue_tag [QUEUE_DEPTH];
@@ -723,13 +723,13 @@ module dalea_rate_select #(
   end
 
   assign queue_push = block_decided;
-  assign queue_slot = queue_pop ? queue_count - 2'd1 : queue_count;
+  assign queue_slot = 2'(queue_pop ? queue_count - 3'd1 : queue_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= 2'd0;
+      queue_count <= 3'd0;
     end else begin
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
@@ -774,7 +774,7 @@ module dalea_rate_select #(
     .recon_write_address (recon_write_address),
     .recon_write_mask    (recon_write_mask),
     .recon_write_data    ({recon_data, recon_data}),
-    .packet_valid        (queue_count != 2'd0),
+    .packet_valid        (queue_count != 3'd0),
     .packet_header_first ({3'd0, queue_rate[0], queue_dist[0], queue_pair[0], queue_tag[0]}),
     .packet_cost         (queue_cost[0]),
     .packet_level_slot   (packet_level_slot),
@@ -806,7 +806,7 @@ module dalea_rate_select #(
       latency_count <= 8'd0;
     end else if (last_residual) begin
       latency_armed <= 1'b1;
-      latency_clean <= queue_count == 2'd0 && res_ready;
+      latency_clean <= queue_count == 3'd0 && res_ready;
       latency_count <= 8'd1;
     end else if (latency_armed) begin
       latency_armed <= !(header_sent && res_data[15:0] == latency_tag);
@@ -874,7 +874,7 @@ module dalea_rate_select #(
         assert (!hold_valid || dist_valid) else $error("pair rate overwritten before its distortion");
       end
       if (queue_push) begin
-        assert (queue_count != 2'(QUEUE_DEPTH) || queue_pop) else $error("packet queue overflow");
+        assert (queue_count != 3'(QUEUE_DEPTH) || queue_pop) else $error("packet queue overflow");
       end
     end
   end
