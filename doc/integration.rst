@@ -255,8 +255,8 @@ Clock and reset
 own tree, so the top drives the pin with an ordinary clock net and balances
 it with the insertion delay that the timing models carry. Port delays in the
 block's SDC count from the mean arrival of the clock at the block's
-registers, and the registers on port paths are held within 30 ps of that
-mean, so the top sees one arrival for every port.
+registers. Sign-off holds the registers on port paths within 41.65 ps of that
+mean at SS (R25: 30.2 ps), so the top sees one arrival for every port.
 
 The models carry the tree's insertion delay from the ``clk`` pin to the
 block's clock sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``

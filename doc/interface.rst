@@ -92,7 +92,7 @@ word     bits      field
 =======  ========  ===========================================================
 header   3:0       type
 header   11:4      length
-header   63:12     type-specific, below
+header   63:12     type-specific, below; reserved in every other type
 =======  ========  ===========================================================
 
 Block packet. The header carries the block's fields, and the eight source
@@ -262,12 +262,12 @@ register           value after reset
 =================  ==========================================================
 
 A configuration packet takes effect only when it has been received whole and
-correct. A cancelled or dropped block counts as decided once its window has been
-consumed or dropped, and acceptance on the north stream never waits for a
-window. It applies to every block whose block packet arrives after it, and to
-no block whose block packet arrived before it. Intake accepts the packet and
-then holds ``src_ready`` low until every earlier block has been decided or
-dropped, so a change costs about two block times.
+correct. A cancelled or dropped block counts as decided once its window has
+been consumed or dropped. It applies to every block whose block packet arrives
+after it, and to no block whose block packet arrived before it. Intake accepts
+the packet and then holds ``src_ready`` low until every earlier block has been
+decided or dropped, which waits for the windows of those blocks, so a change
+costs about two block times.
 
 Pairing and dropping
 --------------------
@@ -277,7 +277,8 @@ carries the number. Intake pairs a window with the block packet of the same
 tag. When the oldest complete window and the oldest block packet carry
 different tags, the one whose tag is behind, by the signed 16-bit difference
 of the two tags, is dropped, whatever the order of arrival. At a difference
-of exactly 32,768 the window is dropped. A dropped block gives no result.
+of exactly 32,768 the window is dropped. A dropped block gives no result. A
+reset empties pairing, so after it both senders may start from any one number.
 
 A packet is dropped through its last word, and has no other effect, when:
 
@@ -312,6 +313,8 @@ Where two requests can meet, the outcome is fixed as follows.
 * SRAM and register-file macros: a read and a write of one address in one
   cycle read the old data. The design never relies on it.
 * Header queue: holds three block headers. A fourth header waits at intake.
+* North input buffer: two words. A word that must wait is held there, and
+  ``src_ready`` falls when both places are taken.
 * Source buffers: two. Source words of a block wait at intake until the
   costing chain frees a buffer at the last residual of an earlier block.
 * Reference banks and h-pass banks: ping-pong. A window waits at intake while
@@ -348,7 +351,8 @@ fourth if the fall comes too close to an edge), every ready and ``res_valid``
 fall together, and one edge later the rest of the logic enters reset. A word
 transferred on the edge where a ready falls is discarded. After ``rst_n`` rises
 the logic leaves reset within five rising edges, and no ready rises before the
-edge after that.
+edge after that. ``ref_ready`` and ``src_ready`` rise at the fifth rising edge
+after ``rst_n`` rises (the sixth if the rise comes too close to an edge).
 
 A reset returns every unit to idle, drops every block in flight, cuts a result
 packet in progress short without its last word, and sets the configuration
@@ -365,4 +369,4 @@ sync packet may be sent in the cycle after it.
 In ``test_mode`` the synchronizer is bypassed, so that ``rst_n`` acts on the
 logic directly. The readies and ``res_valid`` are then low while ``rst_n`` is
 low and may change when ``rst_n`` changes, and the abort packet still follows
-every reset.
+every reset. ``test_mode`` changes only while ``rst_n`` is low.
