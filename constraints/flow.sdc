@@ -53,10 +53,10 @@ set_output_delay {*}$outside -min 0 $res_outputs
 set_input_delay {*}$outside -max 333 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
-# TEST AND RESET, SOUTH
+# TEST, SOUTH
 # These ports move only under the tester's 10 ns clock, with 3.0 ns on each side. Twelve cycles of
 # 833 ps give them the same setup window, and hold stays at the launch edge.
-set test_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 3000 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 3000 [get_ports scan_out[*]]
@@ -68,3 +68,17 @@ set_multicycle_path -hold 11 -to [get_ports scan_out[*]]
 # scan_en and test_mode are constants in every sign-off mode, so their fan-out trees are never
 # hold-checked there. Cutting hold here keeps repair from padding those trees.
 set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# RESET, SOUTH
+# In the functional mode rst_n is asynchronous and reaches only the first synchronizer stage, which
+# gets the bound from the pin that sign-off checks in func.sdc. The late input delay is therefore
+# zero at the ideal edge, since it counts into that bound. With test_mode high the synchronizer is
+# bypassed and rst_n moves under the tester's clock. The bypass gets the tester's setup window from
+# the pin, twelve cycles less 3.0 ns, and the tester's early input delay for hold.
+set reset_first [get_pins u_reset_sync/sync_first\$_DFF_P_/D]
+if {[llength $reset_first] != 1} { error "flow.sdc: the first reset synchronizer stage is not found" }
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_max_delay 6996 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n] -to $reset_first
+set_false_path -hold -from [get_ports rst_n] -to $reset_first

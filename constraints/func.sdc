@@ -63,7 +63,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # RESET, SOUTH
 # rst_n is asynchronous to clk and reaches only the first synchronizer stage in this mode. It is
 # bounded from the pin instead of checked against an edge, and the bound keeps the reset response
-# at the second or third edge that the interface states.
+# at the third edge after the pin falls, or the fourth if the fall comes too close to an edge.
 set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n]
 # A hold check has no meaning for an asynchronous input into a synchronizer.
 set_false_path -hold -from [get_ports rst_n]

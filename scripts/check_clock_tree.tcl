@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] own_checks.tcl]
 read_pending $::env(CHECK_PENDING)
 
 # The macros' clock pins hang on the register tree and must lie within 30 ps of the mean arrival
-# at the flops, the window that the port registers are held to. The port registers themselves are
-# judged by the sign-off command.
+# at the flops. The 30 ps bound is the project's own. The port registers are judged by the sign-off
+# command, against its own limit.
 set window 30.0
 
 if {[catch {
