@@ -7,7 +7,7 @@ include flow/Makefile.inc
 include flow/views.mk
 include tb/verify.mk
 
-.PHONY: ci model-test vectors bench-signoff coverage mutants
+.PHONY: ci model-test vectors stall-vectors bench-signoff bench-stall bench-four-lanes coverage mutants
 
 # MODEL
 model-test:
@@ -16,9 +16,51 @@ model-test:
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
+stall-vectors:
+	$(PYTHON) model/gen_vectors.py $(STALL_TESTS)
+
 # FUNCTION
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Each run passes or fails as a sign-off run does, and the make step fails if any run fails.
+# bench_runs: bench, log folder, test names, lanes
+define bench_runs
+	@mkdir -p $(2)
+	@failed=0; for name in $(3); do \
+		if out=$$(tb/bench_run.sh $(2)/$$name.log $(1) +test=$$name +lanes=$(4)); then \
+			echo "$@: +test=$$name +lanes=$(4) PASS, $$(grep -m 1 "^BENCH $$name: " $(2)/$$name.log)"; \
+			grep '^BENCH stall .* decided\|^FIGURE block_cycles' $(2)/$$name.log | sed "s/^/$@:   /"; \
+		else \
+			echo "$@: +test=$$name +lanes=$(4) FAIL, $$out"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+endef
+
+STALL_TESTS = result_stall tag_half_range
+
+bench-stall: $(BENCH_GOOD)
+	$(call bench_runs,$(BENCH_GOOD),$(BENCH_WORK)/stall,$(STALL_TESTS),2)
+
+# FOUR LANES
+# The bench passes LANES to the unit, and the options are those of tb/verilator_build.sh.
+LANES4_WORK  ?= $(CURDIR)/build/lanes4
+LANES4_RTL   ?= $(VERIFY_RTL)
+LANES4_BENCH  = $(LANES4_WORK)/obj/bench
+
+$(LANES4_BENCH): $(LANES4_RTL) $(VERIFY_BENCH) $(VERIFY_MODELS)
+	mkdir -p $(LANES4_WORK)
+	rm -rf $(LANES4_WORK)/obj
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+		--Mdir $(LANES4_WORK)/obj --top-module dalea_ifs_tb -GLANES=4 -o bench \
+		$(VERIFY_MODELS) $(LANES4_RTL) $(VERIFY_BENCH) > $(LANES4_WORK)/build.log 2>&1 || \
+		{ tail -n 20 $(LANES4_WORK)/build.log; echo "bench-four-lanes: build FAIL"; exit 1; }
+
+bench-four-lanes: $(LANES4_BENCH)
+	$(call bench_runs,$(LANES4_BENCH),$(LANES4_WORK)/runs,workload $(STALL_TESTS),4)
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
@@ -32,7 +74,7 @@ mutants:
 # The flow skips its metric reports in CI: they change no database (the stage logs give the same
 # checksums with and without them) and take most of the time of the resize and detailed placement
 # steps.
-CI_TESTS  = model-test bench-signoff coverage mutants verify
+CI_TESTS  = model-test bench-signoff bench-four-lanes coverage mutants verify
 CI_CHECKS = flow-check early check-floorplan check-floorplan-bad
 CI_JOBS  ?= 8
 

@@ -52,7 +52,9 @@
       "+test=resets",
       "+test=resets +test_mode",
       "+test=bad_packets",
-      "+test=result_drain +verify"
+      "+test=result_drain +verify",
+      "+test=result_stall",
+      "+test=tag_half_range"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,6 +20,9 @@ LARGEST_R = 4095 + 4 * (4095 + 16 * 4095)
 LARGEST_LAMBDA = (1 << 20) - 1
 
 JUNK_TAG = 0x7777                   # header tag of dropped packets, never used by a block
+RESULT_WORDS = 26
+STALL_LIMIT = 48
+STALL_TABLE = 32
 
 
 def clip8(x):
@@ -114,21 +117,24 @@ class Case:
         self.north = []
         self.resets = []
         self.knobs = dict(west_gap=0, north_gap=0, result_busy=0, hold_every=0, hold_cycles=100,
-                          hold_long_cycles=0, power_on=8, flags=0)
+                          hold_long_cycles=0, power_on=8, flags=0, stall_cycles=0)
         self.knobs.update(knobs)
         self.tag = self.rng.randrange(1 << 16) if first_tag is None else first_tag
         self.cfg = model.Config()
         self.intended = []          # (tag, words) that the case is built to give, in block packet order
         self.window_at = {}         # tag -> west start index
         self.block_at = {}          # tag -> north start index
+        self.stalls = []            # (result ordinal, words taken before res_ready falls)
 
     # Streams
 
-    def send(self, stream, packet, delays=None, last_at=None, after=None):
-        """Append a packet. last_at moves the last bit to another word, cutting or padding the packet, and
-        after holds its first word until the other stream has sent that many packets."""
+    def send(self, stream, packet, delays=None, last_at=None, after=None, after_results=None):
+        """Append a packet. last_at moves the last bit to another word, cutting or padding the packet, after
+        holds its first word until the other stream has sent that many packets, and after_results until that
+        many result packets have ended."""
         delays = delays or {}
         assert after is None or (delays.get(0, 0) == 0 and after <= MAX_DELAY)
+        assert after_results is None or (delays.get(0, 0) == 0 and after is None and after_results <= MAX_DELAY)
         words = [word for _, word in packet]
         if last_at is not None:
             while len(words) <= last_at:
@@ -136,7 +142,17 @@ class Case:
             words = words[:last_at + 1]
         start = len(stream)
         for i, word in enumerate(words):
-            stream.append([delays.get(i, 0), int(i == len(words) - 1), word, after if i == 0 else None])
+            stream.append([delays.get(i, 0), int(i == len(words) - 1), word, after if i == 0 else None, 1,
+                           after_results if i == 0 else None])
+        return start
+
+    def send_copies(self, stream, word, count):
+        """Append count one-word packets of the same word, a line for each run of up to MAX_DELAY + 1."""
+        start = len(stream)
+        while count:
+            copies = min(count, MAX_DELAY + 1)
+            stream.append([0, 1, word, None, copies, None])
+            count -= copies
         return start
 
     def send_west(self, packet, delays=None, last_at=None, after=None):
@@ -153,16 +169,17 @@ class Case:
         self.tag = (self.tag + 1) & 0xFFFF
         return tag
 
-    def window(self, tag, content, delays=None, last_at=None, after=None):
-        start = self.send_west(model.window_packet(tag, content["window"]), delays, last_at, after)
+    def window(self, tag, content, delays=None, last_at=None, after=None, after_results=None):
+        start = self.send(self.west, model.window_packet(tag, content["window"]), delays, last_at, after,
+                          after_results)
         if last_at is None:
             self.window_at[tag] = start
         return start
 
-    def block_packet(self, tag, content, delays=None, last_at=None, after=None):
+    def block_packet(self, tag, content, delays=None, last_at=None, after=None, after_results=None):
         packet = model.block_packet(tag, content["phase_x"], content["phase_y"], content["round_offset"],
                                     content["src"])
-        start = self.send_north(packet, delays, last_at, after)
+        start = self.send(self.north, packet, delays, last_at, after, after_results)
         if last_at is None:
             self.block_at[tag] = start
         return start
@@ -243,8 +260,8 @@ class Case:
             unit = model.DaleaUnit()
             unit.feed_west([(1, self.rng.getrandbits(64))])
             unit.feed_north(model.sync_packet())
-            unit.feed_west([(last, data) for _, last, data, _ in self.west[west_range[0]:west_range[1]]])
-            unit.feed_north([(last, data) for _, last, data, _ in self.north[north_range[0]:north_range[1]]])
+            unit.feed_west(stream_words(self.west[west_range[0]:west_range[1]]))
+            unit.feed_north(stream_words(self.north[north_range[0]:north_range[1]]))
             results = unit.results()
             self.epoch_results.append(len(results))
             for words in results:
@@ -300,27 +317,49 @@ class Case:
         write_lines(folder / "resets.hex", lines)
 
         delays = sum(item[0] for item in self.west) + sum(item[0] for item in self.north)
+        copies = sum(item[4] - 1 for item in self.west) + sum(item[4] - 1 for item in self.north)
+        stalls = self.knobs["stall_cycles"] * len(self.stalls)
         blocks = len(self.block_at) + len(self.window_at)
         slow = 1 + max(self.knobs["west_gap"], self.knobs["north_gap"], self.knobs["result_busy"]) / 25
         hold_longest = max(self.knobs["hold_cycles"], self.knobs["hold_long_cycles"])
         holds = hold_longest * (len(self.entries) // max(1, self.knobs["hold_every"])) \
             if self.knobs["hold_every"] else 0
-        max_cycles = int(3000 + delays + holds + slow * (200 * blocks + 400 * len(self.resets)
+        max_cycles = int(3000 + delays + copies + stalls + holds + slow * (200 * blocks + 400 * len(self.resets)
                                                          + 60 * len(self.north) // 4))
         control = [len(self.west), len(self.north), len(self.entries), len(self.resets),
                    self.knobs["west_gap"], self.knobs["north_gap"], self.knobs["result_busy"],
                    self.knobs["hold_every"], self.knobs["hold_cycles"], self.knobs["power_on"], max_cycles,
                    self.knobs["flags"], self.knobs["hold_long_cycles"]]
+        if self.stalls:
+            assert len(self.stalls) <= STALL_LIMIT and self.knobs["stall_cycles"] > 0
+            control += [self.knobs["stall_cycles"], len(self.stalls)]
+            control += [0] * (STALL_TABLE - len(control))
+            for ordinal, words in self.stalls:
+                assert 0 <= words <= RESULT_WORDS
+                control += [ordinal, words]
         write_lines(folder / "control.hex", [f"{value:08x}" for value in control])
         return len(self.entries)
 
 
 def stream_line(item):
-    delay, last, data, after = item
+    delay, last, data, after, copies, after_results = item
     if after is not None:
         delay = after
+    if copies > 1:
+        assert last and delay == 0
+        delay = copies - 1
+    if after_results is not None:
+        delay = after_results
+    flags = last | (after is not None) << 1 | (copies > 1) << 2 | (after_results is not None) << 3
     assert 0 <= delay <= MAX_DELAY
-    return f"{delay:03x}{last | (after is not None) << 1:01x}{data & model.WORD_MASK:016x}"
+    return f"{delay:03x}{flags:01x}{data & model.WORD_MASK:016x}"
+
+
+def stream_words(items):
+    words = []
+    for _, last, data, _, copies, _ in items:
+        words.extend([(last, data)] * copies)
+    return words
 
 
 def write_lines(path, lines):
@@ -330,7 +369,7 @@ def write_lines(path, lines):
 def packet_ordinals(stream):
     ordinals = []
     ordinal = 0
-    for _, last, _, _ in stream:
+    for _, last, *_ in stream:
         ordinals.append(ordinal)
         ordinal += last
     return ordinals or [0]
@@ -339,7 +378,7 @@ def packet_ordinals(stream):
 def packet_tags(stream, ordinals, header_tag):
     found = {}
     first = True
-    for index, (_, last, data, _) in enumerate(stream):
+    for index, (_, last, data, *_) in enumerate(stream):
         if first:
             tag = header_tag(data)
             if tag is not None:
@@ -643,14 +682,66 @@ def bad_packets():
     return case
 
 
+def result_stall():
+    """res_ready falls once block A's result packet has given each number of words from 0 to 26 and stays low
+    for 4,000 cycles, while blocks B, C and D, sent at once behind A, are costed. Each A waits for every
+    result of the stall before it, so the unit is idle when A arrives. The stall with 14 words taken comes
+    first, straight after the abort packet."""
+    case = Case("result_stall", seed=1010, stall_cycles=4000)
+    for words in [14] + [words for words in range(RESULT_WORDS + 1) if words != 14]:
+        ordinal = len(case.intended)
+        case.stalls.append((ordinal, words))
+        content = random_block(case.rng)
+        tag = case.next_tag()
+        case.window(tag, content, after_results=ordinal)
+        case.block_packet(tag, content, after_results=ordinal)
+        case.intend(tag, content)
+        for _ in range(3):
+            case.block()
+    return case
+
+
+def tag_half_range():
+    """Windows 32,768 tags ahead of the oldest block packet. The west sender spends tags on one-word packets,
+    which intake drops as a wrong length, so its first windows are tagged T + 32,768 to T + 32,777 while the
+    north sender offers block packets T to T + 9. Each of those windows is behind and dropped, the first at
+    a difference of exactly 32,768. The west then spends the rest of the tag range and sends windows T to
+    T + 9, which pair with the waiting block packets across the tag wrap."""
+    case = Case("tag_half_range", seed=1111, first_tag=65530)
+    blocks = [(case.next_tag(), random_block(case.rng)) for _ in range(10)]
+    first = blocks[0][0]
+    for tag, content in blocks:
+        case.block_packet(tag, content)
+
+    case.send_copies(case.west, JUNK_TAG, 32768)
+    for number in range(10):
+        tag = (first + 32768 + number) & 0xFFFF
+        case.window(tag, random_block(case.rng))
+
+    case.send_copies(case.west, JUNK_TAG, 65536 - 32768 - 10)
+    for tag, content in blocks:
+        case.window(tag, content)
+        case.intend(tag, content)
+
+    used = [tag for tag, _ in blocks] + [(tag + 32768) & 0xFFFF for tag, _ in blocks]
+    assert JUNK_TAG not in used and len(set(used)) == 20
+    return case
+
+
 RUNS = (workload, late_window, corners, result_hold, result_random, source_stall, config_change, resets,
         bad_packets)
+
+# Written only when named, so the default run leaves the cases above as they are
+NAMED_RUNS = (result_stall, tag_half_range)
 
 
 def main():
     chosen = set(sys.argv[1:])
-    for build in RUNS:
-        if chosen and build.__name__ not in chosen:
+    unknown = chosen - {build.__name__ for build in RUNS + NAMED_RUNS}
+    if unknown:
+        raise SystemExit(f"no case named {' '.join(sorted(unknown))}")
+    for build in RUNS + NAMED_RUNS:
+        if (chosen or build not in RUNS) and build.__name__ not in chosen:
             continue
         case = build()
         results = case.write()

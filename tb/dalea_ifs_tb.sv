@@ -1,4 +1,6 @@
-module dalea_ifs_tb;
+module dalea_ifs_tb #(
+  parameter int LANES = 2
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -20,6 +22,9 @@ module dalea_ifs_tb;
   localparam int BACKLOG_PACKETS = 3;        // decided blocks that four level slots can hold
   localparam int BACKLOG_SPACING = RESULT_WORDS + 4;
   localparam logic [63:0] ABORT_WORD = 64'h0000_0000_000f_0000;
+  localparam int CONTROL_DEPTH = 128;
+  localparam int STALL_DEPTH = 48;
+  localparam int STALL_GAP = 4;              // cycles from one result word to the next that count as back to back
 
   // control file fields
   localparam int CONTROL_WEST_WORDS = 0;
@@ -35,6 +40,15 @@ module dalea_ifs_tb;
   localparam int CONTROL_MAX_CYCLES = 10;
   localparam int CONTROL_FLAGS = 11;
   localparam int CONTROL_HOLD_LONG_CYCLES = 12;
+  localparam int CONTROL_STALL_CYCLES = 13;
+  localparam int CONTROL_STALLS = 14;
+  localparam int CONTROL_STALL_TABLE = 32;   // result ordinal and words taken, two fields a stall
+
+  // result stall states
+  localparam int STALL_IDLE = 0;
+  localparam int STALL_WAIT = 1;
+  localparam int STALL_OPEN = 2;
+  localparam int STALL_LOW = 3;
 
   // reset file fields
   localparam int RESET_WEST_INDEX = 0;
@@ -71,7 +85,9 @@ module dalea_ifs_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  dalea_ifs dut (
+  dalea_ifs #(
+    .LANES (LANES)
+  ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .ref_valid (ref_valid),
@@ -95,9 +111,9 @@ module dalea_ifs_tb;
   // VECTORS
   string       test_name;
   string       case_path;
-  logic [79:0] stream_memory [2 * STREAM_DEPTH];  // {delay[11:0], 2'b0, after, last, data}
+  logic [79:0] stream_memory [2 * STREAM_DEPTH];  // {delay[11:0], after_results, repeat, after, last, data}
   logic [63:0] expect_memory [ENTRY_DEPTH * ENTRY_LINES];
-  logic [31:0] control_memory [32];
+  logic [31:0] control_memory [CONTROL_DEPTH];
   logic [31:0] reset_memory [RESET_DEPTH * RESET_FIELDS];
 
   int unsigned stream_words [2];
@@ -111,6 +127,8 @@ module dalea_ifs_tb;
   int unsigned power_on_cycles;
   int unsigned max_cycles;
   int unsigned flags;
+  int unsigned stall_cycles;
+  int unsigned stall_count;
   int unsigned lanes;
   logic        verbose;
 
@@ -142,6 +160,7 @@ module dalea_ifs_tb;
   int unsigned stream_packet [2];
   int unsigned stream_epoch [2];
   int unsigned stream_wait [2];
+  int unsigned stream_copies [2];   // copies of a repeated one-word packet still to send
   int unsigned stream_opened [2];   // packets opened since the sync
   logic [1:0]  stream_delay_loaded;
   logic [1:0]  stream_in_packet;
@@ -181,6 +200,17 @@ module dalea_ifs_tb;
   logic        last_res_ready;
   logic        last_res_last;
   logic [63:0] last_res_data;
+
+  // RESULT STALL
+  int unsigned stall_state;
+  int unsigned stall_next;
+  int unsigned stall_taken;
+  int unsigned stall_start;
+  int unsigned stall_counted;       // stall whose packets are being counted, plus one
+  int unsigned stall_reference;
+  int unsigned stall_backlog;
+  logic        stall_broken;
+  int unsigned stalls_reported;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -249,6 +279,7 @@ module dalea_ifs_tb;
       stream_packet[s] = 0;
       stream_epoch[s] = 0;
       stream_wait[s] = 0;
+      stream_copies[s] = 0;
       stream_opened[s] = 0;
       drive_data[s] = '0;
       for (int p = 0; p < PACKET_DEPTH; p++) begin
@@ -291,12 +322,21 @@ module dalea_ifs_tb;
     last_res_ready = 1'b0;
     last_res_last = 1'b0;
     last_res_data = '0;
+    stall_state = STALL_IDLE;
+    stall_next = 0;
+    stall_taken = 0;
+    stall_start = 0;
+    stall_counted = 0;
+    stall_reference = 0;
+    stall_backlog = 0;
+    stall_broken = 1'b0;
+    stalls_reported = 0;
 
     for (int i = 0; i < 2 * STREAM_DEPTH; i++)
       stream_memory[i] = '0;
     for (int i = 0; i < ENTRY_DEPTH * ENTRY_LINES; i++)
       expect_memory[i] = '0;
-    for (int i = 0; i < 32; i++)
+    for (int i = 0; i < CONTROL_DEPTH; i++)
       control_memory[i] = '0;
     for (int i = 0; i < RESET_DEPTH * RESET_FIELDS; i++)
       reset_memory[i] = '0;
@@ -336,9 +376,12 @@ module dalea_ifs_tb;
     power_on_cycles = control_memory[CONTROL_POWER_ON];
     max_cycles = control_memory[CONTROL_MAX_CYCLES];
     flags = control_memory[CONTROL_FLAGS];
+    stall_cycles = control_memory[CONTROL_STALL_CYCLES];
+    stall_count = control_memory[CONTROL_STALLS];
 
     if (stream_words[WEST] == 0 || stream_words[WEST] > STREAM_DEPTH || stream_words[NORTH] > STREAM_DEPTH
-        || entry_count > ENTRY_DEPTH || reset_count > RESET_DEPTH || max_cycles == 0 || power_on_cycles < 4) begin
+        || entry_count > ENTRY_DEPTH || reset_count > RESET_DEPTH || max_cycles == 0 || power_on_cycles < 4
+        || stall_count > STALL_DEPTH || (stall_count != 0 && stall_cycles == 0)) begin
       $display("BENCH FAIL case %s has no usable control file", test_name);
       $finish;
     end
@@ -346,6 +389,8 @@ module dalea_ifs_tb;
              test_name, seed, stream_words[WEST], stream_words[NORTH], entry_count, reset_count);
     if (test_mode)
       $display("BENCH test_mode high and scan_en low, so rst_n bypasses the synchronizer");
+    if (lanes != 0 && lanes != LANES)
+      fail($sformatf("+lanes=%0d on a bench built with LANES = %0d", lanes, LANES));
   end
 
   // CLOCK
@@ -497,6 +542,9 @@ module dalea_ifs_tb;
       return;
     end
 
+    if (stall_counted != 0)
+      count_stall_word();
+
     if (frame_count == 0) begin
       frame_start_cycle = cycle;
       if (backlog_left != 0) begin
@@ -526,6 +574,8 @@ module dalea_ifs_tb;
       else
         fail($sformatf("result packet of %0d words", frame_count));
       frame_count = 0;
+      if (stall_counted != 0 && packets_ended == stall_end_ordinal(stall_counted - 1))
+        report_stall();
     end else if (frame_count == RESULT_WORDS) begin
       fail("result packet runs past 26 words");
       frame_count = 0;
@@ -533,8 +583,84 @@ module dalea_ifs_tb;
     end
   endtask
 
+  // RESULT STALL
+  function automatic int unsigned stall_ordinal(input int unsigned number);
+    return control_memory[CONTROL_STALL_TABLE + 2 * number];
+  endfunction
+
+  function automatic int unsigned stall_words(input int unsigned number);
+    return control_memory[CONTROL_STALL_TABLE + 2 * number + 1];
+  endfunction
+
+  function automatic int unsigned stall_end_ordinal(input int unsigned number);
+    return number + 1 < stall_count ? stall_ordinal(number + 1) : entry_count;
+  endfunction
+
+  // Called for each result word taken after a stall, before the word joins its frame. A packet
+  // after the stalled one counts as decided in the stall when it follows the word before it, or
+  // the return of res_ready, back to back.
+  task automatic count_stall_word();
+    if (frame_count == 0 && packets_ended > stall_ordinal(stall_counted - 1)) begin
+      if (!stall_broken && cycle - stall_reference <= STALL_GAP)
+        stall_backlog++;
+      else
+        stall_broken = 1'b1;
+    end
+    stall_reference = cycle;
+  endtask
+
+  task automatic report_stall();
+    int unsigned number;
+
+    number = stall_counted - 1;
+    $display("BENCH stall %0d with %0d words of result %0d taken: %0d blocks decided in the stall, leaving back to back",
+             number + 1, stall_words(number), stall_ordinal(number), stall_backlog);
+    stalls_reported++;
+    stall_counted = 0;
+  endtask
+
+  // res_ready falls at the stalled packet's header and rises for exactly the words to be taken,
+  // then stays low for the stall. A packet that the stall does not cut starts at once when
+  // res_ready returns.
+  task automatic stall_result_ready(input logic taken);
+    case (stall_state)
+      STALL_WAIT: begin
+        receive_ready = 1'b0;
+        if (res_valid && !res_ready) begin
+          stall_taken = 0;
+          stall_state = stall_words(stall_next) == 0 ? STALL_LOW : STALL_OPEN;
+          stall_start = cycle;
+          receive_ready = stall_state == STALL_OPEN;
+        end
+      end
+      STALL_OPEN: begin
+        if (taken)
+          stall_taken++;
+        if (stall_taken >= stall_words(stall_next)) begin
+          stall_state = STALL_LOW;
+          stall_start = cycle;
+          receive_ready = 1'b0;
+        end else
+          receive_ready = 1'b1;
+      end
+      default: begin
+        receive_ready = 1'b0;
+        if (cycle - stall_start >= stall_cycles) begin
+          $display("BENCH stall %0d: res_ready low from cycle %0d to %0d", stall_next + 1, stall_start, cycle);
+          stall_state = STALL_IDLE;
+          stall_counted = stall_next + 1;
+          stall_reference = cycle;
+          stall_backlog = 0;
+          stall_broken = 1'b0;
+          stall_next++;
+          receive_ready = 1'b1;
+        end
+      end
+    endcase
+  endtask
+
   // RESULT READY
-  task automatic decide_result_ready();
+  task automatic decide_result_ready(input logic taken);
     logic east_hold;
 
     east_hold = 1'b0;
@@ -544,8 +670,14 @@ module dalea_ifs_tb;
         east_hold = 1'b1;
     end
 
+    if (stall_state == STALL_IDLE && stall_next < stall_count && !expect_abort && !reset_active
+        && packets_ended == stall_ordinal(stall_next) && frame_count == 0)
+      stall_state = STALL_WAIT;
+
     if (east_hold)
       receive_ready = 1'b0;
+    else if (stall_state != STALL_IDLE)
+      stall_result_ready(taken);
     else if (hold_armed) begin
       if (res_valid)
         hold_count++;
@@ -569,6 +701,7 @@ module dalea_ifs_tb;
     logic [79:0] line;
     logic        marker;
     logic        after_other;
+    logic        after_results;
 
     // Word taken at this edge
     if (drive_valid[s] && ready) begin
@@ -585,14 +718,20 @@ module dalea_ifs_tb;
           stream_tainted[s] = stream_pending_sync[s];
           packet_epoch[s][stream_packet[s]] = stream_epoch[s];
         end
-        if (drive_last[s]) begin
-          packet_done[s][stream_packet[s]] = 1'b1;
-          packet_clean[s][stream_packet[s]] = !stream_tainted[s];
-          stream_packet[s]++;
+        if (drive_last[s] && stream_copies[s] != 0) begin
+          // The line stays put until its last copy is taken, and all its copies count as one packet.
+          stream_copies[s]--;
           stream_in_packet[s] = 1'b0;
+        end else begin
+          if (drive_last[s]) begin
+            packet_done[s][stream_packet[s]] = 1'b1;
+            packet_clean[s][stream_packet[s]] = !stream_tainted[s];
+            stream_packet[s]++;
+            stream_in_packet[s] = 1'b0;
+          end
+          stream_index[s]++;
+          stream_delay_loaded[s] = 1'b0;
         end
-        stream_index[s]++;
-        stream_delay_loaded[s] = 1'b0;
       end
     end
 
@@ -611,15 +750,21 @@ module dalea_ifs_tb;
       end else if (stream_index[s] < stream_words[s] && !marker) begin
         line = stream_line(s, stream_index[s]);
         // With the after bit set, the delay field is the number of packets that the other stream
-        // must have sent before this word.
+        // must have sent before this word, and with the after_results bit set the number of result
+        // packets that must have ended. With the repeat bit set, the line is a one-word packet and
+        // the delay field the number of further copies.
         after_other = line[65] && stream_packet[1 - s] < line[79:68];
+        after_results = line[67] && packets_ended < line[79:68];
         if (!stream_delay_loaded[s]) begin
-          stream_wait[s] = line[65] ? 0 : line[79:68];
+          stream_wait[s] = line[65] || line[66] || line[67] ? 0 : line[79:68];
+          stream_copies[s] = line[66] ? line[79:68] : 0;
           stream_delay_loaded[s] = 1'b1;
+          if (line[66] && !line[64])
+            fail($sformatf("repeated word %0d of stream %0d is not a one-word packet", stream_index[s], s));
         end
         if (stream_wait[s] != 0)
           stream_wait[s]--;
-        else if (!after_other && !roll(stream_gap_percent[s])) begin
+        else if (!after_other && !after_results && !roll(stream_gap_percent[s])) begin
           drive_valid[s] = 1'b1;
           drive_last[s] = line[64];
           drive_data[s] = line[63:0];
@@ -745,7 +890,7 @@ module dalea_ifs_tb;
     // Drivers and receiver
     drive_stream(WEST, ref_ready);
     drive_stream(NORTH, src_ready);
-    decide_result_ready();
+    decide_result_ready(res_taken && reset_acted);
 
     ref_valid <= drive_valid[WEST];
     ref_last <= drive_last[WEST];
@@ -795,6 +940,8 @@ module dalea_ifs_tb;
     end
     if (frame_count != 0)
       fail($sformatf("run ends inside a result packet, %0d words in", frame_count));
+    if (stalls_reported != stall_count)
+      fail($sformatf("%0d of %0d result stalls ran to the end of their packets", stalls_reported, stall_count));
 
     $display("BENCH %s: %0d cycles, %0d results exact, %0d missing, %0d lost to a reset, %0d aborts",
              test_name, cycle, results_exact, missing, cut, aborts_seen);

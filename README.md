@@ -106,7 +106,8 @@ make ci
 ```
 
 This runs the model's tests, `signoff run signoff/dalea_ifs.toml --only
-lock,design,bench`, the coverage and mutant checks, the four-state reset run,
+lock,design,bench`, the bench built with `LANES` = 4 (`make bench-four-lanes`:
+`workload`, `result_stall` and `tag_half_range`), the coverage and mutant checks, the four-state reset run,
 the flow through placement with its own checks, `signoff run --early` on the
 placed database, and the floorplan and scan check. `.ci/run` calls it on a
 clean checkout.
@@ -192,7 +193,7 @@ left are weaknesses of the flow and the work of release 1.1:
   register-file access comes 29 cycles after its first write, and the next
   tile of its number writes 32 or more cycles after, so two pairs that share
   a half of the register file never overlap in it (`doc/plan.rst`, costing
-  chain). It matters only at four lanes, which the bench cannot select.
+  chain). It matters only at four lanes, which the sign-off bench does not select.
 
 ## Release 1.0
 
