@@ -308,8 +308,12 @@ Where two requests can meet, the outcome is fixed as follows.
 * Winner-memory slots: the vertical pass issues a pair only when both winner
   memories will have a free slot by the time the pair first writes them. A
   free slot is one that holds neither the block's best pair so far, an open
-  candidate, nor an earlier winner whose result words have not all been sent.
-  A pair that ties the best keeps the lower index.
+  candidate, nor an earlier winner whose result words have not all been read
+  from it. A winner's level-memory slot is free once the read of word 17 has
+  issued, and its reconstruction slot once the read of word 25 has issued.
+  Reads run up to three words ahead of the word on ``res_data``, so the read
+  of word 17 has issued once 14 words of the packet have been taken. A pair
+  that ties the best keeps the lower index.
 * SRAM and register-file macros: a read and a write of one address in one
   cycle read the old data. The design never relies on it.
 * Header queue: holds three block headers. A fourth header waits at intake.
@@ -334,9 +338,10 @@ free, so the order of acceptance between the two streams is free within that
 bound. Both reference banks are empty after a reset, so ``ref_ready`` stays
 high through the first two window packets that follow the sync packet.
 
-While ``res_ready`` is low the unit goes on costing until three decided blocks
-wait behind the result stage. Once ``res_ready`` returns, their three result
-packets leave back to back. From the last residual of a block to the first word of
+While ``res_ready`` is low the unit goes on costing until two decided blocks
+wait behind the packet at the port, or three if 14 or more words of that
+packet had been taken when ``res_ready`` fell. Once ``res_ready`` returns, the
+rest of that packet and their result packets leave back to back. From the last residual of a block to the first word of
 its result packet on ``res_data`` is at most 40 cycles. The last residual is
 the cycle in which the final tile column of pair 8 enters the forward
 transform.
