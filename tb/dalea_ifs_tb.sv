@@ -25,6 +25,9 @@ module dalea_ifs_tb #(
   localparam int CONTROL_DEPTH = 128;
   localparam int STALL_DEPTH = 48;
   localparam int STALL_GAP = 4;              // cycles from one result word to the next that count as back to back
+  localparam int STALL_LATE_WORDS = 14;      // words of the packet taken from which a third block waits
+  localparam int STALL_BLOCKS = 2;           // decided blocks waiting behind the packet in a stall
+  localparam int STALL_LATE_BLOCKS = 3;      // the same once STALL_LATE_WORDS words were taken
 
   // control file fields
   localparam int CONTROL_WEST_WORDS = 0;
@@ -385,6 +388,11 @@ module dalea_ifs_tb #(
       $display("BENCH FAIL case %s has no usable control file", test_name);
       $finish;
     end
+    // Packets behind each stall
+    for (int n = 0; n < stall_count; n++)
+      if (stall_end_ordinal(n) < stall_ordinal(n) + 1 + stall_expected_blocks(n))
+        fail($sformatf("stall %0d has %0d result packets behind it, too few to show %0d blocks decided in the stall",
+                       n + 1, stall_end_ordinal(n) - stall_ordinal(n) - 1, stall_expected_blocks(n)));
     $display("BENCH case %s seed %0d: %0d west words, %0d north words, %0d results, %0d resets",
              test_name, seed, stream_words[WEST], stream_words[NORTH], entry_count, reset_count);
     if (test_mode)
@@ -596,6 +604,10 @@ module dalea_ifs_tb #(
     return number + 1 < stall_count ? stall_ordinal(number + 1) : entry_count;
   endfunction
 
+  function automatic int unsigned stall_expected_blocks(input int unsigned number);
+    return stall_words(number) >= STALL_LATE_WORDS ? STALL_LATE_BLOCKS : STALL_BLOCKS;
+  endfunction
+
   // Called for each result word taken after a stall, before the word joins its frame. A packet
   // after the stalled one counts as decided in the stall when it follows the word before it, or
   // the return of res_ready, back to back.
@@ -615,6 +627,10 @@ module dalea_ifs_tb #(
     number = stall_counted - 1;
     $display("BENCH stall %0d with %0d words of result %0d taken: %0d blocks decided in the stall, leaving back to back",
              number + 1, stall_words(number), stall_ordinal(number), stall_backlog);
+    if (stall_backlog != stall_expected_blocks(number))
+      fail($sformatf("stall %0d with %0d words of result %0d taken: %0d blocks decided in the stall, not %0d",
+                     number + 1, stall_words(number), stall_ordinal(number), stall_backlog,
+                     stall_expected_blocks(number)));
     stalls_reported++;
     stall_counted = 0;
   endtask
