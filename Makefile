@@ -45,19 +45,18 @@ bench-stall: $(BENCH_GOOD)
 	$(call bench_runs,$(BENCH_GOOD),$(BENCH_WORK)/stall,$(STALL_TESTS),2)
 
 # FOUR LANES
-# The bench passes LANES to the unit, and the options are those of tb/verilator_build.sh.
-LANES4_WORK  ?= $(CURDIR)/build/lanes4
-LANES4_RTL   ?= $(VERIFY_RTL)
-LANES4_BENCH  = $(LANES4_WORK)/obj/bench
+# The bench may not override the unit's parameters, so the four-lane bench is built from a copy of
+# the top whose LANES default is 4, through the same build script.
+LANES4_WORK = $(CURDIR)/build/lanes4
+LANES4_TOP  = $(LANES4_WORK)/dalea_ifs.sv
+LANES4_BENCH = $(LANES4_WORK)/bench/obj/bench
 
-$(LANES4_BENCH): $(LANES4_RTL) $(VERIFY_BENCH) $(VERIFY_MODELS)
+$(LANES4_BENCH): $(VERIFY_RTL) $(VERIFY_BENCH) $(VERIFY_MODELS) tb/verilator_build.sh
 	mkdir -p $(LANES4_WORK)
-	rm -rf $(LANES4_WORK)/obj
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
-		--Mdir $(LANES4_WORK)/obj --top-module dalea_ifs_tb -GLANES=4 -o bench \
-		$(VERIFY_MODELS) $(LANES4_RTL) $(VERIFY_BENCH) > $(LANES4_WORK)/build.log 2>&1 || \
-		{ tail -n 20 $(LANES4_WORK)/build.log; echo "bench-four-lanes: build FAIL"; exit 1; }
+	sed 's/^\(  parameter int LANES = \)2 /\14 /' rtl/dalea_ifs.sv > $(LANES4_TOP)
+	@[ $$(diff rtl/dalea_ifs.sv $(LANES4_TOP) | grep -c '^>.*LANES = 4 ') = 1 ] || \
+		{ echo "bench-four-lanes: the LANES default was not found exactly once"; exit 1; }
+	tb/verilator_build.sh $(LANES4_WORK)/bench rtl/dalea_ifs.sv $(LANES4_TOP)
 
 bench-four-lanes: $(LANES4_BENCH)
 	$(call bench_runs,$(LANES4_BENCH),$(LANES4_WORK)/runs,workload $(STALL_TESTS),4)
@@ -74,7 +73,7 @@ mutants:
 # The flow skips its metric reports in CI: they change no database (the stage logs give the same
 # checksums with and without them) and take most of the time of the resize and detailed placement
 # steps.
-CI_TESTS  = model-test bench-signoff bench-four-lanes coverage mutants verify
+CI_TESTS  = model-test bench-signoff bench-stall bench-four-lanes coverage mutants verify
 CI_CHECKS = flow-check early check-floorplan check-floorplan-bad
 CI_JOBS  ?= 8
 

@@ -52,9 +52,7 @@
       "+test=resets",
       "+test=resets +test_mode",
       "+test=bad_packets",
-      "+test=result_drain +verify",
-      "+test=result_stall",
-      "+test=tag_half_range"
+      "+test=result_drain +verify"
     ],
     "timescale": "1ns/1ps"
   },

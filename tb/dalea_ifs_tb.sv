@@ -1,6 +1,4 @@
-module dalea_ifs_tb #(
-  parameter int LANES = 2
-);
+module dalea_ifs_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -88,9 +86,7 @@ module dalea_ifs_tb #(
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  dalea_ifs #(
-    .LANES (LANES)
-  ) dut (
+  dalea_ifs dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .ref_valid (ref_valid),
@@ -397,8 +393,6 @@ module dalea_ifs_tb #(
              test_name, seed, stream_words[WEST], stream_words[NORTH], entry_count, reset_count);
     if (test_mode)
       $display("BENCH test_mode high and scan_en low, so rst_n bypasses the synchronizer");
-    if (lanes != 0 && lanes != LANES)
-      fail($sformatf("+lanes=%0d on a bench built with LANES = %0d", lanes, LANES));
   end
 
   // CLOCK

@@ -106,8 +106,10 @@ make ci
 ```
 
 This runs the model's tests, `signoff run signoff/dalea_ifs.toml --only
-lock,design,bench`, the bench built with `LANES` = 4 (`make bench-four-lanes`:
-`workload`, `result_stall` and `tag_half_range`), the coverage and mutant checks, the four-state reset run,
+lock,design,bench`, the bench runs `result_stall` and `tag_half_range`
+(`make bench-stall`), the same two and `workload` on a bench built with
+`LANES` = 4 (`make bench-four-lanes`), the coverage and mutant checks, the
+four-state reset run,
 the flow through placement with its own checks, `signoff run --early` on the
 placed database, and the floorplan and scan check. `.ci/run` calls it on a
 clean checkout.
