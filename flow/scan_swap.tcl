@@ -37,3 +37,11 @@ foreach inst [$block getInsts] {
 }
 
 puts "Scan swap: $swapped flops now SDFH"
+
+# CONSTRAINTS ON NEW PINS
+# An exception that names a replaced flop pin loses that pin and widens to every path from its
+# start, so the rst_n bound would reach the whole test-mode reset. Those exceptions are dropped
+# and the SDC is read again onto the new pins.
+unset_path_exceptions -from [get_ports rst_n]
+unset_path_exceptions -hold -from [get_ports rst_n]
+source $::env(DALEA_FLOW_SDC)
