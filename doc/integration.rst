@@ -352,3 +352,11 @@ rebuilt, levels, faults``
 interfaces, power and IR drop above come from that build, and ``make views``
 at ``a0cb1a8`` writes the views described above. The R13 figures under
 Views explain how the models came to be written as they are.
+
+Three faults of release 1.0 are mended after it: the result queue overflow
+on a ``res_ready`` stall inside a packet, the drop of the block rather than
+the window at a tag difference of exactly 32,768, and the flow SDC's missing
+``rst_n`` bound (README, Faults in release 1.0). ``doc/interface.rst``
+describes the mended design. No layout of it has been signed off yet, so the
+views and figures above are those of release 1.0, whose interface differs in
+these two cases.

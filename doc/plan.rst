@@ -192,6 +192,12 @@ for it. A drain is counted only once it has happened, because it depends on
 ``res_ready``. With ``res_ready`` high the hold never fires, and with
 ``res_ready`` low the back-pressure reaches the inputs only through it.
 
+Decided blocks wait for the result stage in a queue of four packets. A packet
+frees its level slot at the read of word 17 but leaves the queue at the read
+of word 25. While ``res_ready`` is low between those reads, the three other
+level slots let three more blocks be decided, and a fifth cannot be, since a
+block needs two level slots to reach its decision.
+
 Memory map
 ----------
 

@@ -18,8 +18,11 @@ the inverse path (red) and rate and select (dark green) in the east.
 
 ## Targets
 
-**The block is signed off.** Release 1.0 is the design and flow of
-`a0cb1a8`. R25 (`runs/r25_release.rst`) is `make signoff
+**Release 1.0 is signed off.** Release 1.0 is the design and flow of
+`a0cb1a8`. Three faults found in it since are mended at the head of this
+branch (Faults in release 1.0, below). The mended design passes the bench and
+CI, but it has not yet been laid out and signed off, so every figure in this
+section is release 1.0's. R25 (`runs/r25_release.rst`) is `make signoff
 SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `a0cb1a8`, placed
 with the locked limits beside it as CI places its checkout: every stage
 from synthesis to sign-off, the hand-off views, the own checks and all their
@@ -82,7 +85,8 @@ utilization and 1.4:1: a core of 198.72 x 140.40 um in a die of
 core, so a netlist change cannot move it. Coverage of lines and branches runs
 in CI (`make coverage`).
 
-One RTL change has been made since, each part with its reason:
+Two RTL changes have been made since, each part with its reason. The
+first:
 
 - The register-file entry clock-gate enables are decoded a cycle ahead and
   registered (commit `6f8981a`, review R17). R13's sign-off
@@ -96,8 +100,22 @@ One RTL change has been made since, each part with its reason:
   `make assert-fault` shows the new entry-enable assertion firing on a
   planted decode fault.
 
+The second change mends two faults of release 1.0:
+
+- The result packet queue holds four packets, not three (commit
+  `4f342b2`). A packet's level slot is freed at the read of its word 17 and
+  its queue entry at word 25, so a `res_ready` stall between the two let a
+  fourth block be decided into a full queue, whose count wrapped and lost
+  that block's result. Synthesis gives 91,015 cells against 90,579, and the
+  tree 13,957 register clock pins against 13,843 (R28).
+- A window whose tag is exactly 32,768 ahead of the oldest block packet is
+  dropped, as the interface states (`4f342b2`). Intake dropped the block.
+  `make bench-stall` and `make bench-four-lanes` run both cases, which fail
+  on the RTL before the change.
+
 The bench still passes bit-exact with the same latency (36 cycles) and
-throughput (289 cycles a block), and coverage and mutants pass.
+throughput (289 cycles a block, 152 at four lanes), and coverage and
+mutants pass.
 
 ## Test command
 
@@ -119,7 +137,8 @@ four SDC checks, the early sign-off run and the floorplan checks run side by
 side (`make -j8`, output grouped by target, so a long step prints only when it
 ends). In CI the flow skips the ORFS metric reports, which changes none of its
 databases. A failing test ends CI only after the flow step running beside it.
-A clean-clone run with an empty HOME took 19.0 minutes at `cb9612f`, beside other runs.
+A clean-clone run with an empty HOME took 36.1 minutes at `60a9d84`, beside
+a layout run (19.0 minutes at `cb9612f`, beside lighter runs).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, with the ECO
 stage (`make eco`) between detailed routing and the final report, writes the
@@ -157,7 +176,11 @@ Only SIGNOFF PASS counts as signed off.
 ## Open
 
 `signoff/pending` is empty and every class of sign-off passes in R25. What is
-left are weaknesses of the flow and the work of release 1.1:
+left:
+
+- Sign-off of the mended design. The RTL and flow SDC of the head differ
+  from release 1.0 (Faults in release 1.0), and no `make signoff` of them
+  has finished yet, so no layout carries the mends.
 
 - Hold cells. R25 ends with 7,840 hold buffers (3.85% of cell area against
   8%). The rise from R16's 3,175 that earlier records reported never
@@ -171,7 +194,7 @@ left are weaknesses of the flow and the work of release 1.1:
   slew limit and setup at -16.5 ps after the stage's last pass. Both are
   off, and no whole run has used them.
 - Power. 81.13 mW at TT (R25), of which sign-off's clock group takes
-  12.5 mW. Release 1.1 aims at 79.5 mW. By part, the ungated trunk and
+  12.5 mW. By part, the ungated trunk and
   leaf buffers take 10.2 mW and the register-file entry gates with their
   copies about 1.0 mW (`runs/r26_hold_buffers.rst`). No recovery of clock
   power or of SLVT cells has been made yet.
@@ -212,8 +235,33 @@ drop. The earlier release candidates, R18 and R19, which were not signed off,
 are recorded with their release verdicts in `runs/r18_release.rst` and
 `runs/r19_release.rst`.
 
-Later commits change the flow's scripts without changing what `make signoff`
-builds: the settings, branches and targets that it did not use were removed
+Up to `672f725`, later commits changed the flow's scripts without changing
+what `make signoff` builds: the settings, branches and targets that it did not use were removed
 (`runs/flow_history.rst`), and a clean-clone run of the result repeated R25's
 reports and stage logs up to global route line for line. The hold changes of
-`runs/r26_hold_buffers.rst` are in the flow but off.
+`runs/r26_hold_buffers.rst` are in the flow but off. From `4f342b2` on, the
+RTL and the flow SDC differ from release 1.0.
+
+## Faults in release 1.0
+
+Three faults of release 1.0 were found after its sign-off. Each is mended at
+the head, and `runs/r27_release_faults.rst` records the mends, their tests
+and the layout runs of the mended design.
+
+- Result queue overflow. If `res_ready` falls after 14 to 21 words of a
+  result packet have been taken while three more blocks follow, release 1.0
+  decides a fourth block into its full three-packet queue and loses that
+  block's result, and the packets after it are corrupt. A stall before word
+  14 or after word 21 of a packet, or with fewer than three blocks behind it,
+  gives correct results. The queue now holds four packets (`4f342b2`), and
+  `doc/interface.rst` states how many blocks wait in a stall.
+- Tags exactly 32,768 apart. Release 1.0 drops the block packet where the
+  interface drops the window (`4f342b2`). Senders whose numbers never drift
+  32,768 apart do not meet it.
+- Reset bound in the flow. The flow's SDC timed `rst_n` as a tester input,
+  so only sign-off held the pin to first-stage path to 400 ps. Release 1.0's
+  layout meets it. The flow SDC now carries the bound (`7ac3d0d`,
+  `60a9d84`).
+
+`make bench-stall` and `make bench-four-lanes` run the two RTL cases at two
+and four lanes. Both fail on the RTL of release 1.0 and pass at the head.
