@@ -80,7 +80,11 @@ stage alone on R25's placement at four threads with the settings of
 changed on the command line, the others in clones whose flow files equal
 the commit named); their figures are the stage's last report, and R26e's
 global-route row the hook's last report. Their area column is the hold
-cells' area at the stage's end.
+cells' area at the stage's end. R27 and R28 are ``make signoff`` in clean clones of
+``69e2ddf`` and ``60a9d84`` at fourteen threads, stopped in global route and
+at the start of detailed routing; their tree figures are the repair's own
+(R27's setup is the rst_n bound misread by its SDC), and R28's global-route
+row the hook's last report.
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -163,6 +167,9 @@ R26c   1d2cbdd  clock tree    +19.6      0           +12.8      n/a       n/a   
 R26d   1d2cbdd  clock tree    +19.4      0           -8.9       n/a       n/a     n/a          ``r26_hold_buffers``
 R26e   79f580b  clock tree    +15.0      0           +12.8      n/a       n/a     305.9 (hold) ``r26_hold_buffers``
 R26e   79f580b  global route  -16.5      n/a         +15.0      0         n/a     354.2 (hold) ``r26_hold_buffers``
+R27    69e2ddf  clock tree    -136.3     -0.14       +14.8      n/a       n/a     n/a          ``r27_release_faults``
+R28    60a9d84  clock tree    +17.1      0           +14.0      n/a       n/a     n/a          ``r27_release_faults``
+R28    60a9d84  global route  -19.8      n/a         +15.0      0         n/a     n/a          ``r27_release_faults``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros

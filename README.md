@@ -180,7 +180,11 @@ left:
 
 - Sign-off of the mended design. The RTL and flow SDC of the head differ
   from release 1.0 (Faults in release 1.0), and no `make signoff` of them
-  has finished yet, so no layout carries the mends.
+  has finished yet, so no layout carries the mends. R28, a clean clone of
+  `60a9d84`, met timing after the tree (+17.1 ps setup, +14.0 ps hold) but
+  ended global route with 34 pins over the slew limit and -19.8 ps setup,
+  all in the register file's congested tiles, and was stopped there
+  (`runs/r27_release_faults.rst`).
 
 - Hold cells. R25 ends with 7,840 hold buffers (3.85% of cell area against
   8%). The rise from R16's 3,175 that earlier records reported never
