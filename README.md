@@ -137,8 +137,8 @@ four SDC checks, the early sign-off run and the floorplan checks run side by
 side (`make -j8`, output grouped by target, so a long step prints only when it
 ends). In CI the flow skips the ORFS metric reports, which changes none of its
 databases. A failing test ends CI only after the flow step running beside it.
-A clean-clone run with an empty HOME took 36.1 minutes at `60a9d84`, beside
-a layout run (19.0 minutes at `cb9612f`, beside lighter runs).
+A clean-clone run with an empty HOME took 36.6 minutes at `6d7ad22` on an
+otherwise idle machine (36.1 minutes at `60a9d84`, beside a layout run).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, with the ECO
 stage (`make eco`) between detailed routing and the final report, writes the
