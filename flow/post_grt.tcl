@@ -4,94 +4,7 @@
 # hold on that new route, and only the repaired nets are routed incrementally
 # (runs/r21_fresh_route.rst).
 
-proc post_grt_report {label} {
-  set pins [sta::max_slew_violation_count]
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  # Clock pins are counted over sign-off's 60 ps but at the slow corner, which reads about a tenth
-  # higher than sign-off's TT.
-  set clock_over 0
-  set clock_worst 0.0
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > 60} {
-      incr clock_over
-    }
-    set clock_worst [expr {max($clock_worst, $slew)}]
-  }
-  puts [format "Post-route repair, %s: %d pins over the slew limit, setup %.1f ps, hold %.1f ps,\
-    %d register clock pins over 60 ps, worst %.1f ps" $label $pins $setup $hold $clock_over $clock_worst]
-}
-
-proc post_grt_route {label} {
-  global_route -congestion_iterations 30 \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_$label.rpt
-  estimate_parasitics -global_routing
-  post_grt_report $label
-}
-
-# CLOCK LEAF REPEATERS
-# A leaf that global route detours round the register file gives its far flops the slew of its
-# wire, whatever drives it. The register clock pins of such a leaf get one repeater at their
-# centroid, so that the long wire ends at one buffer input, and hold is repaired again since they
-# are clocked one buffer later (runs/r24_clock_repeaters.rst).
-proc post_grt_clock_over {limit} {
-  set over {}
-  foreach pin [all_registers -clock_pins] {
-    # The SRAM macros' clock pins are left out, since they keep the macro tree's balance
-    # (flow/post_cts.tcl).
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-      continue
-    }
-    if {[get_property $pin slew_max] > $limit} {
-      dict lappend over [get_nets -of_objects $pin] $pin
-    }
-  }
-  return $over
-}
-
-proc post_grt_clock_leaves {} {
-  set limit $::env(POST_GRT_CLOCK_PIN_PS)
-  set index 0
-  for {set round 1} {$round <= $::env(POST_GRT_CLOCK_ROUNDS)} {incr round} {
-    set over [post_grt_clock_over $limit]
-    set count [llength [concat {*}[dict values $over]]]
-    puts "Clock leaf repeaters, round $round: $count register clock pins over $limit ps on\
-      [dict size $over] leaf nets"
-    if {$count == 0} {
-      break
-    }
-    # insert_buffer legalises each new buffer on the detailed placer's grid, which a session has
-    # only after its first detailed_placement, and without it stops with a floating-point fault in
-    # dpl::Opendp::pointOffMacro. The placement is legal here, so nothing moves.
-    detailed_placement
-    global_route -start_incremental
-    dict for {leaf_net pins} $over {
-      set x 0
-      set y 0
-      set worst 0.0
-      foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
-        incr x $px
-        incr y $py
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-      set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
-      set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
-      puts [format "Clock leaf repeater clkbuf_leaf_%d on %s: %d pins, worst %.1f ps, at (%.1f, %.1f) um" \
-        $index [get_full_name $leaf_net] [llength $pins] $worst $x $y]
-      insert_buffer -buffer_cell $::env(POST_GRT_CLOCK_BUFFER) -net $leaf_net -load_pins $pins \
-        -location [list $x $y] -buffer_name clkbuf_leaf_$index -net_name clknet_leaf_$index
-      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-      incr index
-    }
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    post_grt_report "clock round $round"
-  }
-}
+source [file join [file dirname [info script]] post_grt_procs.tcl]
 
 # PASSES
 # Each pass routes the whole design from scratch on the state that the pass before it left,
@@ -114,6 +27,7 @@ for {set pass 1} {$pass <= $::env(POST_GRT_PASSES)} {incr pass} {
   post_grt_report "pass $pass after"
 }
 post_grt_clock_leaves
+post_grt_finish
 # Detailed route reads the guides of the database, which is written after this hook, so the file
 # copy is written again to match.
 write_guides $::env(RESULTS_DIR)/route.guide
