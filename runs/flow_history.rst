@@ -27,8 +27,8 @@ Scripts kept for the records
 ----------------------------
 
 The scripts that gave a record its figures are kept in ``runs/scripts/``,
-with the make target that ran them until ``a0cb1a8``. None of them is part
-of the flow.
+with the make target that ran them until ``a0cb1a8`` (none for those
+written later). None of them is part of the flow.
 
 =========================  =====================  ================================
 script                     former target          records
@@ -54,6 +54,7 @@ script                     former target          records
                            ``eco-extract-bad``    ``r20_slew_eco``
 ``grt_layer_trial.tcl``    ``grt-layer-trial``    ``r21_fresh_route``,
                                                   ``r22_two_passes``
+``grt_finish_probe.tcl``   none                   ``r29_finishing_rounds``
 =========================  =====================  ================================
 
 Each runs through the ORFS ``run`` target on a build and reads its settings
@@ -71,7 +72,9 @@ split trial its 35 ps and 35 um. These now go on the command line.
 ``clock_split_trial.tcl`` reads ``clock_split.tcl`` beside it.
 ``eco_extract.tcl`` reads ``flow/eco_lib.tcl``, and ``grt_layer_trial.tcl``
 reads ``flow/route_rules.tcl`` and, with ``GRT_TRIAL_POST=1``,
-``flow/post_grt.tcl``, so these two follow the flow as it is now.
+``flow/post_grt.tcl``, so these two follow the flow as it is now;
+``grt_finish_probe.tcl`` reads ``flow/route_rules.tcl`` and
+``flow/post_grt_procs.tcl`` in the same way.
 
 Scripts not kept
 ----------------
