@@ -75,8 +75,9 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # input delay, and once the tree is built the input delays on clk move onto a register's clock
 # arrival, so the late input delay of rst_n is zero on a virtual clock of its own. With test_mode
 # high the synchronizer is bypassed and rst_n moves under the tester's clock. The bypass gets the
-# tester's setup window from the pin, twelve cycles less 3.0 ns, and the tester's early input
-# delay on clk for hold.
+# tester's setup window from the pin, twelve cycles less 3.0 ns. Hold is timed from the tester's
+# early input delay on clk to every endpoint of rst_n, the first stage among them, since the shift
+# and capture modes time that flop's hold from the tester as well.
 create_clock -name reset_pin -period 833
 set reset_first [get_pins u_reset_sync/sync_first\$_DFF_P_/D]
 if {[llength $reset_first] != 1} { error "flow.sdc: the first reset synchronizer stage is not found" }
@@ -84,4 +85,3 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay -clock reset_pin -max 0 -add_delay [get_ports rst_n]
 set_max_delay 6996 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n] -to $reset_first
-set_false_path -hold -from [get_ports rst_n] -to $reset_first

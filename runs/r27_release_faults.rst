@@ -142,9 +142,9 @@ placement's sensitivity to any netlist change rather than either mend.
 Not done
 --------
 
-No layout of the mended design has reached detailed routing, so there is no
-sign-off run of it, no hand-off views and no release after 1.0. The
-interface notes and the README keep release 1.0's figures.
+At R28's end no layout of the mended design had reached detailed routing.
+R29 (``r29_finishing_rounds``) takes the same placement on with finishing
+rounds at the end of the global-route hook.
 
 Every stage after the tree prints ``virtual clock reset_pin can not be
 propagated`` (STA-0450) where the flow sets its clocks propagated. The

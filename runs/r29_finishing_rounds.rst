@@ -83,3 +83,77 @@ reports the margin not reached); hold repair added 2 buffers. The second
 round was not needed. A first try of the probe without the stage's dont-use
 list, padding and propagated clocks gave the same report lines with hold
 +15.0 ps; it was run again with them, and only the figures above count.
+
+R29: the mended design from a clean clone
+-----------------------------------------
+
+R29 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=14`` in a clean clone
+of ``b135874``, started at 23:23, with the locked limits beside it as CI
+places its checkout. After ``60a9d84``, R28's commit, ``b135874`` changes
+only the global-route hook and its setting, so every stage up to the tree
+is R28's: the stage logs give the same database hashes for placement
+(``c395de13``) and the tree (``ae5ceaed``), and the global-route hook's
+reports up to its clock leaf round are R28's line for line. Other work
+shared the machine: the finishing-round probe (two threads) during
+placement and a CI run of ``c07fd89`` during global route.
+
+==================  =======  =====================================================
+stage               minutes  figures
+==================  =======  =====================================================
+synthesis           7        91,015 cells, as R28
+floorplan           4        203.04 x 144.72 um die
+placement           31       same database as R28
+clock tree          22       same database as R28
+global route        92       hook reports as R28's to the clock leaf round (34
+                             pins, -19.8 ps, +15.0 ps); finishing round 1: 32
+                             buffers in 22 nets, 148 resizes, 18 pin swaps, 2
+                             hold buffers; 0 pins over the limit, setup
+                             +26.8 ps, hold +14.3 ps; no second round
+detailed route      111      0 violations (39,548 after the first pass), peak
+                             36,445 MB, 691,052 um of wire
+ECO (Vt swaps)      1        extracted setup at SS -8.7 ps before, +6.5 ps
+                             after, 2 setup swaps and 1 clock leaf driver;
+                             fast-corner hold +2.3 ps, reported only
+==================  =======  =====================================================
+
+Times are from the stage logs (``runs/scripts/stage_times.sh``). The
+finishing round on the stage's own state gave the probe's figures on R28's
+database within 0.1 ps (hold +14.3 against +14.2 ps; 148 resizes against
+147), at fourteen threads against two.
+
+Sign-off
+--------
+
+``signoff run`` in the run judged every class but ``record`` by 05:04 (the
+own checks were still running when this was written, and are not recorded
+here). Two classes failed, so the mended design is not signed off:
+
+* ``slack``, 48 of 54 items: hold in ``shift`` and ``capture`` at SS, TT
+  and FF misses by 0.4, 0.1 and 4.0 ps on one endpoint, ``rst_n`` to
+  ``u_reset_sync/sync_first`` D. In those modes ``rst_n`` is a tester
+  input, and sign-off times the first stage's hold from the tester's early
+  input delay. ``60a9d84`` gave ``constraints/flow.sdc`` a hold false path
+  from ``rst_n`` to that pin, so no stage repaired it; release 1.0's flow SDC
+  had none, and its repair covered the path. The false path is removed at
+  the head; no layout has been made with that change.
+* ``rtl``, 5 of 6 items: ``registers: 1358 of 14064 registers' next states
+  differ from the RTL``, the first named ``u_rate_select.queue_cost[1][0]``
+  to ``[1][13]``; 17 RTL registers (constant bits of the inverse transform's
+  products) and 41 netlist registers (``u_intake.north_kind[2]``,
+  ``u_rate_select.queue_cost[0][40]`` to ``[43]`` and 36 more) have no
+  partner. Release 1.0 passed this class. ``equiv`` (6 of 6) and
+  ``gatesim`` (24 of 24, the bench on the synthesized and final netlists)
+  passed in the same run. The cause was not found: the list of unproved
+  points in the run's ``rtl/points.txt`` was not read, and whether the
+  failure lies in the four-entry queue's register names or in its logic is
+  open.
+
+Every other class that had ended passed: ``lock`` (judged), ``placement``,
+``size``, ``grid``, ``bench``, ``structure``, ``design``, ``crossings``,
+``equiv``, ``coverage``, ``macros``, ``mutants``, ``gatesim``, ``lvs``,
+``electrical``, ``parasitics``, ``corners``, ``power``, ``drc``, ``ir``,
+``exceptions``, ``constrained``, ``clocks`` and ``sdc``. No release run was
+made, and ``runs/signoff.csv`` stays R25's.
+
+``runs/r29_routed.png`` and ``runs/r29_routed_density.png`` are
+``flow/route_image.tcl`` on R29's final database, run beside the views.

@@ -84,7 +84,14 @@ cells' area at the stage's end. R27 and R28 are ``make signoff`` in clean clones
 ``69e2ddf`` and ``60a9d84`` at fourteen threads, stopped in global route and
 at the start of detailed routing; their tree figures are the repair's own
 (R27's setup is the rst_n bound misread by its SDC), and R28's global-route
-row the hook's last report.
+row the hook's last report. R28p is the finishing-round probe on R28's
+global-route database at two threads, its figures the probe's report. R29
+is ``make signoff`` in a clean clone of ``b135874`` at fourteen threads; its
+global-route row is the hook's last report, its ECO row the ECO stage's own
+extraction (setup at SS, hold at FF). Its sign-off failed ``slack`` (hold of
+``rst_n`` to the first synchronizer stage in ``shift`` and ``capture``, worst
+-4.0 ps at FF) and ``rtl``, so it has no sign-off row
+(``r29_finishing_rounds``).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -170,6 +177,10 @@ R26e   79f580b  global route  -16.5      n/a         +15.0      0         n/a   
 R27    69e2ddf  clock tree    -136.3     -0.14       +14.8      n/a       n/a     n/a          ``r27_release_faults``
 R28    60a9d84  clock tree    +17.1      0           +14.0      n/a       n/a     n/a          ``r27_release_faults``
 R28    60a9d84  global route  -19.8      n/a         +15.0      0         n/a     n/a          ``r27_release_faults``
+R28p   b135874  global route  +26.8      n/a         +14.2      0         n/a     n/a          ``r29_finishing_rounds``
+R29    b135874  global route  +26.8      n/a         +14.3      0         n/a     n/a          ``r29_finishing_rounds``
+R29    b135874  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r29_finishing_rounds``
+R29    b135874  ECO           +6.5       n/a         +2.3       n/a       0       n/a          ``r29_finishing_rounds``
 =====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
 
 Areas are standard cells after placement repair (synthesis area, macros

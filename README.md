@@ -21,8 +21,8 @@ the inverse path (red) and rate and select (dark green) in the east.
 **Release 1.0 is signed off.** Release 1.0 is the design and flow of
 `a0cb1a8`. Three faults found in it since are mended at the head of this
 branch (Faults in release 1.0, below). The mended design passes the bench and
-CI, but it has not yet been laid out and signed off, so every figure in this
-section is release 1.0's. R25 (`runs/r25_release.rst`) is `make signoff
+CI. Its first complete layout, R29 (`b135874`), failed sign-off in two
+classes (Open, below), so every figure in this section is release 1.0's. R25 (`runs/r25_release.rst`) is `make signoff
 SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `a0cb1a8`, placed
 with the locked limits beside it as CI places its checkout: every stage
 from synthesis to sign-off, the hand-off views, the own checks and all their
@@ -138,7 +138,7 @@ side (`make -j8`, output grouped by target, so a long step prints only when it
 ends). In CI the flow skips the ORFS metric reports, which changes none of its
 databases. A failing test ends CI only after the flow step running beside it.
 A clean-clone run with an empty HOME took 36.6 minutes at `6d7ad22` on an
-otherwise idle machine (36.1 minutes at `60a9d84`, beside a layout run).
+otherwise idle machine (36.9 minutes at `c07fd89`, beside a layout run).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, with the ECO
 stage (`make eco`) between detailed routing and the final report, writes the
@@ -178,13 +178,19 @@ Only SIGNOFF PASS counts as signed off.
 `signoff/pending` is empty and every class of sign-off passes in R25. What is
 left:
 
-- Sign-off of the mended design. The RTL and flow SDC of the head differ
-  from release 1.0 (Faults in release 1.0), and no `make signoff` of them
-  has finished yet, so no layout carries the mends. R28, a clean clone of
-  `60a9d84`, met timing after the tree (+17.1 ps setup, +14.0 ps hold) but
-  ended global route with 34 pins over the slew limit and -19.8 ps setup,
-  all in the register file's congested tiles, and was stopped there
-  (`runs/r27_release_faults.rst`).
+- Sign-off of the mended design. R29, `make signoff` in a clean clone of
+  `b135874`, routed the mended design with 0 violations and met setup after
+  its ECO stage (+6.5 ps extracted at SS), but sign-off failed two classes
+  (`runs/r29_finishing_rounds.rst`). `slack`: hold from `rst_n` to the
+  first synchronizer stage misses in `shift` and `capture` by up to 4.0 ps
+  at FF, because the flow SDC of `60a9d84` cut hold on that path; the cut is
+  removed at the head, and no layout has been made since. `rtl`: 1,358 of
+  14,064 registers' next states differ from the RTL, starting at
+  `u_rate_select.queue_cost`, while `equiv` and the gate-level bench passed
+  in the same run; the cause is not found. No release after 1.0 exists.
+  The global-route hook now ends with finishing rounds on its own route,
+  which took R28's placement from 34 pins over the slew limit and -19.8 ps
+  to none and +26.8 ps (`runs/r29_finishing_rounds.rst`).
 
 - Hold cells. R25 ends with 7,840 hold buffers (3.85% of cell area against
   8%). The rise from R16's 3,175 that earlier records reported never
@@ -265,7 +271,8 @@ and the layout runs of the mended design.
 - Reset bound in the flow. The flow's SDC timed `rst_n` as a tester input,
   so only sign-off held the pin to first-stage path to 400 ps. Release 1.0's
   layout meets it. The flow SDC now carries the bound (`7ac3d0d`,
-  `60a9d84`).
+  `60a9d84`), and times the first stage's hold from the tester's early
+  input delay, as the test modes do.
 
 `make bench-stall` and `make bench-four-lanes` run the two RTL cases at two
 and four lanes. Both fail on the RTL of release 1.0 and pass at the head.
