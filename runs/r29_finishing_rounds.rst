@@ -143,10 +143,14 @@ here). Two classes failed, so the mended design is not signed off:
   ``u_rate_select.queue_cost[0][40]`` to ``[43]`` and 36 more) have no
   partner. Release 1.0 passed this class. ``equiv`` (6 of 6) and
   ``gatesim`` (24 of 24, the bench on the synthesized and final netlists)
-  passed in the same run. The cause was not found: the list of unproved
-  points in the run's ``rtl/points.txt`` was not read, and whether the
-  failure lies in the four-entry queue's register names or in its logic is
-  open.
+  passed in the same run. The run's ``rtl/points.txt`` lists its points as
+  ``undecided registers`` (the first ones ``u_forward.coefficient[1][0]``,
+  ``u_forward.digit_product[2][66]``), so the check left them unproved
+  rather than showing a difference; only its first lines were read. The
+  RTL declares ``queue_cost`` 40 bits wide and ``north_kind`` 2 bits wide,
+  so the unpartnered netlist bits ``queue_cost[0][40]`` to ``[43]`` and
+  ``north_kind[2]`` are names that synthesis made. Why release 1.0 passed
+  and this netlist does not is open.
 
 Every other class that had ended passed: ``lock`` (judged), ``placement``,
 ``size``, ``grid``, ``bench``, ``structure``, ``design``, ``crossings``,

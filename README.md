@@ -185,9 +185,10 @@ left:
   first synchronizer stage misses in `shift` and `capture` by up to 4.0 ps
   at FF, because the flow SDC of `60a9d84` cut hold on that path; the cut is
   removed at the head, and no layout has been made since. `rtl`: 1,358 of
-  14,064 registers' next states differ from the RTL, starting at
-  `u_rate_select.queue_cost`, while `equiv` and the gate-level bench passed
-  in the same run; the cause is not found. No release after 1.0 exists.
+  14,064 registers' next states are reported as differing from the RTL,
+  starting at `u_rate_select.queue_cost`, and its points file lists them as
+  undecided, while `equiv` and the gate-level bench passed in the same run;
+  the cause is not found. No release after 1.0 exists.
   The global-route hook now ends with finishing rounds on its own route,
   which took R28's placement from 34 pins over the slew limit and -19.8 ps
   to none and +26.8 ps (`runs/r29_finishing_rounds.rst`).
