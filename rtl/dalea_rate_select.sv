@@ -711,7 +711,9 @@ module dalea_rate_select #(
   logic [3:0]  queue_pair [QUEUE_DEPTH];
   logic [21:0] queue_dist [QUEUE_DEPTH];
   logic [18:0] queue_rate [QUEUE_DEPTH];
-  logic [39:0] queue_cost [QUEUE_DEPTH];
+  // Packed, so that the netlist keeps one register for each RTL bit: as a 4 x 40 memory, synthesis
+  // merged its words into two of 80 bits, and the registers' names no longer matched the RTL's.
+  logic [QUEUE_DEPTH-1:0][39:0] queue_cost;
   logic [1:0]  queue_level_slot [QUEUE_DEPTH];
   logic [2:0]  queue_recon_slot [QUEUE_DEPTH];
   logic [1:0]  queue_slot;
