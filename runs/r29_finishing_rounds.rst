@@ -138,19 +138,34 @@ here). Two classes failed, so the mended design is not signed off:
   the head; no layout has been made with that change.
 * ``rtl``, 5 of 6 items: ``registers: 1358 of 14064 registers' next states
   differ from the RTL``, the first named ``u_rate_select.queue_cost[1][0]``
-  to ``[1][13]``; 17 RTL registers (constant bits of the inverse transform's
-  products) and 41 netlist registers (``u_intake.north_kind[2]``,
-  ``u_rate_select.queue_cost[0][40]`` to ``[43]`` and 36 more) have no
-  partner. Release 1.0 passed this class. ``equiv`` (6 of 6) and
+  to ``[1][13]``. Release 1.0 passed this class; ``equiv`` (6 of 6) and
   ``gatesim`` (24 of 24, the bench on the synthesized and final netlists)
-  passed in the same run. The run's ``rtl/points.txt`` lists its points as
+  passed in the same run. The run's ``rtl/points.txt``, read in full after
+  the run, has 1,626 lines: 40 ``differs registers``, all of
+  ``u_rate_select.queue_cost[1][0]`` to ``[1][39]``; 1,318 ``unmatched
+  registers`` (the 1,358 of the verdict are these and the 40); 210
   ``undecided registers`` (the first ones ``u_forward.coefficient[1][0]``,
-  ``u_forward.digit_product[2][66]``), so the check left them unproved
-  rather than showing a difference; only its first lines were read. The
-  RTL declares ``queue_cost`` 40 bits wide and ``north_kind`` 2 bits wide,
-  so the unpartnered netlist bits ``queue_cost[0][40]`` to ``[43]`` and
-  ``north_kind[2]`` are names that synthesis made. Why release 1.0 passed
-  and this netlist does not is open.
+  ``u_forward.digit_product[2][66]``); and 58 registers with no partner, 41
+  of the netlist (``u_rate_select.queue_cost[0][40]`` to ``[0][79]`` and
+  ``u_intake.north_kind[2]``) and 17 of the RTL (bits 1 and 2 of the inverse
+  transform's products by 1567, bits 0 and 1 of the interpolator lanes'
+  ``sum_q``, and ``u_intake.north_kind[0]``).
+
+  Cause. The RTL declares ``queue_cost`` as an array of four 40-bit words.
+  Synthesis read it as a memory (``memory width 40 size 4 \queue_cost`` in
+  ``1_1_yosys_canonicalize.rtlil``) and merged its words in pairs:
+  ``1_2_yosys.v`` holds ``queue_cost[0][0]`` to ``[0][79]`` and
+  ``queue_cost[1][0]`` to ``[1][79]``, while the other six fields of the
+  packet queue keep four words each. By those names the netlist's
+  ``queue_cost[1][0]`` to ``[1][39]`` would hold the RTL's third word, which
+  the check paired by name with the second; the 1,318 unmatched registers
+  were not traced one by one. Release 1.0's queue had three
+  words; its netlist was not rebuilt to see how synthesis named them.
+  ``cba888b`` declares ``queue_cost`` as a packed array, and synthesis then
+  gives ``queue_cost[0]`` to ``[159]``, one register for each RTL bit; R30
+  (``r30_release.rst``) is the layout with that change. The unpartnered
+  ``north_kind`` bits, which synthesis renumbered, were a note and not a
+  failure, and are left as they are.
 
 Every other class that had ended passed: ``lock`` (judged), ``placement``,
 ``size``, ``grid``, ``bench``, ``structure``, ``design``, ``crossings``,

@@ -184,11 +184,14 @@ left:
   (`runs/r29_finishing_rounds.rst`). `slack`: hold from `rst_n` to the
   first synchronizer stage misses in `shift` and `capture` by up to 4.0 ps
   at FF, because the flow SDC of `60a9d84` cut hold on that path; the cut is
-  removed at the head, and no layout has been made since. `rtl`: 1,358 of
-  14,064 registers' next states are reported as differing from the RTL,
-  starting at `u_rate_select.queue_cost`, and its points file lists them as
-  undecided, while `equiv` and the gate-level bench passed in the same run;
-  the cause is not found. No release after 1.0 exists.
+  removed at the head. `rtl`: 1,358 of 14,064 registers' next states
+  differ from the RTL, starting at `u_rate_select.queue_cost`, while
+  `equiv` and the gate-level bench passed in the same run. Synthesis had
+  read the four 40-bit words of `queue_cost` as a memory and merged them
+  into two words of 80 bits, so the netlist's register names no longer
+  matched the RTL's; `cba888b` declares the array packed, and synthesis
+  then keeps one register for each RTL bit. No layout has been made with
+  either change yet, and no release after 1.0 exists.
   The global-route hook now ends with finishing rounds on its own route,
   which took R28's placement from 34 pins over the slew limit and -19.8 ps
   to none and +26.8 ps (`runs/r29_finishing_rounds.rst`).
