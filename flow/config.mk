@@ -110,11 +110,18 @@ export POST_GRT_SLEW_MARGIN   = 50
 export POST_GRT_CLOCK_PIN_PS  = 50
 export POST_GRT_CLOCK_ROUNDS  = 2
 export POST_GRT_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L
-# Then up to POST_GRT_FINISH_ROUNDS rounds repair slew, setup (sizing and swaps only) and hold on the
-# route that the hook left, with no new route of the whole design, until nothing is over the slew
+# Then up to POST_GRT_FINISH_ROUNDS rounds repair slew, setup and hold on the route that the hook
+# left, with no new route of the whole design, until nothing is over the slew
 # limit and setup and hold are met at the estimate (flow/post_grt_procs.tcl,
 # runs/r29_finishing_rounds.rst).
 export POST_GRT_FINISH_ROUNDS = 3
+# A round whose setup repair leaves a miss delays the capture registers under CAPTURE_SKEW_LIMIT
+# ps by up to CAPTURE_SKEW_LEVELS BUFx4 levels on their clock, as far as every path they launch
+# keeps CAPTURE_SKEW_MARGIN ps; 0 levels turns it off (flow/capture_skew.tcl,
+# runs/r30_queue_names.rst).
+export CAPTURE_SKEW_LIMIT     = 20
+export CAPTURE_SKEW_MARGIN    = 15
+export CAPTURE_SKEW_LEVELS    = 2
 # Timing is repaired at global route, with global-route parasitics at both corners.
 export SKIP_INCREMENTAL_REPAIR = 0
 

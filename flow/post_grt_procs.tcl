@@ -1,4 +1,5 @@
 # PROCEDURES OF THE GLOBAL-ROUTE HOOK (flow/post_grt.tcl)
+source [file join [file dirname [info script]] capture_skew.tcl]
 
 proc post_grt_report {label} {
   set pins [sta::max_slew_violation_count]
@@ -91,12 +92,14 @@ proc post_grt_clock_leaves {} {
 
 # FINISHING ROUNDS
 # The last pass ends on incremental routes of the nets that its repair changed, and in the register
-# file's congested tiles those can detour: R28's third pass took 20 pins over the slew limit to 34 and
-# its setup to -19.8 ps, all in u_regfile (runs/r29_finishing_rounds.rst). Each round repairs what that
-# route shows on the same route, without a new route of the whole design: slew at the later passes'
-# margin, setup by sizing, Vt and pin swaps alone, which neither add nor remove a net, and hold, and routes the changed
-# nets incrementally. The rounds stop once no pin is over the slew limit and setup and hold are met
-# at the estimate, or after POST_GRT_FINISH_ROUNDS.
+# file's congested tiles those can detour: R28's third pass took 20 pins over the slew limit to 34
+# and its setup to -19.8 ps, all in u_regfile (runs/r29_finishing_rounds.rst). Each round repairs
+# what that route shows on the same route, without a new route of the whole design: slew at the
+# later passes' margin, setup with buffering, gate cloning and buffer removal skipped, and hold,
+# and routes the changed nets incrementally. Where setup is still missed after that, the round delays the capture registers
+# under CAPTURE_SKEW_LIMIT by up to CAPTURE_SKEW_LEVELS clock levels (flow/capture_skew.tcl) before
+# its hold repair. The rounds stop once no pin is over the slew limit and setup and hold are met at
+# the estimate, or after POST_GRT_FINISH_ROUNDS.
 proc post_grt_clean {} {
   expr {[sta::max_slew_violation_count] == 0
     && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}
@@ -113,6 +116,10 @@ proc post_grt_finish {} {
       -cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    if {$::env(CAPTURE_SKEW_LEVELS) > 0 && [sta::worst_slack_cmd max] < 0} {
+      capture_skew $::env(CAPTURE_SKEW_LIMIT) $::env(CAPTURE_SKEW_MARGIN) \
+        $::env(CAPTURE_SKEW_LEVELS)
+    }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     detailed_placement
     global_route -end_incremental

@@ -1,0 +1,113 @@
+# CAPTURE CLOCK SKEW
+# A setup path left under zero after sizing and Vt swaps has logic that neither can shorten
+# further, and its capture register is often clocked early: the tree builder balances the gated
+# branches against the free ones only coarsely, and the derates widen the difference. R30's worst
+# path, lambda to scale_digit in u_rate_select, was all SLVT and lost 66 ps between a free launch
+# and a gated capture branch (runs/r30_queue_names.rst). Such a register leaves its leaf net for a
+# chain of BUFx4 of its own, as many levels as bring its slack to LIMIT, but no more than
+# MAX_LEVELS and no more than leave every path that it launches MARGIN ps. Registers on port
+# paths, which sign-off holds near the flop mean, and the reset synchronizer keep their clock. The
+# caller repairs hold and routes the new nets.
+#
+# capture_skew LIMIT MARGIN MAX_LEVELS: registers whose setup slack is under LIMIT ps are taken.
+proc capture_skew_port_registers {} {
+  global capture_skew_ports
+  if {[info exists capture_skew_ports]} {
+    return $capture_skew_ports
+  }
+  set capture_skew_ports [dict create]
+  foreach port [get_ports {ref_* src_* res_*}] {
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    foreach cell $ends {
+      dict set capture_skew_ports [get_full_name $cell] 1
+    }
+  }
+  return $capture_skew_ports
+}
+
+proc capture_skew_launch_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc capture_skew {limit margin max_levels} {
+  global capture_skew_index
+  if {![info exists capture_skew_index]} {
+    set capture_skew_index 0
+  }
+  # A BUFx4 level with a few registers on it, at the slow corner with the derate (R30 probe)
+  set level_delay 20.0
+  set ports [capture_skew_port_registers]
+  # The path ends are read out first: a pin's slack query below can search again and free them.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max $limit -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  set groups [dict create]
+  set nets [dict create]
+  set taken 0
+  set blocked 0
+  foreach endpoint $endpoints {
+    lassign $endpoint pin slack
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || ![string match SDFH* [get_property $cell ref_name]]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {[dict exists $ports $name] || [string match u_reset_sync/* $name]} {
+      continue
+    }
+    set needed [expr {int(ceil(($limit - $slack) / $level_delay))}]
+    set room [expr {int(floor(([capture_skew_launch_slack $cell] - $margin) / $level_delay))}]
+    set levels [expr {min($needed, $room, $max_levels)}]
+    if {$levels < 1} {
+      incr blocked
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    set leaf_net [get_nets -of_objects $clock_pin]
+    set key "[get_full_name $leaf_net] $levels"
+    dict set groups $key $name $clock_pin
+    dict set nets $key $leaf_net
+    incr taken
+  }
+  puts "Capture skew: $taken registers under $limit ps in [dict size $groups] groups,\
+    $blocked more without room on their launch side"
+  dict for {key registers} $groups {
+    lassign $key leaf levels
+    set pins [dict values $registers]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+      incr x $px
+      incr y $py
+    }
+    set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
+    set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
+    set net [dict get $nets $key]
+    for {set level 0} {$level < $levels} {incr level} {
+      puts [format "Capture skew buffer clkbuf_skew_%d on %s: %d registers, level %d of %d,\
+        at (%.1f, %.1f) um" $capture_skew_index [get_full_name $net] [llength $pins] \
+        [expr {$level + 1}] $levels $x $y]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
+        -location [list $x $y] -buffer_name clkbuf_skew_$capture_skew_index \
+        -net_name clknet_skew_$capture_skew_index
+      set net [get_nets -of_objects [lindex $pins 0]]
+      [sta::sta_to_db_net $net] setSigType CLOCK
+      incr capture_skew_index
+    }
+  }
+  return [dict size $groups]
+}
