@@ -30,32 +30,34 @@ The scripts that gave a record its figures are kept in ``runs/scripts/``,
 with the make target that ran them until ``a0cb1a8`` (none for those
 written later). None of them is part of the flow.
 
-=========================  =====================  ================================
-script                     former target          records
-=========================  =====================  ================================
-``report_place.tcl``       ``place-review``       none names it
-``report_stage.tcl``       ``stage-review``       ``r08_tree_and_global_route``,
-                                                  ``r11_macro_clocks_and_grt_repair``,
-                                                  ``r13_first_frozen_signoff``,
-                                                  ``r13_correlation``
-``clock_slew.tcl``         ``clock-slew``         ``r10_review_trials``,
-                                                  ``r13_first_frozen_signoff``,
-                                                  ``r22_two_passes``
-``ir_trial.tcl``           ``ir-trial``           ``r10_review_trials``
-``clock_split_trial.tcl``  ``clock-split-trial``  ``r13_first_frozen_signoff``
-``clock_split.tcl``        none                   ``r13_first_frozen_signoff``,
-                                                  ``r19_slew_eco_trial``
-``correlation.tcl``        none                   ``r13_correlation``
-``correlation.py``         none                   ``r13_correlation``
-``data_slew_nets.tcl``     none                   ``r13_data_slew``, ``r17_density``,
-                                                  ``r19_closing``, ``r20_slew_eco``,
-                                                  ``r21_fresh_route``
-``eco_extract.tcl``        ``eco-slew-trial``,    ``r19_slew_eco_trial``,
-                           ``eco-extract-bad``    ``r20_slew_eco``
-``grt_layer_trial.tcl``    ``grt-layer-trial``    ``r21_fresh_route``,
-                                                  ``r22_two_passes``
-``grt_finish_probe.tcl``   none                   ``r29_finishing_rounds``
-=========================  =====================  ================================
+============================  =====================  ================================
+script                        former target          records
+============================  =====================  ================================
+``report_place.tcl``          ``place-review``       none names it
+``report_stage.tcl``          ``stage-review``       ``r08_tree_and_global_route``,
+                                                     ``r11_macro_clocks_and_grt_repair``,
+                                                     ``r13_first_frozen_signoff``,
+                                                     ``r13_correlation``
+``clock_slew.tcl``            ``clock-slew``         ``r10_review_trials``,
+                                                     ``r13_first_frozen_signoff``,
+                                                     ``r22_two_passes``
+``ir_trial.tcl``              ``ir-trial``           ``r10_review_trials``
+``clock_split_trial.tcl``     ``clock-split-trial``  ``r13_first_frozen_signoff``
+``clock_split.tcl``           none                   ``r13_first_frozen_signoff``,
+                                                     ``r19_slew_eco_trial``
+``correlation.tcl``           none                   ``r13_correlation``
+``correlation.py``            none                   ``r13_correlation``
+``data_slew_nets.tcl``        none                   ``r13_data_slew``, ``r17_density``,
+                                                     ``r19_closing``, ``r20_slew_eco``,
+                                                     ``r21_fresh_route``
+``eco_extract.tcl``           ``eco-slew-trial``,    ``r19_slew_eco_trial``,
+                              ``eco-extract-bad``    ``r20_slew_eco``
+``grt_layer_trial.tcl``       ``grt-layer-trial``    ``r21_fresh_route``,
+                                                     ``r22_two_passes``
+``grt_finish_probe.tcl``      none                   ``r29_finishing_rounds``,
+                                                     ``r30_queue_names``
+``clock_arrival_census.tcl``  none                   ``r30_queue_names``
+============================  =====================  ================================
 
 Each runs through the ORFS ``run`` target on a build and reads its settings
 from the command line, for example::

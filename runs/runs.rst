@@ -91,11 +91,15 @@ global-route row is the hook's last report, its ECO row the ECO stage's own
 extraction (setup at SS, hold at FF). Its sign-off failed ``slack`` (hold of
 ``rst_n`` to the first synchronizer stage in ``shift`` and ``capture``, worst
 -4.0 ps at FF) and ``rtl``, so it has no sign-off row
-(``r29_finishing_rounds``).
+(``r29_finishing_rounds``). R30 is ``make signoff`` in a clean clone of
+``cba888b`` at fourteen threads; its tree row is the repair's own, its
+global-route row the hook's last report. R30p is the finishing-round probe
+of ``c56ea45`` on R30's global-route database at three threads
+(``r30_queue_names``).
 
-=====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
+=====  =======  ============  =========  ==========  =========  ========  ======  ============ ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
-=====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
+=====  =======  ============  =========  ==========  =========  ========  ======  ============ ========================
 R01    c8c6a61  synthesis     n/a        n/a         n/a        n/a       n/a     15,862 (4L)  ``r01_first_synthesis``
                                                                                   14,279 (2L)
 R02    ba3862d  placement     -252.3     -39.88      -13.0      n/a       n/a     15,554       ``r02_placement_four_lanes``
@@ -181,7 +185,10 @@ R28p   b135874  global route  +26.8      n/a         +14.2      0         n/a   
 R29    b135874  global route  +26.8      n/a         +14.3      0         n/a     n/a          ``r29_finishing_rounds``
 R29    b135874  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r29_finishing_rounds``
 R29    b135874  ECO           +6.5       n/a         +2.3       n/a       0       n/a          ``r29_finishing_rounds``
-=====  =======  ============  =========  ==========  =========  ========  ======  ===========  ========================
+R30    cba888b  clock tree    -16.3      -0.03       +14.4      n/a       n/a     n/a          ``r30_queue_names``
+R30    cba888b  global route  -20.8      n/a         +15.0      0         n/a     n/a          ``r30_queue_names``
+R30p   c56ea45  global route  +24.8      n/a         +15.0      0         n/a     n/a          ``r30_queue_names``
+=====  =======  ============  =========  ==========  =========  ========  ======  ============ ========================
 
 Areas are standard cells after placement repair (synthesis area, macros
 included, for R01). R04b is the placement of a clean-checkout run of

@@ -117,6 +117,12 @@ The bench still passes bit-exact with the same latency (36 cycles) and
 throughput (289 cycles a block, 152 at four lanes), and coverage and
 mutants pass.
 
+The packet queue's cost field is declared as a packed array (commit
+`cba888b`). As an unpacked array of four words, synthesis merged it into two
+words of 80 bits, whose register names no longer matched the RTL's, and
+sign-off's `rtl` class failed on them in R29. Function is unchanged:
+synthesis gives 90,615 cells (`runs/r30_queue_names.rst`).
+
 ## Test command
 
 ```
