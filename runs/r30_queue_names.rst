@@ -41,10 +41,16 @@ clock tree          25       setup -16.3 ps, hold +14.4 ps after the repair
 global route        106      hook: -24.5 ps before its passes, -23.7 ps after
                              them, -20.8 ps after three finishing rounds; hold
                              +15.0 ps, no pin over the slew limit
+detailed route      107      0 violations (39,270 after the first pass), peak
+                             35.7 GB, 693,122 um of wire
+ECO (Vt swaps)      4        extracted setup at SS -47.7 ps before, -11.6 ps
+                             after 12 swaps; hold +6.5 ps at FF; 2 clock leaf
+                             drivers and 1 data driver swapped
 ==================  =======  =====================================================
 
-Times are from the stage logs (``runs/scripts/stage_times.sh``); the CI run
-above shared the machine with synthesis to the clock tree.
+Times are from the stage logs (``runs/scripts/stage_times.sh``), except the
+ECO's, which is from its log's dates; CI runs and probes shared the machine
+with every stage.
 
 The finishing rounds did not converge: the first took setup from -23.7 to
 -20.7 ps and the next two left it at -20.8 ps. Only two endpoints missed at
@@ -101,3 +107,50 @@ and to -11.5 ps after hold repair, where the worst endpoints were then port
 registers (``u_intake/ref_write_data[27]`` from ``ref_data[27]``), which
 the step leaves alone; its script was not kept. No whole run has used the
 step yet.
+
+After detailed route
+--------------------
+
+The ECO stage's extraction read -47.7 ps at SS before its swaps, and its
+12 swaps left -11.6 ps on four endpoints, all register-file entries of
+tile 2 row 2 (``u_regfile/g_tile[2].g_row[2].g_column[0].value[10]`` the
+worst). Timed on ``5_4_eco.odb`` with the ECO's SPEF at SS, the worst path
+runs from ``u_forward/w1_row[0]`` through the write-data buffers to an
+``AO222x2`` in front of the entry, whose input wire and cell take 158.3 ps;
+the launch clock arrives at 406.0 ps behind ``u_forward/u_gate_w1`` and the
+capture clock at 334.0 ps behind the entry gate, with 14.0 ps of common
+path. R29's worst path at global route, before its finishing round, was of
+the same kind (``u_forward/w1_row[1]`` into the write path). At R30's
+global route this endpoint was not among those under 40 ps, so the capture
+skew step of ``c56ea45`` would not have taken it.
+
+The ECO stage counted 15 pins over the 320 ps slew limit at SS, all behind
+one driver, ``wire22069`` (BUFx24), and swapped that driver to SLVT. The
+session on ``5_4_eco.odb`` still finds 12, all test-enable (``SE``) pins
+of register-file entry gates, the worst 337.8 ps. The global-route hook had
+left no pin over the limit at its estimate.
+
+Sign-off
+--------
+
+R30's ``make signoff`` was stopped in its final report, before the hand-off
+views and sign-off, since the layout had already missed setup after its ECO
+stage; no sign-off verdict of R30 exists. As a
+diagnosis of the ``rtl`` class alone, ``signoff run --only rtl`` was run on
+R30's global-route database (``5_1_grt.odb``, with ``1_2_yosys.v``), from a
+configuration equal to ``signoff/dalea_ifs.toml`` but for those two paths,
+kept outside the repository: ``PASS rtl 7 of 7 items passed`` in 1,542 s,
+with 86 of 43,219 compare points resting on 20,000 random cycles. It is no
+sign-off of the final netlist, which differs from that one by the detailed
+route's and the ECO's cells.
+
+Not done
+--------
+
+* A whole run with capture skew. R30's post-route miss lies in the register
+  file, which the step did not take at global route, so the step alone is
+  not expected to close the ECO stage; the two misses after detailed route
+  (setup in the register file's write path, slew at the entry gates'
+  test-enable pins) have no change in the flow yet.
+* The sign-off of the mended design, the release run and the figures that
+  follow from them.

@@ -92,8 +92,9 @@ extraction (setup at SS, hold at FF). Its sign-off failed ``slack`` (hold of
 ``rst_n`` to the first synchronizer stage in ``shift`` and ``capture``, worst
 -4.0 ps at FF) and ``rtl``, so it has no sign-off row
 (``r29_finishing_rounds``). R30 is ``make signoff`` in a clean clone of
-``cba888b`` at fourteen threads; its tree row is the repair's own, its
-global-route row the hook's last report. R30p is the finishing-round probe
+``cba888b`` at fourteen threads, stopped before sign-off; its tree row is
+the repair's own, its global-route row the hook's last report, its ECO row
+the ECO stage's own extraction. R30p is the finishing-round probe
 of ``c56ea45`` on R30's global-route database at three threads
 (``r30_queue_names``).
 
@@ -187,6 +188,8 @@ R29    b135874  detail route  n/a        n/a         n/a        n/a       0     
 R29    b135874  ECO           +6.5       n/a         +2.3       n/a       0       n/a          ``r29_finishing_rounds``
 R30    cba888b  clock tree    -16.3      -0.03       +14.4      n/a       n/a     n/a          ``r30_queue_names``
 R30    cba888b  global route  -20.8      n/a         +15.0      0         n/a     n/a          ``r30_queue_names``
+R30    cba888b  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r30_queue_names``
+R30    cba888b  ECO           -11.6      -0.04       +6.5       n/a       0       n/a          ``r30_queue_names``
 R30p   c56ea45  global route  +24.8      n/a         +15.0      0         n/a     n/a          ``r30_queue_names``
 =====  =======  ============  =========  ==========  =========  ========  ======  ============ ========================
 

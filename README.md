@@ -21,8 +21,9 @@ the inverse path (red) and rate and select (dark green) in the east.
 **Release 1.0 is signed off.** Release 1.0 is the design and flow of
 `a0cb1a8`. Three faults found in it since are mended at the head of this
 branch (Faults in release 1.0, below). The mended design passes the bench and
-CI. Its first complete layout, R29 (`b135874`), failed sign-off in two
-classes (Open, below), so every figure in this section is release 1.0's. R25 (`runs/r25_release.rst`) is `make signoff
+CI. Its complete layout R29 (`b135874`) failed sign-off in two classes,
+and R30 (`cba888b`) was stopped before sign-off with setup missed after its
+ECO stage (Open, below), so every figure in this section is release 1.0's. R25 (`runs/r25_release.rst`) is `make signoff
 SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `a0cb1a8`, placed
 with the locked limits beside it as CI places its checkout: every stage
 from synthesis to sign-off, the hand-off views, the own checks and all their
@@ -185,22 +186,24 @@ Only SIGNOFF PASS counts as signed off.
 left:
 
 - Sign-off of the mended design. R29, `make signoff` in a clean clone of
-  `b135874`, routed the mended design with 0 violations and met setup after
-  its ECO stage (+6.5 ps extracted at SS), but sign-off failed two classes
-  (`runs/r29_finishing_rounds.rst`). `slack`: hold from `rst_n` to the
-  first synchronizer stage misses in `shift` and `capture` by up to 4.0 ps
-  at FF, because the flow SDC of `60a9d84` cut hold on that path; the cut is
-  removed at the head. `rtl`: 1,358 of 14,064 registers' next states
-  differ from the RTL, starting at `u_rate_select.queue_cost`, while
-  `equiv` and the gate-level bench passed in the same run. Synthesis had
-  read the four 40-bit words of `queue_cost` as a memory and merged them
-  into two words of 80 bits, so the netlist's register names no longer
-  matched the RTL's; `cba888b` declares the array packed, and synthesis
-  then keeps one register for each RTL bit. No layout has been made with
-  either change yet, and no release after 1.0 exists.
-  The global-route hook now ends with finishing rounds on its own route,
-  which took R28's placement from 34 pins over the slew limit and -19.8 ps
-  to none and +26.8 ps (`runs/r29_finishing_rounds.rst`).
+  `b135874`, failed sign-off in two classes (`runs/r29_finishing_rounds.rst`).
+  `slack`: hold from `rst_n` to the first synchronizer stage missed in
+  `shift` and `capture` by up to 4.0 ps at FF, because the flow SDC of
+  `60a9d84` cut hold on that path; `3d43319` removes the cut. `rtl`: the
+  registers of `u_rate_select.queue_cost` were named differently in the
+  netlist, since synthesis merged the array's four words into two, and
+  `cba888b` declares it packed (RTL freeze, above). R30, `make signoff` in a
+  clean clone of `cba888b`, was stopped before sign-off
+  (`runs/r30_queue_names.rst`): its global route ended at -20.8 ps on a
+  rate-select path that sizing could not shorten, and after detailed route
+  and the ECO stage setup was -11.6 ps at SS in the register file's write
+  path, with 12 register-file gate test-enable pins over the slew limit.
+  `signoff run --only rtl` on R30's global-route netlist passed (7 of 7), as
+  a diagnosis and not a sign-off. The global-route hook's finishing rounds
+  now delay the capture clock of registers that sizing leaves short
+  (`c56ea45`, `flow/capture_skew.tcl`), which took R30's global route to
+  +24.8 ps in a probe; no whole run has used it, and the two post-route
+  misses have no mend in the flow yet. No release after 1.0 exists.
 
 - Hold cells. R25 ends with 7,840 hold buffers (3.85% of cell area against
   8%). The rise from R16's 3,175 that earlier records reported never
