@@ -121,14 +121,17 @@ the launch clock arrives at 406.0 ps behind ``u_forward/u_gate_w1`` and the
 capture clock at 334.0 ps behind the entry gate, with 14.0 ps of common
 path. R29's worst path at global route, before its finishing round, was of
 the same kind (``u_forward/w1_row[1]`` into the write path). At R30's
-global route this endpoint was not among those under 40 ps, so the capture
-skew step of ``c56ea45`` would not have taken it.
+global route the same path had +47.0 ps at the estimate: the ``AO222x2``
+stage took 112.5 ps there against 158.3 ps routed, and the two clocks
+432.3 ps and 355.1 ps. The capture skew step of ``c56ea45``, which takes
+registers under 20 ps, would not have taken it.
 
 The ECO stage counted 15 pins over the 320 ps slew limit at SS, all behind
 one driver, ``wire22069`` (BUFx24), and swapped that driver to SLVT. The
 session on ``5_4_eco.odb`` still finds 12, all test-enable (``SE``) pins
 of register-file entry gates, the worst 337.8 ps. The global-route hook had
-left no pin over the limit at its estimate.
+left no pin over the limit at its estimate, where the worst of these pins
+read 153.3 ps.
 
 Sign-off
 --------
