@@ -130,8 +130,9 @@ The ECO stage counted 15 pins over the 320 ps slew limit at SS, all behind
 one driver, ``wire22069`` (BUFx24), and swapped that driver to SLVT. The
 session on ``5_4_eco.odb`` still finds 12, all test-enable (``SE``) pins
 of register-file entry gates, the worst 337.8 ps. The global-route hook had
-left no pin over the limit at its estimate, where the worst of these pins
-read 153.3 ps.
+left no pin over the limit at its estimate, where the pin that is worst
+routed (``g_tile[6].g_row[2].g_column[1].u_gate/u_cell_3/SE``) read
+153.3 ps.
 
 Sign-off
 --------
