@@ -137,9 +137,9 @@ routed (``g_tile[6].g_row[2].g_column[1].u_gate/u_cell_3/SE``) read
 Sign-off
 --------
 
-R30's ``make signoff`` was stopped in its final report, before the hand-off
-views and sign-off, since the layout had already missed setup after its ECO
-stage; no sign-off verdict of R30 exists. As a
+R30's ``make signoff`` was stopped at 11:19 while it wrote the hand-off
+views, before sign-off, since the layout had already missed setup after its
+ECO stage; no sign-off verdict of R30 exists. As a
 diagnosis of the ``rtl`` class alone, ``signoff run --only rtl`` was run on
 R30's global-route database (``5_1_grt.odb``, with ``1_2_yosys.v``), from a
 configuration equal to ``signoff/dalea_ifs.toml`` but for those two paths,
