@@ -145,7 +145,8 @@ side (`make -j8`, output grouped by target, so a long step prints only when it
 ends). In CI the flow skips the ORFS metric reports, which changes none of its
 databases. A failing test ends CI only after the flow step running beside it.
 A clean-clone run with an empty HOME took 36.6 minutes at `6d7ad22` on an
-otherwise idle machine (36.9 minutes at `c07fd89`, beside a layout run).
+otherwise idle machine (36.9 minutes at `c07fd89` and 37.0 minutes at
+`6201eba`, beside layout runs).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, with the ECO
 stage (`make eco`) between detailed routing and the final report, writes the
