@@ -9,7 +9,8 @@
 # paths, which sign-off holds near the flop mean, and the reset synchronizer keep their clock. The
 # caller repairs hold and routes the new nets.
 #
-# capture_skew LIMIT MARGIN MAX_LEVELS: registers whose setup slack is under LIMIT ps are taken.
+# capture_skew LIMIT MARGIN MAX_LEVELS ?PREFIX?: registers whose setup slack is under LIMIT ps are
+# taken; the buffers and nets are named clkbuf_PREFIX_N and clknet_PREFIX_N.
 proc capture_skew_port_registers {} {
   global capture_skew_ports
   if {[info exists capture_skew_ports]} {
@@ -40,7 +41,31 @@ proc capture_skew_launch_slack {cell} {
   return $worst
 }
 
-proc capture_skew {limit margin max_levels} {
+# One BUFx4 level: the buffer takes the registers' clock pins off NET and drives them. The ECO
+# (flow/eco.tcl) replaces this procedure with one that also writes the edit down.
+proc capture_skew_insert {net pins x y buffer_name net_name} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
+    -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
+  [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
+}
+
+# One buffer on a register's scan input, which keeps its hold once the register's clock is later.
+# The ECO replaces this procedure too.
+proc capture_skew_hold_insert {net pins x y buffer_name net_name} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pins \
+    -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
+}
+
+proc capture_skew_pin_slack {cell pin_name side} {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name==$pin_name"]
+  set slack [get_property $pin slack_$side]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc capture_skew {limit margin max_levels {prefix skew} {hold_margin -1}} {
   global capture_skew_index
   if {![info exists capture_skew_index]} {
     set capture_skew_index 0
@@ -56,6 +81,7 @@ proc capture_skew {limit margin max_levels} {
   }
   set groups [dict create]
   set nets [dict create]
+  set scan_inputs {}
   set taken 0
   set blocked 0
   foreach endpoint $endpoints {
@@ -71,9 +97,25 @@ proc capture_skew {limit margin max_levels} {
     set needed [expr {int(ceil(($limit - $slack) / $level_delay))}]
     set room [expr {int(floor(([capture_skew_launch_slack $cell] - $margin) / $level_delay))}]
     set levels [expr {min($needed, $room, $max_levels)}]
+    # Where no hold repair follows (HOLD_MARGIN >= 0), a level is taken only where the register's
+    # D and SE inputs keep HOLD_MARGIN ps of hold with each level counted at its slow-corner delay, an
+    # upper bound, and its scan input, whose hold comes from the register before it in the chain,
+    # takes one BUFx2 for each level where it would not.
+    set scan_buffers 0
+    if {$hold_margin >= 0} {
+      set data_hold [expr {min([capture_skew_pin_slack $cell D min], [capture_skew_pin_slack $cell SE min])}]
+      set hold_room [expr {int(floor(($data_hold - $hold_margin) / $level_delay))}]
+      set levels [expr {min($levels, $hold_room)}]
+      if {[capture_skew_pin_slack $cell SI min] - $levels * $level_delay < $hold_margin} {
+        set scan_buffers $levels
+      }
+    }
     if {$levels < 1} {
       incr blocked
       continue
+    }
+    if {$scan_buffers > 0} {
+      lappend scan_inputs [get_pins -of_objects $cell -filter "lib_pin_name==SI"] $scan_buffers
     }
     set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
     set leaf_net [get_nets -of_objects $clock_pin]
@@ -83,7 +125,7 @@ proc capture_skew {limit margin max_levels} {
     incr taken
   }
   puts "Capture skew: $taken registers under $limit ps in [dict size $groups] groups,\
-    $blocked more without room on their launch side"
+    $blocked more without room on their launch side[expr {$hold_margin >= 0 ? " or D hold" : ""}]"
   dict for {key registers} $groups {
     lassign $key leaf levels
     set pins [dict values $registers]
@@ -98,16 +140,28 @@ proc capture_skew {limit margin max_levels} {
     set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
     set net [dict get $nets $key]
     for {set level 0} {$level < $levels} {incr level} {
-      puts [format "Capture skew buffer clkbuf_skew_%d on %s: %d registers, level %d of %d,\
-        at (%.1f, %.1f) um" $capture_skew_index [get_full_name $net] [llength $pins] \
+      puts [format "Capture skew buffer clkbuf_%s_%d on %s: %d registers, level %d of %d,\
+        at (%.1f, %.1f) um" $prefix $capture_skew_index [get_full_name $net] [llength $pins] \
         [expr {$level + 1}] $levels $x $y]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
-        -location [list $x $y] -buffer_name clkbuf_skew_$capture_skew_index \
-        -net_name clknet_skew_$capture_skew_index
+      capture_skew_insert $net $pins $x $y clkbuf_${prefix}_$capture_skew_index \
+        clknet_${prefix}_$capture_skew_index
       set net [get_nets -of_objects [lindex $pins 0]]
-      [sta::sta_to_db_net $net] setSigType CLOCK
       incr capture_skew_index
     }
   }
-  return [dict size $groups]
+  foreach {pin count} $scan_inputs {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+    set x [ord::dbu_to_microns $px]
+    set y [ord::dbu_to_microns $py]
+    for {set level 0} {$level < $count} {incr level} {
+      set net [get_nets -of_objects $pin]
+      puts [format "Capture skew hold buffer holdbuf_%s_%d on %s: scan input %s, %.1f ps of hold,\
+        %d of %d" $prefix $capture_skew_index [get_full_name $net] [get_full_name $pin] \
+        [get_property $pin slack_min] [expr {$level + 1}] $count]
+      capture_skew_hold_insert $net [list $pin] $x $y holdbuf_${prefix}_$capture_skew_index \
+        holdnet_${prefix}_$capture_skew_index
+      incr capture_skew_index
+    }
+  }
+  return [expr {[dict size $groups] + [llength $scan_inputs] / 2}]
 }

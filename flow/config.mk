@@ -126,11 +126,15 @@ export CAPTURE_SKEW_LEVELS    = 2
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # ECO
-# The extracted routed database takes Vt swaps alone (flow/eco.tcl), which keep every wire, on setup
-# paths under ECO_SETUP_MARGIN, and hold paths under ECO_HOLD_MARGIN are reported. Edits that need a
-# route have not completed a detailed route on this block (runs/r15_registered_enables.rst).
+# The extracted routed database takes Vt swaps (flow/eco.tcl), which keep every wire, on setup
+# paths under ECO_SETUP_MARGIN; hold paths under ECO_HOLD_MARGIN are reported. What the swaps
+# leave takes buffers, whose nets are routed again (flow/eco_apply.tcl): a net with a pin over the
+# slew limit is split by an ECO_SLEW_BUFFER, and where setup is still missed the capture registers
+# under ECO_SKEW_LIMIT ps take the capture clock skew of the global-route stage (CAPTURE_SKEW_*).
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
+export ECO_SLEW_BUFFER        = BUFx8_ASAP7_75t_L
+export ECO_SKEW_LIMIT         = 20
 # Leaf clock drivers whose register clock pins read over this slew (ps) at the slow corner take
 # their SLVT twin in the ECO, as do the drivers of nets over the Liberty slew limit. Sign-off's
 # clock limit is 60 ps at TT, which reads about a tenth lower (runs/r22_two_passes.rst).

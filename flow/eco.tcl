@@ -50,6 +50,66 @@ if {[worst_slack max] >= 0 && [worst_slack min] >= 0
 # detailed route on this block (runs/r15_registered_enables.rst).
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] eco_edits.tcl]
+
+# BUFFER EDITS
+# What the swaps leave needs new cells, and so a route of the nets they change (flow/eco_apply.tcl).
+# A net with a pin still over the Liberty slew limit is split: the farther half of its loads from
+# the driver takes a buffer of its own, halfway between the driver and their centroid. R30's
+# register-file test-enable net, 40 clock gates on one BUFx24, read 153 ps at global route and
+# 352 ps routed. Where setup is still missed, the capture registers under ECO_SKEW_LIMIT take up
+# to CAPTURE_SKEW_LEVELS BUFx4 levels on their clock, as far as every path they launch keeps
+# CAPTURE_SKEW_MARGIN ps and its D and SE inputs ECO_HOLD_MARGIN ps of hold; a scan input that
+# would lose its hold takes a BUFx2 for each level (flow/capture_skew.tcl). The new nets have no
+# extracted wire here, so the figures after these edits are estimates; sign-off judges the routed
+# result.
+set ::eco_edits $edits
+source [file join [file dirname [info script]] capture_skew.tcl]
+proc capture_skew_insert {net pins x y buffer_name net_name} {
+  set names {}
+  foreach pin $pins {
+    lappend names [get_full_name $pin]
+  }
+  eco_buffer_edit BUFx4_ASAP7_75t_L $names $x $y $buffer_name $net_name 1
+}
+proc capture_skew_hold_insert {net pins x y buffer_name net_name} {
+  set names {}
+  foreach pin $pins {
+    lappend names [get_full_name $pin]
+  }
+  eco_buffer_edit BUFx2_ASAP7_75t_L $names $x $y $buffer_name $net_name 0
+}
+set slew_nets [slew_violation_nets]
+set buffer_edits 0
+if {[llength $slew_nets] > 0 || [worst_slack max] < 0} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  placement_grid $block
+  set index 0
+  foreach net $slew_nets {
+    lassign [slew_split $net] far x y
+    if {[llength $far] == 0} {
+      puts "ECO slew: [get_full_name $net] has no load to split off, left"
+      continue
+    }
+    puts [format "ECO slew: eco_slew_%d on %s: %d of its loads, at (%.1f, %.1f) um" $index \
+      [get_full_name $net] [llength $far] $x $y]
+    eco_buffer_edit $::env(ECO_SLEW_BUFFER) $far $x $y eco_slew_$index eco_slewnet_$index 0
+    incr index
+    incr buffer_edits
+  }
+  if {[worst_slack max] < 0} {
+    incr buffer_edits [capture_skew $::env(ECO_SKEW_LIMIT) $::env(CAPTURE_SKEW_MARGIN) \
+      $::env(CAPTURE_SKEW_LEVELS) eco_skew $hold_margin]
+  }
+  puts "ECO: $buffer_edits buffer edits, routed by flow/eco_apply.tcl"
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $hold_margin -sort_by_slack] {
+    puts "ECO hold after the buffer edits: [get_full_name [$path_end pin]]\
+      [format %.1f [sta::time_sta_ui [$path_end slack]]] ps"
+  }
+}
 set after [slack_figures]
 report_slack before $before
 report_slack after $after

@@ -102,3 +102,270 @@ proc clock_leaf_worst {inst} {
   }
   return $worst
 }
+
+# BUFFER EDITS
+# An edit that adds a buffer is written to the edits file as one eco_buffer line and made by the
+# same procedure in the selection session (flow/eco.tcl) and on the routed database
+# (flow/eco_apply.tcl), so that both sessions give the new cells and nets the same names. Pins are
+# named as the timer prints them; the new net is marked as a clock net where it carries one.
+proc eco_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "ECO: no single pin named $name"
+  }
+  return $pin
+}
+
+proc eco_buffer {cell pin_names x y buffer_name net_name clock} {
+  set pins {}
+  foreach name $pin_names {
+    lappend pins [eco_pin $name]
+  }
+  set net [get_nets -of_objects [lindex $pins 0]]
+  foreach pin $pins {
+    if {[get_full_name [get_nets -of_objects $pin]] ne [get_full_name $net]} {
+      error "ECO: the loads of $buffer_name are not on one net"
+    }
+  }
+  insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+    -buffer_name $buffer_name -net_name $net_name
+  if {$clock} {
+    [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
+  }
+}
+
+# The edit is made and written to the edits file (the channel in ::eco_edits).
+proc eco_buffer_edit {cell pin_names x y buffer_name net_name clock} {
+  puts $::eco_edits [list eco_buffer $cell $pin_names [format %.3f $x] [format %.3f $y] \
+    $buffer_name $net_name $clock]
+  eco_buffer $cell $pin_names [format %.3f $x] [format %.3f $y] $buffer_name $net_name $clock
+}
+
+# PLACES
+# A cell whose master changes only in Vt keeps its footprint and pins, so the Vt is left out of
+# the footprint, and its nets keep their wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
+proc net_places {block} {
+  set places {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set places [$net getName] [lsort $pins]
+  }
+  return $places
+}
+
+proc cell_place {inst} {
+  return [list [footprint $inst] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc cell_footprints {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_place $inst]
+  }
+  return $cells
+}
+
+# PLACEMENT
+# Cells that kept their footprint and place are locked, so that only new cells move.
+proc legalize_changed {block cells_before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [cell_place $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "ECO: placement of the new cells with the others locked failed: $message"
+  }
+  check_placement -verbose
+}
+
+# TOUCHED NETS
+# Wires are destroyed on every net whose pins changed or moved, and the incremental global route
+# is ended, which routes those nets on the guides of the rest.
+proc reroute_changed {block nets_before label} {
+  set touched {}
+  foreach {name pins} [net_places $block] {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $name
+  }
+  puts "$label: [llength $touched] nets changed and freed of their wires: [lsort $touched]"
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_[string map {" " _} [string tolower $label]].rpt
+  return [llength $touched]
+}
+
+# DETAILED ROUTE AND FILL
+# The arguments of the flow's detailed route. Any router violation or unrouted net stops the
+# stage. The router can stop with DRT-1231 on a pin of an untouched cell that a new neighbour left
+# without an access point (`signoff help closing`): the database is therefore written just before
+# the route (<stem>_unrouted.odb), and flow/eco_route.tcl routes that again in a session of its
+# own with the named pins' nets freed too.
+proc route_args {} {
+  set route_args {-verbose 1}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  return $route_args
+}
+
+proc detail_route_and_fill {stem label} {
+  set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
+  file delete -force $drc_report
+  if {[catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_$stem.log \
+        {*}[route_args]} message]} {
+    if {[string first DRT-1231 $message] >= 0} {
+      error "$label: detailed route stopped on a pin without access point (DRT-1231); route\
+        ${stem}_unrouted.odb again with flow/eco_route.tcl"
+    }
+    error $message
+  }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
+    close $report
+  }
+  if {$violations > 0 || ![design_is_routed]} {
+    error "$label: $violations router violations after detailed route, see $drc_report"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+# Nets of the pins that DRT-1231 named in the given logs. The router prints the database's
+# name, whose brackets may carry escapes of their own.
+proc no_access_nets {block logs} {
+  set nets {}
+  foreach path $logs {
+    set log [open $path]
+    set text [read $log]
+    close $log
+    foreach line [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]] {
+      regexp {^Pin (\S+) does not have access point} $line -> name
+      set iterm "NULL"
+      foreach candidate [list $name [string map {\\ {}} $name]] {
+        set slash [string last / $candidate]
+        set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+          break
+        }
+      }
+      if {$iterm eq "NULL"} {
+        error "no instance pin for the pin $name without access point"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# The detailed placer's grid, which insert_buffer needs to legalise a new buffer, with every cell
+# locked so that nothing moves.
+proc placement_grid {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets with a load pin over its Liberty slew limit, from report_check_types; every violation line
+# must be read.
+proc slew_violation_nets {} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set nets [dict create]
+  set lines 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr lines
+    set pin [eco_pin $name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  if {$lines != [regexp -all {\(VIOLATED\)} $text]} {
+    error "ECO: [regexp -all {\(VIOLATED\)} $text] slew violations, $lines read"
+  }
+  puts "ECO slew: $lines pins over the slew limit on [dict size $nets] nets after the swaps"
+  return [dict values $nets]
+}
+
+# The farther half of a net's loads from its driver, by Manhattan distance, and the point halfway
+# between the driver and their centroid (um); no loads where the net has fewer than two.
+proc slew_split {net} {
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  if {[llength $driver] != 1 || [llength $loads] < 2} {
+    return [list {} 0 0]
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
+  set distances {}
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+    lappend distances [list [get_full_name $pin] [expr {abs($px - $dx) + abs($py - $dy)}] $px $py]
+  }
+  set distances [lsort -integer -decreasing -index 1 $distances]
+  set far [lrange $distances 0 [expr {[llength $distances] / 2 - 1}]]
+  set x 0
+  set y 0
+  set names {}
+  foreach item $far {
+    lassign $item name distance px py
+    lappend names $name
+    incr x $px
+    incr y $py
+  }
+  set x [expr {($dx + $x / [llength $far]) / 2}]
+  set y [expr {($dy + $y / [llength $far]) / 2}]
+  return [list $names [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
