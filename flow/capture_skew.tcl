@@ -98,12 +98,13 @@ proc capture_skew {limit margin max_levels {prefix skew} {hold_margin -1}} {
     set room [expr {int(floor(([capture_skew_launch_slack $cell] - $margin) / $level_delay))}]
     set levels [expr {min($needed, $room, $max_levels)}]
     # Where no hold repair follows (HOLD_MARGIN >= 0), a level is taken only where the register's
-    # D and SE inputs keep HOLD_MARGIN ps of hold with each level counted at its slow-corner delay, an
-    # upper bound, and its scan input, whose hold comes from the register before it in the chain,
-    # takes one BUFx2 for each level where it would not.
+    # D and SE inputs keep HOLD_MARGIN ps of hold with each level counted at its slow-corner
+    # delay, an upper bound, and its scan input, whose hold comes from the register before it in
+    # the chain, takes one BUFx2 for each level where it would not.
     set scan_buffers 0
     if {$hold_margin >= 0} {
-      set data_hold [expr {min([capture_skew_pin_slack $cell D min], [capture_skew_pin_slack $cell SE min])}]
+      set data_hold [expr {min([capture_skew_pin_slack $cell D min],
+                               [capture_skew_pin_slack $cell SE min])}]
       set hold_room [expr {int(floor(($data_hold - $hold_margin) / $level_delay))}]
       set levels [expr {min($levels, $hold_room)}]
       if {[capture_skew_pin_slack $cell SI min] - $levels * $level_delay < $hold_margin} {

@@ -115,13 +115,15 @@ export POST_GRT_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L
 # limit and setup and hold are met at the estimate (flow/post_grt_procs.tcl,
 # runs/r29_finishing_rounds.rst).
 export POST_GRT_FINISH_ROUNDS = 3
-# A round whose setup repair leaves a miss delays the capture registers under CAPTURE_SKEW_LIMIT
+# A round whose setup repair leaves a miss can delay the capture registers under CAPTURE_SKEW_LIMIT
 # ps by up to CAPTURE_SKEW_LEVELS BUFx4 levels on their clock, as far as every path they launch
-# keeps CAPTURE_SKEW_MARGIN ps; 0 levels turns it off (flow/capture_skew.tcl,
-# runs/r30_queue_names.rst).
+# keeps CAPTURE_SKEW_MARGIN ps (flow/capture_skew.tcl, runs/r30_queue_names.rst). It is off (0
+# levels): the ECO applies the same skew on extracted parasitics, where the global-route estimate
+# reads the register file's paths too well, and the stages up to detailed route stay those that
+# made R30's routed database, on which the signed-off layout was made (runs/r31_routed_eco.rst).
 export CAPTURE_SKEW_LIMIT     = 20
 export CAPTURE_SKEW_MARGIN    = 15
-export CAPTURE_SKEW_LEVELS    = 2
+export CAPTURE_SKEW_LEVELS    = 0
 # Timing is repaired at global route, with global-route parasitics at both corners.
 export SKIP_INCREMENTAL_REPAIR = 0
 
@@ -130,11 +132,14 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # paths under ECO_SETUP_MARGIN; hold paths under ECO_HOLD_MARGIN are reported. What the swaps
 # leave takes buffers, whose nets are routed again (flow/eco_apply.tcl): a net with a pin over the
 # slew limit is split by an ECO_SLEW_BUFFER, and where setup is still missed the capture registers
-# under ECO_SKEW_LIMIT ps take the capture clock skew of the global-route stage (CAPTURE_SKEW_*).
+# under ECO_SKEW_LIMIT ps take up to ECO_SKEW_LEVELS BUFx4 levels on their clock, as far as every
+# path they launch keeps ECO_SKEW_MARGIN ps (flow/capture_skew.tcl).
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
 export ECO_SLEW_BUFFER        = BUFx8_ASAP7_75t_L
 export ECO_SKEW_LIMIT         = 20
+export ECO_SKEW_MARGIN        = 15
+export ECO_SKEW_LEVELS        = 2
 # Leaf clock drivers whose register clock pins read over this slew (ps) at the slow corner take
 # their SLVT twin in the ECO, as do the drivers of nets over the Liberty slew limit. Sign-off's
 # clock limit is 60 ps at TT, which reads about a tenth lower (runs/r22_two_passes.rst).

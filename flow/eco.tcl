@@ -57,8 +57,8 @@ source [file join [file dirname [info script]] eco_edits.tcl]
 # the driver takes a buffer of its own, halfway between the driver and their centroid. R30's
 # register-file test-enable net, 40 clock gates on one BUFx24, read 153 ps at global route and
 # 352 ps routed. Where setup is still missed, the capture registers under ECO_SKEW_LIMIT take up
-# to CAPTURE_SKEW_LEVELS BUFx4 levels on their clock, as far as every path they launch keeps
-# CAPTURE_SKEW_MARGIN ps and its D and SE inputs ECO_HOLD_MARGIN ps of hold; a scan input that
+# to ECO_SKEW_LEVELS BUFx4 levels on their clock, as far as every path they launch keeps
+# ECO_SKEW_MARGIN ps and its D and SE inputs ECO_HOLD_MARGIN ps of hold; a scan input that
 # would lose its hold takes a BUFx2 for each level (flow/capture_skew.tcl). The new nets have no
 # extracted wire here, so the figures after these edits are estimates; sign-off judges the routed
 # result.
@@ -100,8 +100,8 @@ if {[llength $slew_nets] > 0 || [worst_slack max] < 0} {
     incr buffer_edits
   }
   if {[worst_slack max] < 0} {
-    incr buffer_edits [capture_skew $::env(ECO_SKEW_LIMIT) $::env(CAPTURE_SKEW_MARGIN) \
-      $::env(CAPTURE_SKEW_LEVELS) eco_skew $hold_margin]
+    incr buffer_edits [capture_skew $::env(ECO_SKEW_LIMIT) $::env(ECO_SKEW_MARGIN) \
+      $::env(ECO_SKEW_LEVELS) eco_skew $hold_margin]
   }
   puts "ECO: $buffer_edits buffer edits, routed by flow/eco_apply.tcl"
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \

@@ -96,10 +96,11 @@ proc post_grt_clock_leaves {} {
 # and its setup to -19.8 ps, all in u_regfile (runs/r29_finishing_rounds.rst). Each round repairs
 # what that route shows on the same route, without a new route of the whole design: slew at the
 # later passes' margin, setup with buffering, gate cloning and buffer removal skipped, and hold,
-# and routes the changed nets incrementally. Where setup is still missed after that, the round delays the capture registers
-# under CAPTURE_SKEW_LIMIT by up to CAPTURE_SKEW_LEVELS clock levels (flow/capture_skew.tcl) before
-# its hold repair. The rounds stop once no pin is over the slew limit and setup and hold are met at
-# the estimate, or after POST_GRT_FINISH_ROUNDS.
+# and routes the changed nets incrementally. With CAPTURE_SKEW_LEVELS above 0, where setup is still
+# missed after that, the round delays the capture registers under CAPTURE_SKEW_LIMIT by up to that
+# many clock levels (flow/capture_skew.tcl) before its hold repair; flow/config.mk sets 0. The
+# rounds stop once no pin is over the slew limit and setup and hold are met at the estimate, or
+# after POST_GRT_FINISH_ROUNDS.
 proc post_grt_clean {} {
   expr {[sta::max_slew_violation_count] == 0
     && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}
