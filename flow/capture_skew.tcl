@@ -98,17 +98,23 @@ proc capture_skew {limit margin max_levels {prefix skew} {hold_margin -1}} {
     set room [expr {int(floor(([capture_skew_launch_slack $cell] - $margin) / $level_delay))}]
     set levels [expr {min($needed, $room, $max_levels)}]
     # Where no hold repair follows (HOLD_MARGIN >= 0), a level is taken only where the register's
-    # D and SE inputs keep HOLD_MARGIN ps of hold with each level counted at its slow-corner
-    # delay, an upper bound, and its scan input, whose hold comes from the register before it in
-    # the chain, takes one BUFx2 for each level where it would not.
+    # D and SE inputs keep HOLD_MARGIN ps of hold with each level counted at hold_level_delay,
+    # and its scan input, whose hold comes from the register before it in the chain, takes as
+    # many BUFx2 of scan_buffer_delay as keep it HOLD_MARGIN ps. Both delays are R31's routed ones
+    # at the fast corner, wire included: a BUFx4 level took up to 32.1 ps and a BUFx2 on a scan
+    # input 10.8 ps, where the estimate without the new nets' wire had read both far lower.
     set scan_buffers 0
     if {$hold_margin >= 0} {
+      set hold_level_delay 35.0
+      set scan_buffer_delay 10.0
       set data_hold [expr {min([capture_skew_pin_slack $cell D min],
                                [capture_skew_pin_slack $cell SE min])}]
-      set hold_room [expr {int(floor(($data_hold - $hold_margin) / $level_delay))}]
+      set hold_room [expr {int(floor(($data_hold - $hold_margin) / $hold_level_delay))}]
       set levels [expr {min($levels, $hold_room)}]
-      if {[capture_skew_pin_slack $cell SI min] - $levels * $level_delay < $hold_margin} {
-        set scan_buffers $levels
+      set scan_short [expr {$levels * $hold_level_delay + $hold_margin
+                            - [capture_skew_pin_slack $cell SI min]}]
+      if {$levels > 0 && $scan_short > 0} {
+        set scan_buffers [expr {int(ceil($scan_short / $scan_buffer_delay))}]
       }
     }
     if {$levels < 1} {
