@@ -65,6 +65,30 @@ proc capture_skew_pin_slack {cell pin_name side} {
   return $slack
 }
 
+# Worst hold slack at a register's D and SE pins over the paths that another startpoint launches.
+# A path that the register launches itself, such as its own hold loop, keeps its slack when the
+# register's clock is later, since launch and capture move together.
+proc capture_skew_data_hold {cell} {
+  set name [get_full_name $cell]
+  set slacks {}
+  foreach pin_name {D SE} {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name==$pin_name"]
+    foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 50 \
+        -endpoint_path_count 50 -unique_paths_to_endpoint] {
+      lappend slacks [list [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    }
+  }
+  set worst 1e9
+  foreach item $slacks {
+    lassign $item start slack
+    if {[string first "$name/" $start] == 0} {
+      continue
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
 proc capture_skew {limit margin max_levels {prefix skew} {hold_margin -1}} {
   global capture_skew_index
   if {![info exists capture_skew_index]} {
@@ -98,7 +122,8 @@ proc capture_skew {limit margin max_levels {prefix skew} {hold_margin -1}} {
     set room [expr {int(floor(([capture_skew_launch_slack $cell] - $margin) / $level_delay))}]
     set levels [expr {min($needed, $room, $max_levels)}]
     # Where no hold repair follows (HOLD_MARGIN >= 0), a level is taken only where the register's
-    # D and SE inputs keep HOLD_MARGIN ps of hold with each level counted at hold_level_delay,
+    # D and SE inputs keep HOLD_MARGIN ps of hold on the paths that other startpoints launch
+    # (capture_skew_data_hold), with each level counted at hold_level_delay,
     # and its scan input, whose hold comes from the register before it in the chain, takes as
     # many BUFx2 of scan_buffer_delay as keep it HOLD_MARGIN ps. Both delays are R31's routed ones
     # at the fast corner, wire included: a BUFx4 level took up to 32.1 ps and a BUFx2 on a scan
@@ -107,8 +132,7 @@ proc capture_skew {limit margin max_levels {prefix skew} {hold_margin -1}} {
     if {$hold_margin >= 0} {
       set hold_level_delay 35.0
       set scan_buffer_delay 10.0
-      set data_hold [expr {min([capture_skew_pin_slack $cell D min],
-                               [capture_skew_pin_slack $cell SE min])}]
+      set data_hold [capture_skew_data_hold $cell]
       set hold_room [expr {int(floor(($data_hold - $hold_margin) / $hold_level_delay))}]
       set levels [expr {min($levels, $hold_room)}]
       set scan_short [expr {$levels * $hold_level_delay + $hold_margin

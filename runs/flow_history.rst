@@ -57,6 +57,8 @@ script                        former target          records
 ``grt_finish_probe.tcl``      none                   ``r29_finishing_rounds``,
                                                      ``r30_queue_names``
 ``clock_arrival_census.tcl``  none                   ``r30_queue_names``
+``estimate_vs_routed.tcl``    none                   ``r31_routed_eco``
+``final_margins.tcl``         none                   ``r31_routed_eco``
 ============================  =====================  ================================
 
 Each runs through the ORFS ``run`` target on a build and reads its settings
@@ -81,11 +83,13 @@ reads ``flow/route_rules.tcl`` and, with ``GRT_TRIAL_POST=1``,
 Scripts not kept
 ----------------
 
-The slew ECO (``flow/eco_slew.tcl``) and its new-session detailed route
-after DRT-1231 (``flow/eco_route.tcl``) made databases rather than figures
-and need the placement and route procedures that ``flow/eco_lib.tcl`` no
-longer has. They were deleted, and ``a0cb1a8`` has them
-(``r19_slew_eco_trial``, ``r20_slew_eco``).
+The slew ECO (``flow/eco_slew.tcl``) made databases rather than figures and
+was deleted after R24; ``a0cb1a8`` has it (``r19_slew_eco_trial``,
+``r20_slew_eco``). Its new-session detailed route after DRT-1231
+(``flow/eco_route.tcl``) is back in the flow since ``d299357``, taken from
+``8658f28`` together with the placement and route procedures of
+``flow/eco_lib.tcl`` that it needs, for the ECO stage's buffer edits
+(``r31_routed_eco``).
 
 Same build
 ----------
