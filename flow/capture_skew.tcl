@@ -125,21 +125,30 @@ proc capture_skew {limit margin max_levels {prefix skew} {hold_margin -1}} {
     # D and SE inputs keep HOLD_MARGIN ps of hold on the paths that other startpoints launch
     # (capture_skew_data_hold), with each level counted at hold_level_delay,
     # and its scan input, whose hold comes from the register before it in the chain, takes as
-    # many BUFx2 of scan_buffer_delay as keep it HOLD_MARGIN ps. Both delays are R31's routed ones
-    # at the fast corner, wire included: a BUFx4 level took up to 32.1 ps and a BUFx2 on a scan
-    # input 10.8 ps, where the estimate without the new nets' wire had read both far lower.
+    # many BUFx2 of scan_buffer_delay as keep it HOLD_MARGIN ps. The delays are R31's routed ones
+    # at the fast corner, wire included: a first BUFx4 level, whose input wire reaches back to the
+    # leaf net, took up to 32.1 ps, and a BUFx2 on a scan input 10.8 ps, where the estimate
+    # without the new nets' wire had read both far lower. A further level stands beside the first
+    # and is counted at level_delay.
     set scan_buffers 0
     if {$hold_margin >= 0} {
-      set hold_level_delay 35.0
+      set first_level_delay 35.0
       set scan_buffer_delay 10.0
       set data_hold [capture_skew_data_hold $cell]
-      set hold_room [expr {int(floor(($data_hold - $hold_margin) / $hold_level_delay))}]
-      set levels [expr {min($levels, $hold_room)}]
-      set scan_short [expr {$levels * $hold_level_delay + $hold_margin
-                            - [capture_skew_pin_slack $cell SI min]}]
+      set scan_hold [capture_skew_pin_slack $cell SI min]
+      set launch_room $levels
+      while {$levels > 0
+             && $first_level_delay + ($levels - 1) * $level_delay + $hold_margin > $data_hold} {
+        incr levels -1
+      }
+      set scan_short [expr {$first_level_delay + ($levels - 1) * $level_delay + $hold_margin
+                            - $scan_hold}]
       if {$levels > 0 && $scan_short > 0} {
         set scan_buffers [expr {int(ceil($scan_short / $scan_buffer_delay))}]
       }
+      puts [format "Capture skew register %s: setup %.1f ps, %d levels by setup and launch, data\
+        hold %.1f ps, scan hold %.1f ps: %d levels, %d scan-input buffers" $name $slack \
+        $launch_room $data_hold $scan_hold $levels $scan_buffers]
     }
     if {$levels < 1} {
       incr blocked
