@@ -120,7 +120,7 @@ export POST_GRT_FINISH_ROUNDS = 3
 # keeps CAPTURE_SKEW_MARGIN ps (flow/capture_skew.tcl, runs/r30_queue_names.rst). It is off (0
 # levels): the ECO applies the same skew on extracted parasitics, where the global-route estimate
 # reads the register file's paths too well, and the stages up to detailed route stay those that
-# made R30's routed database, on which the signed-off layout was made (runs/r31_routed_eco.rst).
+# made R30's routed database, on which R31c's layout was made (runs/r31_routed_eco.rst).
 export CAPTURE_SKEW_LIMIT     = 20
 export CAPTURE_SKEW_MARGIN    = 15
 export CAPTURE_SKEW_LEVELS    = 0

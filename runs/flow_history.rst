@@ -59,6 +59,7 @@ script                        former target          records
 ``clock_arrival_census.tcl``  none                   ``r30_queue_names``
 ``estimate_vs_routed.tcl``    none                   ``r31_routed_eco``
 ``final_margins.tcl``         none                   ``r31_routed_eco``
+``leaf_slew.tcl``             none                   ``r31_routed_eco``
 ============================  =====================  ================================
 
 Each runs through the ORFS ``run`` target on a build and reads its settings

@@ -96,7 +96,10 @@ extraction (setup at SS, hold at FF). Its sign-off failed ``slack`` (hold of
 the repair's own, its global-route row the hook's last report, its ECO row
 the ECO stage's own extraction. R30p is the finishing-round probe
 of ``c56ea45`` on R30's global-route database at three threads
-(``r30_queue_names``).
+(``r30_queue_names``). R31, R31b and R31c are ``make signoff`` at fourteen
+threads in copies of R30's clone checked out at later commits, from R30's
+routed database through the ECO stage with buffer edits; their ECO rows are
+the final report's extraction (setup at SS, hold at FF) (``r31_routed_eco``).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ============ ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -191,6 +194,9 @@ R30    cba888b  global route  -20.8      n/a         +15.0      0         n/a   
 R30    cba888b  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r30_queue_names``
 R30    cba888b  ECO           -11.6      -0.04       +6.5       n/a       0       n/a          ``r30_queue_names``
 R30p   c56ea45  global route  +24.8      n/a         +15.0      0         n/a     n/a          ``r30_queue_names``
+R31    d299357  ECO           +18.9      0           -0.7       n/a       0       n/a          ``r31_routed_eco``
+R31b   6ccd357  ECO           -1.8       -0.00       +6.5       n/a       0       n/a          ``r31_routed_eco``
+R31c   5cdb21f  ECO           +9.5       0           +6.2       n/a       0       n/a          ``r31_routed_eco``
 =====  =======  ============  =========  ==========  =========  ========  ======  ============ ========================
 
 Areas are standard cells after placement repair (synthesis area, macros

@@ -21,9 +21,11 @@ the inverse path (red) and rate and select (dark green) in the east.
 **Release 1.0 is signed off.** Release 1.0 is the design and flow of
 `a0cb1a8`. Three faults found in it since are mended at the head of this
 branch (Faults in release 1.0, below). The mended design passes the bench and
-CI. Its complete layout R29 (`b135874`) failed sign-off in two classes,
-and R30 (`cba888b`) was stopped before sign-off with setup missed after its
-ECO stage (Open, below), so every figure in this section is release 1.0's. R25 (`runs/r25_release.rst`) is `make signoff
+CI. Its layouts have not passed sign-off yet: R29 (`b135874`) failed two
+classes, R30 (`cba888b`) was stopped before sign-off, and R31c, R30's routed
+database through the ECO stage of `5cdb21f`, failed one class, `clocks`, on
+one register clock pin (Open, below). Every figure in this section is
+therefore release 1.0's. R25 (`runs/r25_release.rst`) is `make signoff
 SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `a0cb1a8`, placed
 with the locked limits beside it as CI places its checkout: every stage
 from synthesis to sign-off, the hand-off views, the own checks and all their
@@ -39,7 +41,8 @@ stage with three passes of a new route of the whole design and a repair,
 the later two at a 50% slew margin, and then a BUFx4 repeater beside each
 flop clock pin that the estimate reads over 50 ps at the slow corner. Its
 ECO stage after detailed routing swaps cells to SLVT for setup and, where
-needed, the drivers of slow clock leaves and slow nets.
+needed, the drivers of slow clock leaves and slow nets; at the head it also
+adds buffers for what the swaps leave and routes their nets (Open, below).
 
 | target | limit | measured (R25) | source |
 | --- | --- | --- | --- |
@@ -145,8 +148,9 @@ side (`make -j8`, output grouped by target, so a long step prints only when it
 ends). In CI the flow skips the ORFS metric reports, which changes none of its
 databases. A failing test ends CI only after the flow step running beside it.
 A clean-clone run with an empty HOME took 36.6 minutes at `6d7ad22` on an
-otherwise idle machine (36.9 minutes at `c07fd89` and 37.0 minutes at
-`6201eba`, beside layout runs).
+otherwise idle machine (36.9 minutes at `c07fd89`, 37.0 minutes at
+`6201eba`, 38.6 minutes at `6ccd357` and 31.2 minutes at `5cdb21f`, beside
+layout runs).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, with the ECO
 stage (`make eco`) between detailed routing and the final report, writes the
@@ -176,7 +180,7 @@ Only SIGNOFF PASS counts as signed off.
 | `tb/` | top-level testbench, behavioural models of the two SRAM kinds, four-state reset run |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` and `tb/verify_cases.py`, and the bad cases of the own checks |
 | `constraints/` | SDC by mode |
-| `flow/` | ORFS configuration and hooks by stage, floorplan generator, scan scripts, ECO script, hand-off views |
+| `flow/` | ORFS configuration and hooks by stage, floorplan generator, scan scripts, ECO scripts, hand-off views |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | the project's own checks |
 | `runs/` | run table, run records, layout pictures, the scripts behind the records |
@@ -187,25 +191,29 @@ Only SIGNOFF PASS counts as signed off.
 left:
 
 - Sign-off of the mended design. R29, `make signoff` in a clean clone of
-  `b135874`, failed sign-off in two classes (`runs/r29_finishing_rounds.rst`).
-  `slack`: hold from `rst_n` to the first synchronizer stage missed in
-  `shift` and `capture` by up to 4.0 ps at FF, because the flow SDC of
-  `60a9d84` cut hold on that path; `3d43319` removes the cut. `rtl`: the
-  registers of `u_rate_select.queue_cost` were named differently in the
-  netlist, since synthesis merged the array's four words into two, and
-  `cba888b` declares it packed (RTL freeze, above). R30, `make signoff` in a
-  clean clone of `cba888b`, was stopped before sign-off
-  (`runs/r30_queue_names.rst`): its global route ended at -20.8 ps on a
-  rate-select path that sizing could not shorten, and after detailed route
-  and the ECO stage setup was -11.6 ps at SS in the register file's write
-  path, with 12 register-file gate test-enable pins over the slew limit.
-  `signoff run --only rtl` on R30's global-route netlist passed (7 of 7), as
-  a diagnosis and not a sign-off. The global-route hook's finishing rounds
-  now delay the capture clock of registers that sizing leaves short
-  (`c56ea45`, `flow/capture_skew.tcl`), which took R30's global route to
-  +24.8 ps in a probe; no whole run has used it, and the two post-route
-  misses have no mend in the flow yet. No release after 1.0 exists.
-
+  `b135874`, failed `slack` (hold from `rst_n` to the first synchronizer
+  stage in `shift` and `capture`, mended by `3d43319`) and `rtl` (the
+  `queue_cost` registers' names, mended by `cba888b`)
+  (`runs/r29_finishing_rounds.rst`). R30, a clean clone of `cba888b`, ended
+  its detailed route clean and its Vt ECO at -11.6 ps setup at SS in the
+  register file's write path, with 12 entry-gate test-enable pins over the
+  slew limit, both read far too well by the global-route estimate
+  (`runs/r30_queue_names.rst`). The ECO stage now adds buffers for what its
+  swaps leave and routes the nets they change (`d299357` to `5cdb21f`): a
+  split of each net over the slew limit, and one or two BUFx4 levels on the
+  capture clock of registers still short of setup, with BUFx2 on their scan
+  inputs for hold. R31c runs it on R30's routed database
+  (`runs/r31_routed_eco.rst`): setup +9.5 ps at SS and hold +6.2 ps at FF
+  in the flow's final extraction, and sign-off passed every class that
+  ended but `clocks`, where one register clock pin,
+  `u_regfile/g_tile[4].g_row[2].g_column[2].value[6]`, read 84.3 ps at TT
+  against 60 ps. It sits on a leaf net that the ECO routed again after its
+  skew buffer took another register off it, and the ECO judges clock pins
+  only before its edits. A layout that passes also has to come from one
+  clean-clone `make signoff` of the head: R31c's stages up to detailed
+  route are R30's, and R32, a clean clone of `bbc9c1f`, repeated R30's tree
+  database byte for byte before it was stopped. That run takes about 5.7
+  hours here. No release after 1.0 exists.
 - Hold cells. R25 ends with 7,840 hold buffers (3.85% of cell area against
   8%). The rise from R16's 3,175 that earlier records reported never
   happened: rebuilt from `3c19012`, R16's tree holds 6,572 hold buffers, and
@@ -222,12 +230,14 @@ left:
   leaf buffers take 10.2 mW and the register-file entry gates with their
   copies about 1.0 mW (`runs/r26_hold_buffers.rst`). No recovery of clock
   power or of SLVT cells has been made yet.
-- The ECO stage of `make signoff` makes Vt swaps alone: in R25 9 swaps took
-  the extracted setup from -28.6 ps to +7.8 ps, and no clock leaf or data
-  net needed a swap. Edits that need a route have not completed a detailed
-  route on this block (`runs/r15_registered_enables.rst`,
-  `runs/r20_slew_eco.rst`), and the flow no longer carries them
-  (`runs/flow_history.rst`).
+- The ECO stage's buffer edits (`flow/eco.tcl`, `flow/eco_apply.tcl`) are
+  chosen on the extracted routed database, but the new nets have no
+  extracted wire until they are routed, so the selection's figures after the
+  edits are estimates. Its hold rules for the capture clock skew count a
+  chain's first level at 35 ps and a scan-input BUFx2 at 10 ps, R31's routed
+  delays at FF, and no hold repair follows in the stage
+  (`runs/r31_routed_eco.rst`). Its second route after DRT-1231
+  (`flow/eco_route.tcl`) has not been needed since it was restored.
 - Detailed route repeated R24's result in R25 at fourteen threads (0
   violations, the same wire length and ECO swaps), but R20's first pass had
   left 40,932 violations where R19's, from the same global route, left
