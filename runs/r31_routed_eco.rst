@@ -17,15 +17,15 @@ Why the estimate missed
 global-route database (estimate) and on its routed database with the ECO
 stage's extraction (both at SS):
 
-============================  ==============  ==============
-net                           estimate        routed
-============================  ==============  ==============
-``net22068``: BUFx24 to 40    wire 28.9 fF,   wire 37.5 fF,
-entry-gate SE pins            far pin 153 ps  far pin 352 ps
-``wire20630``: BUFx24 to 26   wire 42.8 fF,   wire 50.4 fF,
-write-data AO222 inputs       far pin 156 ps, far pin 254 ps,
-                              wire 51.6 ps    wire 84.4 ps
-============================  ==============  ==============
+============================  ================  ================
+net                           estimate          routed
+============================  ================  ================
+``net22068``: BUFx24 to 40    wire 28.9 fF,     wire 37.5 fF,
+entry-gate SE pins            far pin 153 ps    far pin 352 ps
+``wire20630``: BUFx24 to 26   wire 42.8 fF,     wire 50.4 fF,
+write-data AO222 inputs       far pin 156 ps,   far pin 254 ps,
+                              wire 51.6 ps      wire 84.4 ps
+============================  ================  ================
 
 Both nets have a strong driver and a long wire across the register file,
 so their far-pin slew is the wire's, and it grew 1.6 to 2.3 times while
@@ -188,9 +188,18 @@ Sign-off
 ``design``, ``crossings``, ``equiv``, ``coverage``, ``macros``,
 ``mutants``, ``gatesim``, ``parasitics``, ``electrical`` (no pin over the
 data slew limit), ``slack`` (54 of 54), ``corners``, ``lvs``, ``power``,
-``drc``, ``ir``, ``exceptions``, ``constrained``, ``sdc`` and ``routing``
-passed; ``rtl`` had not ended when this record was written, and the own
-checks had not started. The mended design is therefore not signed off.
+``drc``, ``ir``, ``exceptions``, ``constrained``, ``sdc``, ``routing`` and
+``rtl`` (7 of 7) passed. The verdict: ``SIGNOFF FAIL dalea_ifs (not signed
+off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``. The mended design is therefore not signed off.
+
+The own checks that had ended when this record was written passed: SLVT
+16.7% of 102,877 cells, hold buffers 3.83% of cell area (7,772),
+utilization 61.4%, macro clock pins at most -15.5 ps from the flop mean,
+and the register-file reads (worst setup at SS +91.4 ps on R0) and writes
+(+9.5 ps setup at SS, +13.8 ps hold at FF). The scan shift, view and chip
+grid checks and the bad cases were still running, and their results are
+not recorded.
 
 The failing pin is on ``clknet_0_u_regfile/g_tile[4].g_row[2].g_column[2].entry_clk``,
 one of the leaf nets that the ECO changed: the skew buffer of

@@ -205,7 +205,7 @@ left:
   inputs for hold. R31c runs it on R30's routed database
   (`runs/r31_routed_eco.rst`): setup +9.5 ps at SS and hold +6.2 ps at FF
   in the flow's final extraction, and sign-off passed every class that
-  ended but `clocks`, where one register clock pin,
+  ended but `clocks` (`SIGNOFF FAIL`: 27 passed, `clocks` failed), where one register clock pin,
   `u_regfile/g_tile[4].g_row[2].g_column[2].value[6]`, read 84.3 ps at TT
   against 60 ps. It sits on a leaf net that the ECO routed again after its
   skew buffer took another register off it, and the ECO judges clock pins
