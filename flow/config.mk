@@ -141,8 +141,10 @@ export ECO_SKEW_LIMIT         = 20
 export ECO_SKEW_MARGIN        = 15
 export ECO_SKEW_LEVELS        = 2
 # Leaf clock drivers whose register clock pins read over this slew (ps) at the slow corner take
-# their SLVT twin in the ECO, as do the drivers of nets over the Liberty slew limit. Sign-off's
-# clock limit is 60 ps at TT, which reads about a tenth lower (runs/r22_two_passes.rst).
+# their SLVT twin in the ECO, as do the drivers of nets over the Liberty slew limit. On the ECO's
+# routed result, a register clock pin over it on a net that the ECO routed again, or slowed, fails
+# until its leaf is split (flow/eco_clock.tcl). Sign-off's clock limit is 60 ps at TT, which reads
+# about a tenth lower (runs/r22_two_passes.rst).
 export ECO_CLOCK_LEAF_PS      = 55
 
 # FINISHING

@@ -13,6 +13,9 @@ source [file join [file dirname [info script]] eco_lib.tcl]
 extract_and_read $::env(RESULTS_DIR)/5_4_eco_input.spef
 set before [slack_figures]
 report_slack before $before
+# The register clock pins' slews before any edit, which flow/eco_clock.tcl compares the routed
+# result with.
+write_clock_pin_slews $::env(REPORTS_DIR)/5_4_eco_clock_pins.txt
 
 proc total_slack {side} {
   set total 0.0
@@ -41,6 +44,7 @@ if {[worst_slack max] >= 0 && [worst_slack min] >= 0
     no pin over the slew limit, database unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  write_net_names $::env(REPORTS_DIR)/5_4_eco_changed_nets.txt {}
   exit
 }
 

@@ -56,10 +56,13 @@ puts "ECO: $swaps Vt swaps and $buffers buffers applied to the routed database"
 
 if {$buffers > 0} {
   legalize_changed $block $cells_before
-  reroute_changed $block $nets_before ECO
+  reroute_changed $block $nets_before ECO $::env(REPORTS_DIR)/5_4_eco_changed_nets.txt
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
   detail_route_and_fill 5_4_eco ECO
 }
 
+if {$buffers == 0} {
+  write_net_names $::env(REPORTS_DIR)/5_4_eco_changed_nets.txt {}
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

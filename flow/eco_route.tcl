@@ -26,6 +26,7 @@ if {![llength $destroyed]} {
   error "ECO route: no routed net to free for the pins without access point in $::env(ECO_ROUTE_LOGS)"
 }
 puts "ECO route $stem: wires of [llength $destroyed] nets destroyed: [lsort $destroyed]"
+write_net_names $::env(REPORTS_DIR)/${stem}_route_changed_nets.txt $destroyed
 orfs_write_db $::env(RESULTS_DIR)/${stem}_unrouted.odb
 detail_route_and_fill $stem "ECO route $stem"
 orfs_write_db $::env(RESULTS_DIR)/$stem.odb

@@ -163,7 +163,7 @@ here). Two classes failed, so the mended design is not signed off:
   words; its netlist was not rebuilt to see how synthesis named them.
   ``cba888b`` declares ``queue_cost`` as a packed array, and synthesis then
   gives ``queue_cost[0]`` to ``[159]``, one register for each RTL bit; R30
-  (``r30_release.rst``) is the layout with that change. The unpartnered
+  (``r30_queue_names.rst``) is the layout with that change. The unpartnered
   ``north_kind`` bits, which synthesis renumbered, were a note and not a
   failure, and are left as they are.
 
