@@ -83,7 +83,7 @@ late, and no ``-cell_check`` derate).
   directions and bus widths, and the LEF and models have ``VDD`` and ``VSS``
   as supply pins.
 * Every SDFH flop of the netlist is on the chain list, and every listed flop
-  is in the netlist (13,843 in R25).
+  is in the netlist (13,950 in R33).
 * The LEF outline is the goal's die, 203.04 x 144.72 um and at most
   29,384 um2.
 * Each model pair loads in OpenSTA, and its SDC sets no port driver. Timed
@@ -141,10 +141,11 @@ closed against. At 23.04 fF the models' arrivals at ``res_valid`` and
 ``ref_ready`` agreed with the routed block within 0.04 ps late and 0.82 ps
 early at SS (R13).
 
-In the release build R25 (``runs/r25_release.rst``) every check of
+In the release build R33 (``runs/r33_clean_clone.rst``) every check of
 ``make check-views`` and ``make chip-grid-check`` passed, every bad case
 failed with its own message, and the models' port slacks agreed with the
-routed block within 3.22 ps at SS and 1.86 ps at FF (``scan_in[1]`` setup).
+routed block within 3.03 ps at SS and 1.76 ps at FF (``ref_data[34]``
+setup).
 
 Outline, pins and layers
 ------------------------
@@ -176,7 +177,7 @@ Supply
 The block's own grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and
 M7, M8 and M9 straps at 10.8 um (``flow/pdn.tcl``). Its M9 straps are
 vertical, 1.6 um wide, with each net at a 10.8 um pitch, 18 of each, and
-carry no vias upward. No signal is routed on M8 or M9 (R25's detailed route
+carry no vias upward. No signal is routed on M8 or M9 (R33's routed result
 has 0 um of wire on both). The chip's supply joins the block on M9 by metal
 overlap. The chip runs its own M9 straps across the block exactly on the
 block's straps, same net, same 1.6 um width and same centre line, from its M8
@@ -224,7 +225,7 @@ over the block is limited to the straps above.
 10.8 um pitch from 5.4 um, M9 up at the pitch and offset above. It requires
 every block supply pin to lie under a chip strap of its net centred on the
 pin, no chip strap over a block obstruction or a pin of the other net, and
-``check_power_grid`` clean on both nets. On the abstract written from R25's
+``check_power_grid`` clean on both nets. On the abstract written from R33's
 database it passes::
 
   chip grid: 92 strap segments, 36 block supply pin shapes, 31 block obstructions
@@ -256,7 +257,7 @@ own tree, so the top drives the pin with an ordinary clock net and balances
 it with the insertion delay that the timing models carry. Port delays in the
 block's SDC count from the mean arrival of the clock at the block's
 registers. Sign-off holds the registers on port paths within 41.65 ps of that
-mean at SS (R25: 30.2 ps), so the top sees one arrival for every port.
+mean at SS (R33: 22.0 ps), so the top sees one arrival for every port.
 
 The models carry the tree's insertion delay from the ``clk`` pin to the
 block's clock sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -264,36 +265,38 @@ block's clock sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``
 contains it, so the top balances its tree to the block's ``clk`` pin and
 adds nothing for the block. These two figures are those of
 ``write_timing_model``, timed from an ideal ramp at the pin and without the
-derates, unlike the arcs. From R25's models, rising edge:
+derates, unlike the arcs. From R33's models, rising edge:
 
 ==========  ===============  ===============
 corner      earliest sink    latest sink
 ==========  ===============  ===============
-SS          305.4 ps         412.6 ps
-FF          186.2 ps         252.7 ps
+SS          295.2 ps         426.0 ps
+FF          180.2 ps         253.8 ps
 ==========  ===============  ===============
 
 In the functional mode the port budgets count from a reference register
 whose clock arrives, counted from the edge at the driver of ``clk``,
-403.9 ps late and 350.1 ps early at SS, and 237.7 ps and 207.4 ps at FF
-(R25, from the log of ``make views``). At SS the driver takes 26.6 ps of
-the late figure, at FF 12.1 ps. The mode SDC files carry these as plain port
+399.2 ps late and 347.2 ps early at SS, and 235.8 ps and 206.2 ps at FF
+(R33, from the log of ``make views``). At SS the driver takes 26.3 ps of
+the late figure, at FF 12.0 ps. The mode SDC files carry these as plain port
 delays.
 
 The margin left inside each interface's budget is the routed block's worst
-port slack in the functional mode (R25, from the port slacks that ``make
+port slack in the functional mode (R33, from the port slacks that ``make
 check-views`` reads off the routed block with its SPEF):
 
 ==============  ===========  ==========  ===========  ==========
 interface       setup, SS    hold, SS    setup, FF    hold, FF
 ==============  ===========  ==========  ===========  ==========
-``ref_``        +25.7 ps     +52.6 ps    +139.9 ps    +19.3 ps
-``src_``        +44.7 ps     +58.8 ps    +201.0 ps    +24.1 ps
-``res_``        +43.4 ps     +51.2 ps    +203.1 ps    +22.9 ps
+``ref_``        +33.8 ps     +56.9 ps    +134.5 ps    +22.3 ps
+``src_``        +53.0 ps     +65.2 ps    +193.0 ps    +25.3 ps
+``res_``        +63.2 ps     +47.9 ps    +213.1 ps    +17.9 ps
 ==============  ===========  ==========  ===========  ==========
 
-The worst are ``ref_data[46]`` (setup) and ``ref_data[0]`` (hold) on the
-west side, ``src_valid`` on the north and ``res_ready`` on the east.
+The worst are ``ref_data[41]`` (setup) and ``ref_data[11]`` and
+``ref_valid`` (hold) on the west side, ``src_valid`` (setup) and
+``src_data[8]`` and ``src_data[43]`` (hold) on the north, and ``res_ready``
+on the east.
 
 ``rst_n`` may be asserted and released at any time, asynchronously to
 ``clk``. It is synchronized inside, must stay low for at least four clock
@@ -323,40 +326,39 @@ In functional operation ``test_mode`` and ``scan_en`` must be tied low, and
 Power
 -----
 
-On the bench's sustained workload the block takes 81.13 mW at TT in R25
-(macros 47.2 mW, clock 12.5 mW, leakage 1.24 mW), from sign-off's power
+On the bench's sustained workload the block takes 81.40 mW at TT in R33
+(macros 47.2 mW, clock 12.6 mW, leakage 1.24 mW), from sign-off's power
 check, whose activity comes from the workload run on the final netlist
 without cell delays, so glitch power is left out. The macros' power is what
 their Liberty views state plus the limits' 2.0 mW for each of the seven.
 
-At SS (0.63 V, 100 C) the same workload takes 77.5 mW: 63.5 mW from the
-Liberty views (internal 50.4 mW, switching 9.7 mW, leakage 3.4 mW; clock
-10.3 mW, macros 33.2 mW) and the macros' 14.0 mW. This figure is the
+At SS (0.63 V, 100 C) the same workload takes 77.8 mW: 63.8 mW from the
+Liberty views (internal 50.6 mW, switching 9.8 mW, leakage 3.5 mW; clock
+10.4 mW, macros 33.2 mW) and the macros' 14.0 mW. This figure is the
 project's own (``make power-corner POWER_CORNER=SS``,
 ``flow/power_corner.tcl``), with sign-off's pin activity and SS parasitics
-on R25's final database. The same session at TT gives sign-off's groups
-within 0.1%. The macros' views have one corner, so their part does not
-change with it. The static IR drop is 1.69% (11.8 mV) on VDD and 1.63% on
-VSS (R25), with ideal supplies on the 18 M9 pin shapes of each net, which is
-the joint described under Supply.
+on R33's final database. On R25 the same session at TT gave sign-off's
+groups within 0.1%; on R33 it was not run at TT. The macros' views have one
+corner, so their part does not change with it. The static IR drop is 1.69%
+(11.8 mV) on VDD and 1.63% on VSS (R33), with ideal supplies on the 18 M9
+pin shapes of each net, which is the joint described under Supply.
 
 Release verdict
 ---------------
 
-Release 1.0 is signed off. R25, ``make signoff`` in a clean clone of
-``a0cb1a8``, gave ``SIGNOFF PASS``, and ``signoff run
-signoff/dalea_ifs.toml --release`` on the same build gave
-``SIGNOFF PASS dalea_ifs: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults``
-(``runs/r25_release.rst``). The figures of the views, the clock, the
-interfaces, power and IR drop above come from that build, and ``make views``
-at ``a0cb1a8`` writes the views described above. The R13 figures under
-Views explain how the models came to be written as they are.
+Release 1.1 is signed off. R33 ran ``make route`` in a clean clone of
+``5dde3fe`` and ``make signoff`` in the same clone checked out at
+``708c198``, whose changes reach only the ECO stage; it gave ``SIGNOFF
+PASS``, and ``signoff run signoff/dalea_ifs.toml --release`` on the same
+build gave ``SIGNOFF PASS dalea_ifs: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`` (``runs/r33_clean_clone.rst``). The
+figures of the views, the clock, the interfaces, power and IR drop above
+come from that build, and ``make views`` at ``708c198`` writes the views
+described above. The R13 figures under Views explain how the models came to
+be written as they are.
 
-Three faults of release 1.0 are mended after it: the result queue overflow
-on a ``res_ready`` stall inside a packet, the drop of the block rather than
-the window at a tag difference of exactly 32,768, and the flow SDC's missing
-``rst_n`` bound (README, Faults in release 1.0). ``doc/interface.rst``
-describes the mended design. No layout of it has been signed off yet, so the
-views and figures above are those of release 1.0, whose interface differs in
-these two cases.
+Release 1.1 mends three faults of release 1.0 (``a0cb1a8``, R25): the result
+queue overflow on a ``res_ready`` stall inside a packet, the drop of the
+block rather than the window at a tag difference of exactly 32,768, and the
+flow SDC's missing ``rst_n`` bound (README, Faults in release 1.0).
+``doc/interface.rst`` describes the mended design.

@@ -100,6 +100,11 @@ of ``c56ea45`` on R30's global-route database at three threads
 threads in copies of R30's clone checked out at later commits, from R30's
 routed database through the ECO stage with buffer edits; their ECO rows are
 the final report's extraction (setup at SS, hold at FF) (``r31_routed_eco``).
+R33 is ``make route`` in a clean clone of ``5dde3fe`` at fourteen threads,
+continued by ``make signoff`` in the same clone checked out at ``708c198``,
+whose changes reach only the ECO stage; its global-route row is the hook's
+last report, its ECO row the final report's extraction, and its sign-off
+and release rows the sign-off tool's (``r33_clean_clone``).
 
 =====  =======  ============  =========  ==========  =========  ========  ======  ============ ========================
 run    commit   stage         WNS ps     TNS ns      hold ps    overflow  DRC     area um2     record
@@ -197,6 +202,11 @@ R30p   c56ea45  global route  +24.8      n/a         +15.0      0         n/a   
 R31    d299357  ECO           +18.9      0           -0.7       n/a       0       n/a          ``r31_routed_eco``
 R31b   6ccd357  ECO           -1.8       -0.00       +6.5       n/a       0       n/a          ``r31_routed_eco``
 R31c   5cdb21f  ECO           +9.5       0           +6.2       n/a       0       n/a          ``r31_routed_eco``
+R33    5dde3fe  global route  -20.8      n/a         +15.0      0         n/a     n/a          ``r33_clean_clone``
+R33    5dde3fe  detail route  n/a        n/a         n/a        n/a       0       n/a          ``r33_clean_clone``
+R33    708c198  ECO           +9.6       0           +6.2       n/a       0       n/a          ``r33_clean_clone``
+R33    708c198  sign-off      +9.6       0           +8.6       n/a       0       14,887       ``r33_clean_clone``
+R33    708c198  release       +9.6       0           +8.6       n/a       0       14,887       ``r33_clean_clone``
 =====  =======  ============  =========  ==========  =========  ========  ======  ============ ========================
 
 Areas are standard cells after placement repair (synthesis area, macros

@@ -8,9 +8,9 @@ would, prices it by 256·D + λ·R, and sends the winner's levels and
 reconstruction to mode decision. It is implemented as one flat ASAP7 hard
 macro, `dalea_ifs`, with seven SRAM macros, at 833 ps (1.2 GHz) at SS.
 
-![Routed layout of R25: units in colour, macros named](runs/r25_routed.png)
+![Routed layout of R33: units in colour, macros named](runs/r33_routed.png)
 
-The picture is the routed design of R25 (`runs/r25_release.rst`), drawn
+The picture is the routed design of R33 (`runs/r33_clean_clone.rst`), drawn
 by `flow/route_image.tcl` without wires, straps or fill: intake (green) and
 interpolator (yellow) in the west half and along the edges, the forward
 transform (cyan) around the register file (magenta) in the centre cluster,
@@ -18,58 +18,64 @@ the inverse path (red) and rate and select (dark green) in the east.
 
 ## Targets
 
-**Release 1.0 is signed off.** Release 1.0 is the design and flow of
-`a0cb1a8`. Three faults found in it since are mended at the head of this
-branch (Faults in release 1.0, below). The mended design passes the bench and
-CI. Its layouts have not passed sign-off yet: R29 (`b135874`) failed two
-classes, R30 (`cba888b`) was stopped before sign-off, and R31c, R30's routed
-database through the ECO stage of `5cdb21f`, failed one class, `clocks`, on
-one register clock pin (Open, below). Every figure in this section is
-therefore release 1.0's. R25 (`runs/r25_release.rst`) is `make signoff
-SIGNOFF_ARGS=--record NUM_CORES=14` in a clean clone of `a0cb1a8`, placed
-with the locked limits beside it as CI places its checkout: every stage
-from synthesis to sign-off, the hand-off views, the own checks and all their
-bad cases, with `signoff/pending` empty. Its verdict is `SIGNOFF PASS
-dalea_ifs: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record`, with `lock` judged and passed, every own check passed and
-every bad case failed. `signoff run signoff/dalea_ifs.toml --release` on the
-same build gave `SIGNOFF PASS dalea_ifs: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, with nothing open. `runs/signoff.csv` is R25's
-`--record`, byte for byte the file that R24 (`6ef1451`, the same design and
-flow) wrote, and the figures below are R25's. The flow ends the global-route
-stage with three passes of a new route of the whole design and a repair,
-the later two at a 50% slew margin, and then a BUFx4 repeater beside each
-flop clock pin that the estimate reads over 50 ps at the slow corner. Its
-ECO stage after detailed routing swaps cells to SLVT for setup and, where
-needed, the drivers of slow clock leaves and slow nets; at the head it also
-adds buffers for what the swaps leave and routes their nets (Open, below).
+**Release 1.1 is signed off.** Release 1.1 is the design and flow of
+`708c198`: release 1.0 (`a0cb1a8`) with its three faults mended (Faults in
+release 1.0, below) and an ECO stage that adds and routes buffers after
+detailed routing. R33 (`runs/r33_clean_clone.rst`) built it from a clean
+clone with the locked limits beside it, as CI places its checkout: `make
+route NUM_CORES=14` in a clean clone of `5dde3fe`, then, in the same clone
+checked out at `708c198`, `make signoff SIGNOFF_ARGS=--record NUM_CORES=14`.
+Between the two commits only the ECO stage's scripts and recipe, comment
+lines of `flow/config.mk` and one record differ, so every stage up to
+detailed route has the same inputs at both, and `make` redid none of them;
+the ECO stage, the final report, the views, sign-off, the own checks and all
+their bad cases ran at `708c198`. No `make signoff` has run in a clean clone
+of `708c198` itself. Its verdict is `SIGNOFF PASS dalea_ifs: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with `lock`
+judged and passed, every own check passed and every bad case failed, and
+`signoff/pending` empty. `signoff run signoff/dalea_ifs.toml --release` on
+the same build gave `SIGNOFF PASS dalea_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing open. `runs/signoff.csv` is R33's `--record`, and the
+figures below are R33's.
 
-| target | limit | measured (R25) | source |
+The flow ends the global-route stage with three passes of a new route of the
+whole design and a repair, the later two at a 50% slew margin, a BUFx4
+repeater beside each flop clock pin that the estimate reads over 50 ps at
+the slow corner, and finishing rounds. Its ECO stage after detailed routing
+swaps cells to SLVT for setup and, where needed, the drivers of slow clock
+leaves and slow nets; splits nets still over the slew limit; gives the
+capture clock of registers still short of setup one or two BUFx4 levels;
+routes the nets it changed; and judges every register clock pin on its
+routed result, splitting a leaf that the ECO routed again or slowed past
+55 ps at SS. In R33 that judgement found R31c's failing pin again (89.8 ps
+at SS) and two more on two leaf nets, and one round of leaf splits brought
+them under.
+
+| target | limit | measured (R33) | source |
 | --- | --- | --- | --- |
-| setup at SS with OCV, `func` | 0 ps slack | +7.8 ps, after 9 Vt swaps in the ECO stage (-28.6 ps before) | sign-off |
-| setup at TT and FF, `func` | 0 ps slack | +101.4 ps, +139.9 ps | sign-off |
-| setup, `shift` and `capture` | 0 ps slack | +3,500 ps or more | sign-off |
-| hold at SS, TT and FF, every mode | 0 ps slack | +32.3 ps, +19.1 ps, +10.9 ps | sign-off |
-| port-register skew | 41.65 ps at SS | 30.2 ps | sign-off |
-| clock slew | 60 ps at TT | 45.41 ps, no register clock pin of 13,843 over | sign-off |
-| data slew | 320 ps | pass at SS, TT and FF, no pin over, worst 293.2 ps at FF | sign-off |
-| routing, DRC, LVS | clean | pass; detailed route ended with 0 violations | sign-off |
+| setup at SS with OCV, `func` | 0 ps slack | +9.6 ps, after 15 Vt swaps and 92 buffers in the ECO stage (-47.7 ps before) | sign-off |
+| setup at TT and FF, `func` | 0 ps slack | +101.0 ps, +134.5 ps | sign-off |
+| setup, `shift` and `capture` | 0 ps slack | +3,549 ps or more | sign-off |
+| hold at SS, TT and FF, every mode | 0 ps slack | +23.9 ps, +16.6 ps, +8.6 ps | sign-off |
+| port-register skew | 41.65 ps at SS | 22.0 ps | sign-off |
+| clock slew | 60 ps at TT | 51.26 ps, no register clock pin of 13,950 over | sign-off |
+| data slew | 320 ps | pass at SS, TT and FF, no pin over, worst 283.5 ps at FF | sign-off |
+| routing, DRC, LVS | clean | pass; detailed route and both ECO routes ended with 0 violations | sign-off |
 | throughput | 308 cycles a block at `LANES` = 2 | 289 | bench `workload`, sign-off |
 | latency, last residual to first result word | 40 cycles | 36 | bench `workload`, sign-off |
-| register-file read, registered address to data | one cycle | every port met, worst R3 +84.2 ps setup at SS; writes +7.8 ps setup at SS, +23.1 ps hold at FF | `make check-regfile` |
+| register-file read, registered address to data | one cycle | every port met, worst R0 +91.4 ps setup at SS; writes +9.6 ps setup at SS, +13.8 ps hold at FF | `make check-regfile` |
 | static IR drop | 2% per rail | 1.69% (11.8 mV) on VDD, 1.63% on VSS | sign-off |
-| power on the workload | none | 81.13 mW at TT (macros 47.2 mW, clock 12.5 mW), sign-off; 77.5 mW at SS, own | sign-off, `make power-corner` |
-| SLVT share | 35% of cells | 16.0% | `make check-slvt` |
-| hold buffers | 8% of cell area | 3.85% (7,840 buffers) | `make check-hold-buffers` |
-| utilization after routing | 62% (own) | 61.3% from 54% at the floorplan | `make check-utilization` |
-| macro clock pins against the flop mean | 30 ps (own) | -17.8 ps worst | `make check-clock-tree` |
-| cells (estimate 50,000) | 150,000 synthesized (lock) | 90,579 synthesized, 103,036 routed | sign-off, `make check-slvt` |
+| power on the workload | none | 81.40 mW at TT (macros 47.2 mW, clock 12.6 mW), sign-off; 77.8 mW at SS, own | sign-off, `make power-corner` |
+| SLVT share | 35% of cells | 16.7% | `make check-slvt` |
+| hold buffers | 8% of cell area | 3.83% (7,772 buffers) | `make check-hold-buffers` |
+| utilization after routing | 62% (own) | 61.4% from 54% at the floorplan | `make check-utilization` |
+| macro clock pins against the flop mean | 30 ps (own) | -15.5 ps worst | `make check-clock-tree` |
+| cells (estimate 50,000) | 150,000 synthesized (lock) | 90,608 synthesized, 102,879 routed | sign-off, `make check-slvt` |
 | bench | every run bit-exact | 15 of 15 items, also on the synthesized and final netlists (gatesim 24 of 24) | sign-off, CI |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | sign-off, CI |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off, CI |
 | no unknown control output after reset | none | none, from an all-X start in Icarus | `make reset-x` (CI) |
-| scan shift through every chain | every flop in its place | 13,843 flops in 8 chains pass | `make check-scan-shift` |
-| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 3.22 ps of the routed block at SS and 1.86 ps at FF | `make check-views`, `make chip-grid-check` |
+| scan shift through every chain | every flop in its place | 13,950 flops in 8 chains pass | `make check-scan-shift` |
+| hand-off views | each check passes, each bad case fails | every check passes and every bad case fails; models within 3.03 ps of the routed block at SS and 1.76 ps at FF | `make check-views`, `make chip-grid-check` |
 
 `LANES` is 2. The first synthesis gave 106,500 cells at four lanes and 93,336 at
 two (R01), and the lane count whose count lies nearest the specification's
@@ -77,7 +83,7 @@ estimate of 50,000 was taken. One unit then serves 4K30, so a 4K60 stream
 needs two units or the four-lane build, which measured 152 cycles a block in
 the bench before the lane count was set.
 
-R25's routed density map is `runs/r25_routed_density.png`.
+R33's routed density map is `runs/r33_routed_density.png`.
 
 ## RTL freeze
 
@@ -150,7 +156,8 @@ databases. A failing test ends CI only after the flow step running beside it.
 A clean-clone run with an empty HOME took 36.6 minutes at `6d7ad22` on an
 otherwise idle machine (36.9 minutes at `c07fd89`, 37.0 minutes at
 `6201eba`, 38.6 minutes at `6ccd357` and 31.2 minutes at `5cdb21f`, beside
-layout runs).
+layout runs; 18.3 minutes at `708c198`, beside R33's global route, on a
+faster machine).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, with the ECO
 stage (`make eco`) between detailed routing and the final report, writes the
@@ -160,8 +167,10 @@ signoff/dalea_ifs.toml` and the project's own checks in `scripts/` (SLVT share,
 hold buffers, utilization, macro clock balance, register-file reads from the
 routed timing, a scan shift simulation through every chain), the view checks
 (`make check-views`) and the chip grid check (`make chip-grid-check`), with
-all their bad cases, and fails when any of them fails. It takes hours and
-runs outside CI.
+all their bad cases, and fails when any of them fails. It takes hours (about
+4.3 in R33 at fourteen threads) and runs outside CI. `make eco-clock-bad`
+runs the ECO's clock pin judgement at a 20 ps limit on the ECO's result,
+where it must fail.
 
 ## Tools
 
@@ -187,35 +196,16 @@ Only SIGNOFF PASS counts as signed off.
 
 ## Open
 
-`signoff/pending` is empty and every class of sign-off passes in R25. What is
+`signoff/pending` is empty and every class of sign-off passes in R33. What is
 left:
 
-- Sign-off of the mended design. R29, `make signoff` in a clean clone of
-  `b135874`, failed `slack` (hold from `rst_n` to the first synchronizer
-  stage in `shift` and `capture`, mended by `3d43319`) and `rtl` (the
-  `queue_cost` registers' names, mended by `cba888b`)
-  (`runs/r29_finishing_rounds.rst`). R30, a clean clone of `cba888b`, ended
-  its detailed route clean and its Vt ECO at -11.6 ps setup at SS in the
-  register file's write path, with 12 entry-gate test-enable pins over the
-  slew limit, both read far too well by the global-route estimate
-  (`runs/r30_queue_names.rst`). The ECO stage now adds buffers for what its
-  swaps leave and routes the nets they change (`d299357` to `5cdb21f`): a
-  split of each net over the slew limit, and one or two BUFx4 levels on the
-  capture clock of registers still short of setup, with BUFx2 on their scan
-  inputs for hold. R31c runs it on R30's routed database
-  (`runs/r31_routed_eco.rst`): setup +9.5 ps at SS and hold +6.2 ps at FF
-  in the flow's final extraction, and sign-off passed every class that
-  ended but `clocks` (`SIGNOFF FAIL`: 27 passed, `clocks` failed), where one register clock pin,
-  `u_regfile/g_tile[4].g_row[2].g_column[2].value[6]`, read 84.3 ps at TT
-  against 60 ps. It sits on a leaf net that the ECO routed again after its
-  skew buffer took another register off it, and the ECO judges clock pins
-  only before its edits. A layout that passes also has to come from one
-  clean-clone `make signoff` of the head: R31c's stages up to detailed
-  route are R30's, and R32, a clean clone of `bbc9c1f`, repeated R30's tree
-  database byte for byte before it was stopped. That run takes about 5.7
-  hours here. No release after 1.0 exists.
-- Hold cells. R25 ends with 7,840 hold buffers (3.85% of cell area against
-  8%). The rise from R16's 3,175 that earlier records reported never
+- One clean-clone run of a single commit. R33 ran synthesis to detailed
+  route in a clean clone of `5dde3fe` and the rest at `708c198`, whose
+  differences reach only the ECO stage (Targets, above). A `make signoff`
+  in a clean clone of `708c198` alone has not run; on this machine it takes
+  about 4.3 hours to the verdict (R33).
+- Hold cells. R33 ends with 7,772 hold buffers (3.83% of cell area against
+  8%), R25 with 7,840. The rise from R16's 3,175 that earlier records reported never
   happened: rebuilt from `3c19012`, R16's tree holds 6,572 hold buffers, and
   its repair's message counted only those after a reset of its counter
   (`runs/r26_hold_buffers.rst`). Scan hops between clock leaves take most
@@ -225,9 +215,9 @@ left:
   route from 7,840 to 3,716 on R25's placement, but left 46 pins over the
   slew limit and setup at -16.5 ps after the stage's last pass. Both are
   off, and no whole run has used them.
-- Power. 81.13 mW at TT (R25), of which sign-off's clock group takes
-  12.5 mW. By part, the ungated trunk and
-  leaf buffers take 10.2 mW and the register-file entry gates with their
+- Power. 81.40 mW at TT (R33), of which sign-off's clock group takes
+  12.6 mW. By part, on R25, the ungated trunk and
+  leaf buffers took 10.2 mW and the register-file entry gates with their
   copies about 1.0 mW (`runs/r26_hold_buffers.rst`). No recovery of clock
   power or of SLVT cells has been made yet.
 - The ECO stage's buffer edits (`flow/eco.tcl`, `flow/eco_apply.tcl`) are
@@ -237,22 +227,46 @@ left:
   chain's first level at 35 ps and a scan-input BUFx2 at 10 ps, R31's routed
   delays at FF, and no hold repair follows in the stage
   (`runs/r31_routed_eco.rst`). Its second route after DRT-1231
-  (`flow/eco_route.tcl`) has not been needed since it was restored.
+  (`flow/eco_route.tcl`) has not been needed since it was restored. The
+  leaf nets that its skew buffers change are routed again as whole nets,
+  and in R33 three of their register clock pins came out at 56 to 90 ps at
+  SS against 24 to 26 ps before; the clock pin judgement
+  (`flow/eco_clock.tcl`) catches and splits such leaves after the route, at
+  the cost of a second detailed route (16 minutes in R33), but the cause of
+  the slow routes was not found.
 - Detailed route repeated R24's result in R25 at fourteen threads (0
-  violations, the same wire length and ECO swaps), but R20's first pass had
+  violations, the same wire length and ECO swaps), and R30's in R33 (693,122
+  um of wire, the same ECO edits), but R20's first pass had
   left 40,932 violations where R19's, from the same global route, left
   40,923, so repeatability is not shown in general.
 - The clock leaf repeaters judge the global-route estimate, which read
   R23's worst pin about a tenth under its routed slew at SS. A leaf that
   detailed routing detours further than its guides would not be caught
-  before the ECO stage, whose SLVT swap gains only a few picoseconds. R25's
-  worst pin, 45.41 ps at TT, leaves 14.6 ps to the limit.
+  before the ECO stage, whose SLVT swap gains only a few picoseconds, and
+  the ECO's own judgement holds a leaf that it did not route to what it read
+  before. R33's worst pin, 51.26 ps at TT on a leaf that the ECO did not
+  route, leaves 8.7 ps to the limit.
 - One mutant survives: the forward unit's `slot_parity` condition inverted. It
   is equivalent at `LANES` = 2 and no bench run can catch it. A tile's last
   register-file access comes 29 cycles after its first write, and the next
   tile of its number writes 32 or more cycles after, so two pairs that share
   a half of the register file never overlap in it (`doc/plan.rst`, costing
   chain). It matters only at four lanes, which the sign-off bench does not select.
+
+## Release 1.1
+
+Release 1.1 is commit `708c198`, signed off by R33
+(`runs/r33_clean_clone.rst`): `make signoff` gave `SIGNOFF PASS`, and
+`signoff run signoff/dalea_ifs.toml --release` on its build gave
+`SIGNOFF PASS dalea_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing open. R33's clone was checked out at `708c198` after its detailed
+route, as Targets (above) states. `make views` at `708c198` builds its
+hand-off views (GDS, LEF, netlist, SPEF at SS and FF, Liberty at SS and FF,
+late and early, an SDC per mode and corner), and in R33 every view check
+passed and every bad case failed. The integration notes
+(`doc/integration.rst`) give R33's clock insertion, reference arrivals,
+interface margins, power and IR drop. Against release 1.0 it mends the three
+faults below; its block keeps the outline of release 1.0, which `make
+check-floorplan` fixes, and has 13,950 scan flops against 13,843.
 
 ## Release 1.0
 
@@ -278,9 +292,10 @@ RTL and the flow SDC differ from release 1.0.
 
 ## Faults in release 1.0
 
-Three faults of release 1.0 were found after its sign-off. Each is mended at
-the head, and `runs/r27_release_faults.rst` records the mends, their tests
-and the layout runs of the mended design.
+Three faults of release 1.0 were found after its sign-off. Each is mended in
+release 1.1, and `runs/r27_release_faults.rst` records the mends and their
+tests; the layout runs of the mended design are R29 to R33
+(`runs/runs.rst`).
 
 - Result queue overflow. If `res_ready` falls after 14 to 21 words of a
   result packet have been taken while three more blocks follow, release 1.0
