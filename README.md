@@ -30,12 +30,14 @@ lines of `flow/config.mk` and one record differ, so every stage up to
 detailed route has the same inputs at both, and `make` redid none of them;
 the ECO stage, the final report, the views, sign-off, the own checks and all
 their bad cases ran at `708c198`. No `make signoff` has run in a clean clone
-of `708c198` itself. Its verdict is `SIGNOFF PASS dalea_ifs: 28 passed; not
+of `708c198` itself, and commits after it change only documents and
+records. R33's verdict is `SIGNOFF PASS dalea_ifs: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`, with `lock`
 judged and passed, every own check passed and every bad case failed, and
 `signoff/pending` empty. `signoff run signoff/dalea_ifs.toml --release` on
-the same build gave `SIGNOFF PASS dalea_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing open. `runs/signoff.csv` is R33's `--record`, and the
-figures below are R33's.
+the same build gave `SIGNOFF PASS dalea_ifs: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`, with nothing open.
+`runs/signoff.csv` is R33's `--record`, and the figures below are R33's.
 
 The flow ends the global-route stage with three passes of a new route of the
 whole design and a repair, the later two at a 50% slew margin, a BUFx4
@@ -258,8 +260,9 @@ left:
 Release 1.1 is commit `708c198`, signed off by R33
 (`runs/r33_clean_clone.rst`): `make signoff` gave `SIGNOFF PASS`, and
 `signoff run signoff/dalea_ifs.toml --release` on its build gave
-`SIGNOFF PASS dalea_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing open. R33's clone was checked out at `708c198` after its detailed
-route, as Targets (above) states. `make views` at `708c198` builds its
+`SIGNOFF PASS dalea_ifs: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, with nothing open. R33's clone was checked out at
+`708c198` after its detailed route, as Targets (above) states. `make views` at `708c198` builds its
 hand-off views (GDS, LEF, netlist, SPEF at SS and FF, Liberty at SS and FF,
 late and early, an SDC per mode and corner), and in R33 every view check
 passed and every bad case failed. The integration notes
@@ -277,9 +280,8 @@ PASS dalea_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`. `make views` at `a0cb1a8` builds its hand-off
 views (GDS, LEF, netlist, SPEF at SS and FF, Liberty at SS and FF, late and
 early, an SDC per mode and corner), and in R25 every view check passed and
-every bad case failed. The integration notes (`doc/integration.rst`) give
-R25's clock insertion, reference arrivals, interface margins, power and IR
-drop. The earlier release candidates, R18 and R19, which were not signed off,
+every bad case failed. Its figures are in `runs/r25_release.rst`; the
+integration notes now give release 1.1's. The earlier release candidates, R18 and R19, which were not signed off,
 are recorded with their release verdicts in `runs/r18_release.rst` and
 `runs/r19_release.rst`.
 
@@ -314,4 +316,4 @@ tests; the layout runs of the mended design are R29 to R33
   input delay, as the test modes do.
 
 `make bench-stall` and `make bench-four-lanes` run the two RTL cases at two
-and four lanes. Both fail on the RTL of release 1.0 and pass at the head.
+and four lanes. Both fail on the RTL of release 1.0 and pass on release 1.1.
