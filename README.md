@@ -196,6 +196,13 @@ Only SIGNOFF PASS counts as signed off.
 | `scripts/` | the project's own checks |
 | `runs/` | run table, run records, layout pictures, the scripts behind the records |
 
+No build or CI step runs `runs/scripts/`: its probes, trials and earlier
+ECO edits (the clock leaf split of `clock_split.tcl`, for one) ran on the
+databases that the records naming them describe, at the commits of those
+runs, and release 1.1's layout needs none of them. `runs/flow_history.rst`
+lists the flow scripts that were taken out and the commits that still have
+them.
+
 ## Open
 
 `signoff/pending` is empty and every class of sign-off passes in R33. What is
